@@ -1,0 +1,544 @@
+Newent-DMX interface
+====================
+
+Newent-DMX has five port groups, one on each edge of the block and the scan
+and BIST group on the south edge. Every port is registered at the edge,
+except the clocks and the asynchronous reset inputs. Inputs are sampled at
+the rising edge of the clock named below, and outputs change only after it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 137.5 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - core domain reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - input sample valid, one cycle in six
+   * - ``smp_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - frame marker, with the first sample of a frame
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 8 each
+     - ``clk_core``
+     - west
+     - input sample, two's complement
+   * - ``car_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - carrier sample valid
+   * - ``car_i``, ``car_q``
+     - out
+     - 8 each
+     - ``clk_core``
+     - east
+     - carrier sample, two's complement, zero while ``car_valid`` is low
+   * - ``car_index``
+     - out
+     - 5
+     - ``clk_core``
+     - east
+     - carrier index from the plan, zero while ``car_valid`` is low
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - north
+     - register clock, 25 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - north
+     - register domain reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``clk_reg``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - north
+     - read data, zero except while ``reg_ack`` is high for a read
+   * - ``bist_en``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - BIST mode
+   * - ``bist_sel``
+     - in
+     - 4
+     - ``clk_core``
+     - south
+     - macro select
+   * - ``bist_addr``
+     - in
+     - 8
+     - ``clk_core``
+     - south
+     - word address
+   * - ``bist_we``, ``bist_re``
+     - in
+     - 1 each
+     - ``clk_core``
+     - south
+     - write and read strobes
+   * - ``bist_wdata``, ``bist_wmask``
+     - in
+     - 48 each
+     - ``clk_core``
+     - south
+     - write data and bit mask (a history macro uses bits 31:0)
+   * - ``bist_rdata``
+     - out
+     - 48
+     - ``clk_core``
+     - south
+     - read data (bits 47:32 are zero for a history macro)
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - south
+     - test mode: bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - 
+     - south
+     - scan chains; chain 7 is on ``clk_reg``, the others on ``clk_core``
+
+In the functional mode ``scan_en`` and ``scan_mode`` are held low.
+
+Samples
+-------
+
+Samples arrive at ``smp_*`` in one cycle of every six, and the first cycle
+with ``smp_valid`` and ``smp_frame`` high after the block is ready aligns the
+schedule (the specification, Input capture and frame alignment). Sample x[n]
+after alignment is expected in cycle 6n. A missing sample counts as zero, and
+an extra one is ignored; both set a flag.
+
+Carriers
+--------
+
+The block presents one channel sample in every cycle of the round, and raises
+``car_valid`` where the plan of that sample's set marks the channel as a
+carrier, with the plan's ``car_index``. ``car_valid`` may therefore be high in
+consecutive cycles. At the densest legal plan it is high 18 times in each
+round of 72 cycles, one carrier sample every 4 cycles on average, and each
+carrier has at most one sample in 18 cycles.
+
+Processing latency is counted from the cycle in which the newest input sample
+that contributes to a carrier sample is at ``smp_*`` to the cycle in which
+that carrier sample is at ``car_*``. It is fixed for each channel, whatever
+the plan or the data. The newest input sample of output number i of a channel
+(counted from 0 after alignment) is x[3V + 2] where
+
+* E1 channel k: V = i;
+* E2 context k: V = 2i + (k mod 2);
+* E3 context c: V = 2J + (c div 2 mod 2) with J = 2i + (c mod 2).
+
+Outputs with V such that 3V + 2 would precede the aligning sample do not
+exist: every channel's output 0 is the first that is presented.
+
+.. list-table:: Processing latency by channel
+   :header-rows: 1
+
+   * - Channel
+     - Source
+     - Latency (cycles)
+   * - 0
+     - E1 bin 0
+     - 19
+   * - 1
+     - E1 bin 1
+     - 22
+   * - 2
+     - E1 bin 2
+     - 25
+   * - 3
+     - E1 bin 3
+     - 28
+   * - 4
+     - E1 bin 4
+     - 31
+   * - 5
+     - E1 bin 5
+     - 34
+   * - 6
+     - E2 context 0, bin 0
+     - 35
+   * - 7
+     - E2 context 0, bin 1
+     - 38
+   * - 8
+     - E2 context 1, bin 0
+     - 35
+   * - 9
+     - E2 context 1, bin 1
+     - 38
+   * - 10
+     - E2 context 2, bin 0
+     - 41
+   * - 11
+     - E2 context 2, bin 1
+     - 44
+   * - 12
+     - E2 context 3, bin 0
+     - 41
+   * - 13
+     - E2 context 3, bin 1
+     - 44
+   * - 14
+     - E2 context 4, bin 0
+     - 47
+   * - 15
+     - E2 context 4, bin 1
+     - 50
+   * - 16
+     - E2 context 5, bin 0
+     - 47
+   * - 17
+     - E2 context 5, bin 1
+     - 50
+   * - 18
+     - E3 context 0, bin 0
+     - 51
+   * - 19
+     - E3 context 0, bin 1
+     - 54
+   * - 20
+     - E3 context 1, bin 0
+     - 51
+   * - 21
+     - E3 context 1, bin 1
+     - 54
+   * - 22
+     - E3 context 2, bin 0
+     - 51
+   * - 23
+     - E3 context 2, bin 1
+     - 54
+   * - 24
+     - E3 context 3, bin 0
+     - 51
+   * - 25
+     - E3 context 3, bin 1
+     - 54
+   * - 26
+     - E3 context 4, bin 0
+     - 57
+   * - 27
+     - E3 context 4, bin 1
+     - 60
+   * - 28
+     - E3 context 5, bin 0
+     - 57
+   * - 29
+     - E3 context 5, bin 1
+     - 60
+   * - 30
+     - E3 context 6, bin 0
+     - 57
+   * - 31
+     - E3 context 6, bin 1
+     - 60
+   * - 32
+     - E3 context 7, bin 0
+     - 57
+   * - 33
+     - E3 context 7, bin 1
+     - 60
+   * - 34
+     - E3 context 8, bin 0
+     - 63
+   * - 35
+     - E3 context 8, bin 1
+     - 66
+   * - 36
+     - E3 context 9, bin 0
+     - 63
+   * - 37
+     - E3 context 9, bin 1
+     - 66
+   * - 38
+     - E3 context 10, bin 0
+     - 63
+   * - 39
+     - E3 context 10, bin 1
+     - 66
+   * - 40
+     - E3 context 11, bin 0
+     - 63
+   * - 41
+     - E3 context 11, bin 1
+     - 66
+
+The filters' own group delay comes on top and follows from the coefficients.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until it sees ``reg_ack`` high. It then lowers ``reg_req``, and the block
+lowers ``reg_ack``. A new request may start in the cycle after ``reg_ack`` is
+seen low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+
+Every access is carried out in the core domain, once, in the ``clk_core``
+cycle in which the synchronized request is first seen (the take cycle). A
+read returns the register as it was in that cycle. An access takes about 2 to
+3 ``clk_reg`` cycles and 2 ``clk_core`` cycles each way for the
+synchronizers.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Unmapped addresses read zero and ignore
+writes, as do read-only registers. Reserved bits read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - R
+     - 0x4E440001
+     - block identifier and revision
+   * - 0x001
+     - STATUS
+     - R
+     - 0
+     - bit 0 ``swap_pending``, bit 1 ``armed``, bit 2 ``active_set``, bit 3
+       ``running``, bit 4 ``ready``, bit 5 ``bist``
+   * - 0x002
+     - COMMAND
+     - W
+     - 
+     - bit 0 arm, bit 1 disarm; reads zero
+   * - 0x003
+     - FLAGS
+     - R, write 1 to clear
+     - 0
+     - bit 0 ``write_refused``, bit 1 ``arm_refused``, bit 2 ``plan_refused``,
+       bit 3 ``frame_slip``, bit 4 ``sample_missing``, bit 5 ``sample_extra``
+   * - 0x004
+     - SATURATION
+     - R
+     - 0
+     - reserved for saturation flags; reads zero in this revision
+   * - 0x008 + s
+     - SCALE of set s
+     - R/W
+     - 0xBBB
+     - bits 3:0 f1, 7:4 f2, 11:8 f3 (rescale shifts)
+   * - 0x00A + s
+     - DENSITY of set s
+     - R
+     - 0
+     - bits 6:0, channel samples a round that plan s marks
+   * - 0x100 + 0x40 s + ch
+     - PLAN of set s, channel ch (0 to 41)
+     - R/W
+     - 0
+     - bit 5 carrier, bits 4:0 carrier index
+   * - 0x800 + 0x200 s + 0x80 e + n
+     - COEF of set s, engine e (0 to 2), tap n
+     - W
+     - 
+     - bits 11:0 coefficient h[n]; taps 0 to 71 for E1, 0 to 23 for E2 and
+       E3; reads zero
+
+STATUS bits: ``running`` is high from the aligning marker until a core reset
+or BIST; ``ready`` is high while the block waits for an aligning marker;
+``active_set`` is the set tag given to incoming samples; ``armed`` is high
+from an accepted arm until the flip; ``swap_pending`` is high from an
+accepted arm until the last sample of the old set has left ``car_*``.
+
+Sets and swap
+~~~~~~~~~~~~~
+
+While the schedule is stopped (``running`` low), the register port may write
+both sets. While it runs, a write to SCALE, PLAN or COEF of set s is carried
+out only if s is not the active set and no swap is pending. Otherwise it is
+refused: nothing changes and ``write_refused`` is set. COEF writes are also
+refused during BIST, because the macros then listen only to their BIST pins.
+
+An arm is accepted when the schedule runs, no swap is pending and the other
+set's DENSITY is at most 18. It sets ``armed`` and ``swap_pending``. An arm
+while a swap is pending or the schedule is stopped sets ``arm_refused``, and
+one over 18 sets ``plan_refused``. In both cases nothing else changes.
+
+A frame marker counts in the cycle after it is at ``smp_*``, when the
+block has registered it. The first in-phase frame marker that counts after
+the take cycle of an accepted arm flips
+``active_set`` for its own sample and clears ``armed``. ``swap_pending``
+clears 63 cycles after the marker, when the first E3 sample of the new set is
+at ``car_*``; by then every sample of the old set has left.
+
+A disarm while ``armed`` is high cancels the swap: ``armed`` and
+``swap_pending`` clear. A disarm at any other time does nothing. When arm and
+disarm are written together, only the disarm is performed.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to the standby set while a swap is pending
+     - refused, ``write_refused`` set
+   * - write to the active set while running
+     - refused, ``write_refused`` set
+   * - arm while armed or pending
+     - refused, ``arm_refused`` set, the pending swap continues
+   * - arm taken in the cycle in which an in-phase marker counts
+     - the arm is accepted, that marker does not flip; the next in-phase
+       marker does
+   * - disarm taken in the cycle in which an in-phase marker counts
+     - the marker flips the set, the disarm does nothing
+   * - a flag set by the hardware and cleared by a write in the same cycle
+     - the flag stays set
+   * - register writes during BIST
+     - SCALE and PLAN of either set are written, COEF is refused
+   * - BIST entered while running
+     - the schedule stops, samples in flight are lost, ``car_valid`` is low
+       from the second cycle after ``bist_en`` is first high
+   * - a frame marker while the block is not ready
+     - ignored, no flag
+
+Resets
+~~~~~~
+
+A core reset (``rst_core_n`` low) stops the schedule, clears ``car_*``,
+returns every core register to its reset value (both plans, both scales,
+STATUS and FLAGS, the swap state), and after its release zeroes the histories
+for 256 cycles and waits for an aligning marker. Coefficient memories keep
+their contents. While the core is in reset the register port acknowledges no
+request: the request waits and is carried out after the core leaves reset.
+If a core reset cuts an access that the core has taken but the register
+domain has not yet seen acknowledged, the access is carried out again after
+the reset. The register it reaches was returned to its reset value by the
+reset (or, for COEF, receives the same word again), so the result is that of
+one access.
+
+A register reset (``rst_reg_n`` low) returns the front end to idle and clears
+``reg_ack`` and ``reg_rdata``. The core keeps running and keeps its
+registers. An access cut by a register reset is carried out once if the core
+had taken it before the request was withdrawn, and not at all otherwise; the
+master cannot tell which and must read the register back. After either reset
+ends, a request raised in the first cycle is carried out normally.
+
+BIST port
+---------
+
+BIST reaches one macro at a time through its BIST pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_sel``
+     - Macro
+   * - 0, 1
+     - E1 history 0, 1
+   * - 2, 3
+     - E2 history 0, 1
+   * - 4, 5
+     - E3 history 0, 1
+   * - 6, 7
+     - E1 coefficients, set 0, 1
+   * - 8, 9
+     - E2 coefficients, set 0, 1
+   * - 10, 11
+     - E3 coefficients, set 0, 1
+   * - 12 to 15
+     - none: writes are ignored, reads return zero
+
+With ``bist_en`` first high in cycle t0, the engines stop, and accesses may
+be given from cycle t0 + 1 on, one in every cycle if need be. A write given
+in cycle t (``bist_we`` high) stores ``bist_wdata`` under ``bist_wmask`` at
+``bist_addr`` of the selected macro. A read given in cycle t (``bist_re``
+high) shows the word on ``bist_rdata`` in cycle t + 6, and ``bist_rdata``
+holds it until the next read's word arrives. A read given after a write
+returns the written word. If ``bist_we`` and ``bist_re`` are both high, only
+the write is carried out. The last access must be given while ``bist_en`` is
+still high. After ``bist_en`` falls the block zeroes the histories and waits
+for an aligning marker, and the coefficient memories must be loaded again.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 25 MHz from the tester, with
+``scan_en`` and ``scan_mode`` high. Chains 0 to 6 shift on ``clk_core`` and
+chain 7 on ``clk_reg``. Scan data enters at ``scan_in[i]`` and leaves at
+``scan_out[i]`` after the chain's length in cycles. In the functional mode
+``scan_out`` follows the last flop of each chain and carries no function.

@@ -1,0 +1,524 @@
+Newent-DMX specification
+========================
+
+Newent-DMX is the demultiplexer slice of one uplink beam in a regenerative
+satellite payload. It takes the beam's complex samples (8-bit I and Q, one
+every six cycles of the 137.5 MHz core clock) and splits the band into QPSK
+carriers at Rs, 2Rs and 4Rs through a 3:2:2 tree of oversampled polyphase
+processors, following Tree no. 2 of *Bit-level design of an on-board
+multicarrier demultiplexer* (Section 2). Carrier samples leave at three
+samples per symbol with a 5-bit carrier index. A register port on a 25 MHz
+clock loads the frequency plan, the scale settings and the filter
+coefficients.
+
+The block is one level, ``newent_dmx``, implemented flat in IHP SG13G2 with
+twelve SRAM macros. Ports, registers and the latency of every channel are
+given in the interface specification (``doc/interface.rst``).
+
+Tree and channels
+-----------------
+
+The input rate is fs = 137.5 MHz / 6 = 22.92 MHz, which is 36 Rs. Three
+processors form the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Branches M
+     - Decimation D
+     - Contexts
+     - Vectors a round
+     - Cycles a vector
+     - Output rate a channel
+     - Kept bins
+   * - E1
+     - 6
+     - 3
+     - 1
+     - 4
+     - 18
+     - 12 Rs (4Rs carriers)
+     - all 6
+   * - E2
+     - 4
+     - 2
+     - 6 (E1 channels)
+     - 12
+     - 6
+     - 6 Rs (2Rs carriers)
+     - 0 and 1
+   * - E3
+     - 4
+     - 2
+     - 12 (E2 channels)
+     - 12
+     - 6
+     - 3 Rs (Rs carriers)
+     - 0 and 1
+
+The schedule repeats every round of 72 core cycles, which holds 12 input
+samples. Each engine is busy in every cycle of the round.
+
+An E1 channel is 12 Rs wide at its output and useful over 6 Rs. E2 and E3
+therefore see each input at twice its useful bandwidth, and only two of the
+four bins of their transforms are useful. To line the useful halves up with
+bins 0 and 1, every E2 and E3 input stream is shifted up by a quarter of its
+useful bandwidth (1.5 Rs ahead of E2, 0.75 Rs ahead of E3), which is a
+rotation by exp(j pi m / 4) of sample m.
+
+Channels are numbered 0 to 41:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Source
+     - Number
+     - Centre frequency (Rs)
+     - Samples a round
+   * - 0 to 5
+     - E1 bin k
+     - k
+     - 6 k
+     - 4
+   * - 6 to 17
+     - E2 context k, bin b
+     - 6 + 2 k + b
+     - 6 k + 3 b - 1.5
+     - 2
+   * - 18 to 41
+     - E3 context c = 2 k + b', bin b
+     - 18 + 2 c + b
+     - 6 k + 3 b' - 1.5 + 1.5 b - 0.75
+     - 1
+
+Frequencies are taken modulo 36 Rs (E1 channel 3 lies at the band edge,
++-18 Rs). The E2 channel 6 + 2k + b is E3 context 2k + b.
+
+Arithmetic
+----------
+
+All arithmetic up to a rescale unit is exact integer arithmetic. Samples are
+two's complement 8-bit integers, coefficients two's complement 12-bit
+integers. Exact means that the hardware keeps every bit that the worst case
+of any sample and coefficient values can produce, so the order of additions
+does not matter.
+
+Reference channelizer
+~~~~~~~~~~~~~~~~~~~~~
+
+Each context of an engine sees one complex stream ``u[i]``, indexed from the
+frame alignment (i = 0 is the first sample after alignment, and ``u[i] = 0``
+for i < 0). A context completes a vector on every D-th sample, starting at
+its phase ``p0``: vector ``m`` has newest sample ``u[m D + p0]``. Write
+``u'[i] = u[i + p0]``. With prototype ``h[n]`` of length N, bin k of vector
+m is
+
+.. math::
+
+   Z_k[m] = \sum_{n=0}^{N-1} h[n] \, u'[mD - n] \, W(k (n - mD))
+
+where ``W(q)`` is the integer form of exp(j 2 pi q / M):
+
+* M = 6: ``W(q) = C(q mod 6) + j S(q mod 6)`` with C = (1024, 512, -512,
+  -1024, -512, 512) and S = (0, 887, 887, 0, -887, -887) for q mod 6 = 0 to
+  5. The factor 1024 is removed by the rescale shift, and 887/1024 stands for
+  sqrt(3)/2.
+* M = 4: ``W(q) = j^(q mod 4)``.
+
+A tone at the centre of bin k gives a constant ``Z_k``. This is the plain
+downconverting channelizer, and the reference model computes it in that form.
+
+The engines compute it in polyphase form. Branch p of vector m sums the taps
+n = p, p + M, p + 2M, and so on:
+
+.. math::
+
+   v_p[m] = \sum_r h[p + rM] \, u'[mD - p - rM]
+
+and the transform gives ``Z_k = sum_p v_p W(k p)``. Because D = M/2,
+``W(-k m D)`` is (-1)^(k m), so on odd vectors (odd m, counted per context
+from alignment) branch p feeds transform input (p + M/2) mod M. Without that
+rotation every odd bin changes sign on alternate vectors.
+
+.. list-table:: Engine parameters
+   :header-rows: 1
+
+   * - Engine
+     - Stream u
+     - Phase p0
+     - Prototype
+   * - E1
+     - the input samples x
+     - 2
+     - h1, 72 taps
+   * - E2 context k
+     - E1 bin k, shifted
+     - k mod 2
+     - h2, 24 taps
+   * - E3 context c
+     - E2 channel c, shifted
+     - c mod 2
+     - h3, 24 taps
+
+The E1 vector m therefore has newest sample x[3m + 2]. E2 context k uses the
+E1 outputs of vectors m' = 2m + (k mod 2), and E3 context c uses the outputs
+of E2 context c/2 (rounded down) with index 2m + (c mod 2).
+
+Frequency shift
+~~~~~~~~~~~~~~~
+
+Sample ``y[m]`` of E1 bin k (or of E2 channel c) enters E2 (or E3) as
+``u[m] = rot(y[m], m mod 8)``. With ``(a, b)`` the sample turned first by
+j^(q div 2), which is exact (a 9-bit range):
+
+* q even: ``u = sat(a) + j sat(b)``.
+* q odd: ``u = sat(floor(((a - b) * 181 + 128) / 256)) + j sat(floor(((a +
+  b) * 181 + 128) / 256))``, with 181/256 for 1/sqrt(2).
+
+``sat`` limits to -128 to 127. Here ``m`` is the stream's own index from
+alignment: the E1 vector number for E2 inputs, the E2 context's vector number
+for E3 inputs.
+
+Rescale
+~~~~~~~
+
+Each engine's rescale unit returns a bin to 8-bit I and Q:
+
+.. math::
+
+   y = \mathrm{sat}\left(\left\lfloor \frac{Z + 2^{S-1}}{2^S} \right\rfloor\right)
+
+for S > 0, and ``y = sat(Z)`` for S = 0 (round half up, saturation to -128 to
+127, on I and Q separately). S is ``10 + f1`` for E1 and ``f2`` or ``f3`` for
+E2 and E3, where f is a 4-bit field of the scale register of the vector's set.
+A later revision replaces this by round half to even with symmetric
+saturation (-127 to 127); the reference model has both.
+
+Wordlengths
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Bits
+     - Reason
+   * - sample, coefficient
+     - 8, 12
+     - interface and register format
+   * - product (each of I and Q)
+     - 20
+     - 8 x 12 bits, exact
+   * - E1 branch sum v_p
+     - 24
+     - 12 products
+   * - E1 transform Z
+     - 37
+     - 6 inputs times 1024 plus 887, exact
+   * - E2, E3 branch sum v_p
+     - 23
+     - 6 products
+   * - E2, E3 transform Z
+     - 25
+     - 4 inputs
+   * - rescaled output
+     - 8
+     - passed between processors, as in the reference paper (Section 4)
+
+The reference paper (Section 3) trims the most significant bits of inner
+nodes to what the data statistics reach. Here the inner nodes are kept exact
+and the single rounding point of each stage is its rescale, whose shift is
+chosen from histograms of the node before it. The model prints those
+histograms for the two scenarios of the paper (all narrow carriers, and two
+4Rs carriers with one Rs carrier), and the default shifts keep the clipping
+probability below 1e-4 in the second one.
+
+Prototype filters
+~~~~~~~~~~~~~~~~~
+
+The prototypes are real, even-symmetric low-pass filters designed by a
+Kaiser window on an ideal low-pass and quantised to 12 bits. Their lengths
+follow the lane count (four lanes: 72, 24 and 24 taps, each a whole multiple
+of the branch count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prototype
+     - Input rate
+     - Passband edge
+     - Stopband edge
+   * - h1
+     - 36 Rs
+     - 3 Rs
+     - 6 Rs
+   * - h2
+     - 12 Rs
+     - 1.5 Rs
+     - 3 Rs
+   * - h3
+     - 6 Rs
+     - 0.75 Rs
+     - 1.5 Rs
+
+The coefficients are register contents, so a ground plan may load others.
+The model (``model/``) writes the defaults into ``tests/cases/``.
+
+Frequency plans
+---------------
+
+A plan gives each of the 42 channels a carrier bit and a 5-bit carrier index.
+A legal plan marks channels whose bands do not overlap, holds only Rs, 2Rs and
+4Rs carriers (a 3:2:2 tree has no node at 24 cycles a sample, so no 3Rs
+carrier), and marks at most 18 channel samples a round, counted as 4 for each
+E1 channel, 2 for each E2 channel and 1 for each E3 channel. The hardware
+refuses to arm a plan over 18 samples a round. Overlap is not checked by the
+hardware. At 18 samples a round a carrier sample leaves every 4 cycles on
+average, which is the reference paper's frequency plan No. 2 for this tree.
+
+Schedule
+--------
+
+Cycle numbers below count from the cycle in which the aligning frame marker
+is at ``smp_*`` (cycle 0), so input sample x[n] is at the port in cycle 6n.
+An operation "in cycle t" uses the values that registers hold during t and
+takes effect at the clock edge that ends t. An SRAM access in cycle t has its
+address, data and enables at the macro pins during t.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - history and coefficient read
+     - t
+   * - SRAM output captured at the macro
+     - t + 1
+   * - partial products
+     - t + 2
+   * - product
+     - t + 3
+   * - accumulate (``acc <= clear ? product : acc + product``)
+     - t + 4
+   * - E1 lane adder tree
+     - t + 5 for the last read t of a branch
+   * - E1 transform, 3 stages
+     - 18m + 25 to 18m + 27
+   * - E2 or E3 transform, 2 stages
+     - A + 5 and A + 6
+   * - serializer, rescale
+     - one cycle each
+
+Here A is the last read cycle of an E2 or E3 vector.
+
+Input and E1
+~~~~~~~~~~~~
+
+The input capture registers x[n] in cycle 6n and holds it in cycle 6n + 1. It
+is written to both E1 history macros twice: in cycle 6n + 2 into the low half
+of word n, and in cycle 6n + 3 into the high half of word n + 6.
+
+E1 vector m starts when x[3m] is held and reads in cycles 18m + 2 to 18m + 19.
+In read i (0 to 17) it works on branch p = 5 - (i div 3) and tap group c = i
+mod 3, so branch 0, which holds the newest sample, is read last (cycles 18m +
+17 to 18m + 19). Branch sums are held in cycle 18m + 25 - 3p, the transform
+output in cycle 18m + 28, bin k passes the serializer in cycle 18m + 28 + 3k
+and the rescale in cycle 18m + 29 + 3k, and the rescaled sample is held in
+cycle T = 18m + 30 + 3k. A swap flips the set tag only at a round boundary, so
+the tag of x[3m], known when the vector starts, is the tag of its newest
+sample.
+
+E2 and E3
+~~~~~~~~~
+
+An engine's rescaled samples come in pairs, contexts 2q and 2q + 1 of the next
+engine, three cycles apart: E1 bins 2q and 2q + 1 of one vector, or bins 0 and
+1 of one E2 vector. Each sample of a pair is shifted in cycle T + 1 and written
+in cycle T + 2, where T is the cycle in which it is held.
+
+Of each pair exactly one context completes a vector: context 2q + (s mod 2),
+where s is the stream index of the pair. That vector reads in cycles T + 2 to
+T + 7, where T is the cycle in which the first sample of the pair is held,
+with tap r = 5 in the first read and r = 0 in the last (A = T + 7). Its set is
+the tag of that pair. The completing sample is written in cycle T + 2 or T +
+5, before the last read, which is the only one that needs it. Accumulators are
+final in A + 5, the transform output is held in A + 7, and bins 0 and 1 are
+rescaled and held in cycles A + 9 and A + 12.
+
+Pairs arrive every 6 cycles from each engine, so E2 and E3 start a vector
+every 6 cycles and read in every cycle.
+
+Output
+~~~~~~
+
+Each rescaled sample reaches ``car_*`` one cycle after it is held, so E1, E2
+and E3 samples take round cycles congruent to 1, 2 and 0 modulo 3. Every
+channel therefore has fixed cycles in the round, and its latency (the
+interface specification's table) is constant. The largest latency is 66
+cycles (E3 channels 35, 37, 39 and 41), against the limit of 110.
+
+The engines run only the vectors that complete after alignment, from the
+zeroed histories, so the first output of every channel is its output 0. When
+the schedule stops (reset or BIST), vectors in flight are dropped.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+   * - E1, E2, E3 history 0 and 1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - samples; port A writes with a half-word mask, port B reads
+   * - E1, E2, E3 coefficients, set 0 and set 1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - four 12-bit coefficients a word, one for each lane
+
+A history word holds two samples: bits 7:0 I and 15:8 Q of the low sample,
+bits 23:16 I and 31:24 Q of the high sample. Both macros of a pair hold the
+same words, so that each cycle reads two words.
+
+.. list-table:: History words
+   :header-rows: 1
+
+   * - Engine
+     - Word
+     - Address
+     - Macro 0 reads
+     - Macro 1 reads
+   * - E1
+     - word n = (x[n], x[n - 6])
+     - n mod 256
+     - word 3m + 2 - p - 24c
+     - word 3m + 2 - p - 24c - 12
+   * - E2 context k, E3 context c
+     - word j = (u[2j + p0], u[2j + p0 - 1])
+     - 16 k or 16 c, plus j mod 16
+     - word m - 2r
+     - word m - 2r - 1
+
+In E1, lane l of read (p, c) takes tap r = 4c + l of branch p: lanes 0 and 1
+the low and high samples of macro 0, lanes 2 and 3 those of macro 1. In E2
+and E3, lane l is branch l: lanes 0 and 1 from macro 0, lanes 2 and 3 from
+macro 1, low sample first.
+
+A stream sample u[i] goes into the low half of word (i - p0)/2 when i - p0 is
+even and into the high half of word (i - p0 + 1)/2 otherwise, once into each
+macro. E2 and E3 histories use 96 and 192 words.
+
+.. list-table:: Coefficient words
+   :header-rows: 1
+
+   * - Engine
+     - Words
+     - Word address
+     - Field l (bits 12l + 11 to 12l)
+   * - E1
+     - 18
+     - 3p + c
+     - h1[p + 6(4c + l)]
+   * - E2, E3
+     - 6
+     - r
+     - h[l + 4r]
+
+The E1 vector reads word 3p + c of the coefficient macro of its set in read
+(p, c), and an E2 or E3 vector reads word r with tap r.
+
+After a core reset and after BIST, every history word of the six macros is
+written to zero in 256 cycles, and the block accepts an aligning marker only
+after that. Coefficient memories are never cleared by the block.
+
+Sets and swap
+-------------
+
+Coefficients, scale settings and plan exist twice, as set 0 and set 1. Each
+sample carries a one-bit set tag from the input capture on. Each vector uses
+the coefficients and scale of the set that its newest sample names, and the
+output selector uses the plan that each channel sample names, so no vector or
+carrier sample mixes sets. The tag of incoming samples is the active set.
+
+An arm command prepares a swap to the other set, and the tag flips at the
+first frame marker in phase after it. The flip takes effect for the marker's
+own sample. The first E1, E2 and E3 samples of the new set reach ``car_*``
+31, 47 and 63 cycles after that marker, and ``swap_pending`` clears in cycle
+63, when the last sample of the old set has left. The register rules for arm,
+disarm and writes during a pending swap are in the interface specification.
+
+Input capture and frame alignment
+---------------------------------
+
+While the schedule is stopped (after a reset or BIST, once the histories are
+zeroed), a cycle with ``smp_valid`` and ``smp_frame`` both high aligns the
+schedule: that cycle is cycle 0 and its sample is x[0]. From then on a sample
+is expected in every sixth cycle. A frame marker with an expected sample in a
+round cycle that is a multiple of 72 is in phase; frames are any whole number
+of rounds long. The capture keeps the schedule whatever the port does:
+
+* an expected cycle without ``smp_valid`` enters a zero sample and sets
+  ``sample_missing``;
+* ``smp_valid`` in any other cycle is ignored and sets ``sample_extra``;
+* a marker out of phase is ignored (no realignment, no swap) and sets
+  ``frame_slip``.
+
+BIST
+----
+
+``bist_en`` is a mode input. While it is high the engines are stopped,
+``car_valid`` is low and the BIST port reaches each macro through its own
+BIST pins. The block holds every functional MEN, REN and WEN low from one
+cycle before the macros' BIST_EN rises until one cycle after it falls,
+because the macros allow no access in those cycles and their timing views
+give BIST_EN no arc. BIST writes a history macro through port A and reads it
+through port B. BIST destroys the histories and both coefficient sets, and
+the schedule starts again with zeroed histories and a new aligning marker.
+The port timing is in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Holds
+   * - ``clk_core``
+     - 7.2727 ns
+     - all but the register port front end, and the macros' CLK and BIST_CLK
+   * - ``clk_reg``
+     - 40 ns
+     - the register port front end
+
+The clocks are asynchronous. The only crossing is the register port's
+four-phase request and acknowledge, through two-flop synchronizers, with the
+request bundle and the response held stable while the other side samples
+them. Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer that ``scan_mode`` bypasses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk_core`` 7.2727 ns, ``clk_reg`` 40 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``shift``
+     - both 40 ns from the tester
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+Every flop is on one of eight scan chains, ``scan_in[i]`` to ``scan_out[i]``:
+chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``, so no chain mixes
+clocks. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+``scan_en``) stop the plan and scale registers between writes, and the
+engines while the schedule is stopped.
