@@ -11,36 +11,78 @@
     "rtl/dmx_rescale.sv",
     "rtl/dmx_shift.sv",
     "rtl/dmx_idft6.sv",
+    "rtl/dmx_e1_seq.sv",
     "rtl/dmx_idft4.sv",
     "rtl/dmx_e1.sv",
     "rtl/dmx_e4.sv",
     "rtl/dmx_capture.sv",
     "rtl/dmx_select.sv",
     "rtl/dmx_regport.sv",
+    "rtl/dmx_density.sv",
     "rtl/dmx_regs.sv",
     "rtl/dmx_bist.sv",
     "rtl/newent_dmx.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "newent_dmx_tb",
-    "files": ["tb/newent_dmx_tb.sv"],
+    "files": [
+      "tb/newent_dmx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dmx_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/newent_dmx.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_carrier_sample", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": ["Bit-level design of an on-board multicarrier demultiplexer"]}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/newent_dmx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_carrier_sample",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Bit-level design of an on-board multicarrier demultiplexer"
+    ]
+  }
 }
