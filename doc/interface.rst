@@ -470,6 +470,10 @@ Where requests meet
      - the flag stays set
    * - register writes during BIST
      - SCALE and PLAN of either set are written, COEF is refused
+   * - COEF write to the active set taken within two cycles of the aligning
+       marker
+     - may be lost without a flag, because E1's first coefficient read takes
+       the macro in that cycle; load coefficients before the stream starts
    * - BIST entered while running
      - the schedule stops, samples in flight are lost, ``car_valid`` is low
        from the second cycle after ``bist_en`` is first high
@@ -485,9 +489,9 @@ STATUS and FLAGS, the swap state), and after its release zeroes the histories
 for 256 cycles and waits for an aligning marker. Coefficient memories keep
 their contents. While the core is in reset the register port acknowledges no
 request: the request waits and is carried out after the core leaves reset.
-If a core reset cuts an access that the core has taken but the register
-domain has not yet seen acknowledged, the access is carried out again after
-the reset. The register it reaches was returned to its reset value by the
+If a core reset cuts an access that the core has taken but whose
+acknowledge the register domain's synchronizer has not yet captured, the
+access is carried out again after the reset. The register it reaches was returned to its reset value by the
 reset (or, for COEF, receives the same word again), so the result is that of
 one access.
 
@@ -497,6 +501,11 @@ registers. An access cut by a register reset is carried out once if the core
 had taken it before the request was withdrawn, and not at all otherwise; the
 master cannot tell which and must read the register back. After either reset
 ends, a request raised in the first cycle is carried out normally.
+
+Each reset must be held low for at least three ``clk_reg`` periods (120 ns),
+so that both domains see it; a shorter core reset can reload the read data
+while the register domain samples it. The crossing also assumes that
+``clk_core`` is faster than ``clk_reg``, as it is in both modes.
 
 BIST port
 ---------

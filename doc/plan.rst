@@ -232,8 +232,9 @@ nodes to what the data statistics reach. Here the inner nodes are kept exact
 and the single rounding point of each stage is its rescale, whose shift is
 chosen from histograms of the node before it. The model prints those
 histograms for the two scenarios of the paper (all narrow carriers, and two
-4Rs carriers with one Rs carrier), and the default shifts keep the clipping
-probability below 1e-4 in the second one.
+4Rs carriers with one Rs carrier) and the share of clipped values at each
+rescale. The second scenario gives 23,872 E3 values, so its result of no
+clipped value bounds the clipping probability there only to about 4e-5.
 
 Prototype filters
 ~~~~~~~~~~~~~~~~~
@@ -262,6 +263,41 @@ of the branch count).
      - 6 Rs
      - 0.75 Rs
      - 1.5 Rs
+
+With the Kaiser parameters below and a passband gain above 2 for h1 (so
+that its largest tap uses the top coefficient bit), the quantized defaults
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prototype
+     - Taps
+     - Kaiser beta
+     - Largest tap
+     - Passband gain
+     - Ripple
+     - Stopband
+   * - h1
+     - 72
+     - 9.3
+     - 1047
+     - 2.10
+     - 0.012 dB
+     - 59.8 dB
+   * - h2, h3
+     - 24
+     - 4.4
+     - 1084
+     - 1.50
+     - 0.064 dB
+     - 48.8 dB
+
+The h1 stopband is set by the 12-bit coefficients, not by the length: the
+five outermost taps at each end round to zero. The default scale fields are
+f1 = f2 = f3 = 11 (SCALE = 0xBBB, the reset value). With the input at 32 LSB
+rms, the model's histograms show no clipped value at any rescale for two
+4Rs carriers with one Rs carrier, and 3 in 574,464 at E2 for 18 Rs carriers.
 
 The coefficients are register contents, so a ground plan may load others.
 The model (``model/``) writes the defaults into ``tests/cases/``.
