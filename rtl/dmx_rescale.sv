@@ -15,10 +15,12 @@ module dmx_rescale #(
     input logic [4:0] amount
   );
     logic signed [Z_BITS:0] scaled;
+    logic signed [Z_BITS:0] short_shift;
     logic                   half;
     logic signed [Z_BITS:0] rounded;
-    scaled = (Z_BITS + 1)'(z) >>> amount;
-    half = (amount == 5'd0) ? 1'b0 : z[amount - 5'd1];
+    short_shift = (Z_BITS + 1)'(z) >>> (amount - 5'd1);
+    scaled = (amount == 5'd0) ? (Z_BITS + 1)'(z) : short_shift >>> 1;
+    half = (amount == 5'd0) ? 1'b0 : short_shift[0];
     rounded = scaled + (Z_BITS + 1)'(half);
     if (rounded > 127) begin
       return 8'sd127;
