@@ -343,12 +343,14 @@ Pipeline
      - t + 4
    * - E1 lane adder tree
      - t + 5 for the last read t of a branch
-   * - E1 transform, 3 stages
-     - 18m + 25 to 18m + 27
+   * - E1 transform, one bin every 3 cycles
+     - bin k held in 18m + 29 + 3k
    * - E2 or E3 transform, 2 stages
      - A + 5 and A + 6
-   * - serializer, rescale
+   * - E2 and E3 serializer, rescale
      - one cycle each
+   * - E1 rescale
+     - one cycle
 
 Here A is the last read cycle of an E2 or E3 vector.
 
@@ -362,10 +364,12 @@ of word n, and in cycle 6n + 3 into the high half of word n + 6.
 E1 vector m starts when x[3m] is held and reads in cycles 18m + 2 to 18m + 19.
 In read i (0 to 17) it works on branch p = 5 - (i div 3) and tap group c = i
 mod 3, so branch 0, which holds the newest sample, is read last (cycles 18m +
-17 to 18m + 19). Branch sums are held in cycle 18m + 25 - 3p, the transform
-output in cycle 18m + 28, bin k passes the serializer in cycle 18m + 28 + 3k
-and the rescale in cycle 18m + 29 + 3k, and the rescaled sample is held in
-cycle T = 18m + 30 + 3k. A swap flips the set tag only at a round boundary, so
+17 to 18m + 19). Branch sums are held in cycle 18m + 25 - 3p. The transform
+then works on one bin at a time: it keeps its own copy of the six sums, adds
+the pairs (p, p + 3) in one stage, and accumulates a bin in three cycles, so
+bin k is held in cycle 18m + 29 + 3k, where it also serves as the serializer.
+The rescale runs in the same cycle, and the rescaled sample is held in cycle
+T = 18m + 30 + 3k. A swap flips the set tag only at a round boundary, so
 the tag of x[3m], known when the vector starts, is the tag of its newest
 sample.
 

@@ -60,9 +60,15 @@ module dmx_e1 (
   logic [7:0] coef_addr1;
   logic       lane_first;
   logic       lane_set;
-  logic [5:1] bank_load;
-  logic       transform_odd;
-  logic       transform_load;
+  logic       upper_shift;
+  logic       lower_shift;
+  logic       copy_load;
+  logic       pair_subtract;
+  logic       term_first;
+  logic       term_twice;
+  logic       term_negative;
+  logic       cross_on;
+  logic       cross_negative;
   logic [2:0] bin;
 
   dmx_e1_seq u_seq (
@@ -91,9 +97,15 @@ module dmx_e1 (
     .coef_addr1(coef_addr1),
     .lane_first(lane_first),
     .lane_set(lane_set),
-    .bank_load(bank_load),
-    .transform_odd(transform_odd),
-    .transform_load(transform_load),
+    .upper_shift(upper_shift),
+    .lower_shift(lower_shift),
+    .copy_load(copy_load),
+    .pair_subtract(pair_subtract),
+    .term_first(term_first),
+    .term_twice(term_twice),
+    .term_negative(term_negative),
+    .cross_on(cross_on),
+    .cross_negative(cross_negative),
     .bin(bin),
     .y_strobe(y_strobe),
     .y_tag(y_tag),
@@ -246,85 +258,58 @@ module dmx_e1 (
     sum_q <= E1_SUM_BITS'(acc_q[0]) + E1_SUM_BITS'(acc_q[1]) + E1_SUM_BITS'(acc_q[2]) + E1_SUM_BITS'(acc_q[3]);
   end
 
-  // branch sums by transform input
-  logic signed [E1_SUM_BITS-1:0] bank_i [1:5];
-  logic signed [E1_SUM_BITS-1:0] bank_q [1:5];
+  // branch sums 5 to 3 and 2 to 1, oldest at the end of each chain
+  logic signed [E1_SUM_BITS-1:0] upper_i [3];
+  logic signed [E1_SUM_BITS-1:0] upper_q [3];
+  logic signed [E1_SUM_BITS-1:0] lower_i [2];
+  logic signed [E1_SUM_BITS-1:0] lower_q [2];
 
   always_ff @(posedge datapath_clk) begin
-    for (int j = 1; j <= 5; j++) begin
-      if (bank_load[j]) begin
-        bank_i[j] <= sum_i;
-        bank_q[j] <= sum_q;
-      end
+    if (upper_shift) begin
+      upper_i[0] <= sum_i;
+      upper_q[0] <= sum_q;
+      upper_i[1] <= upper_i[0];
+      upper_q[1] <= upper_q[0];
+      upper_i[2] <= upper_i[1];
+      upper_q[2] <= upper_q[1];
+    end
+    if (lower_shift) begin
+      lower_i[0] <= sum_i;
+      lower_q[0] <= sum_q;
+      lower_i[1] <= lower_i[0];
+      lower_q[1] <= lower_q[0];
     end
   end
 
-  // Branch 0 comes straight from the sum register in the transform's first
-  // cycle. It meets branch 3 from the bank at input 0 or 3.
-  logic signed [E1_SUM_BITS-1:0] v_i [6];
-  logic signed [E1_SUM_BITS-1:0] v_q [6];
-
-  assign v_i[0] = transform_odd ? bank_i[3] : sum_i;
-  assign v_q[0] = transform_odd ? bank_q[3] : sum_q;
-  assign v_i[3] = transform_odd ? sum_i : bank_i[3];
-  assign v_q[3] = transform_odd ? sum_q : bank_q[3];
-  assign v_i[1] = bank_i[1];
-  assign v_q[1] = bank_q[1];
-  assign v_i[2] = bank_i[2];
-  assign v_q[2] = bank_q[2];
-  assign v_i[4] = bank_i[4];
-  assign v_q[4] = bank_q[4];
-  assign v_i[5] = bank_i[5];
-  assign v_q[5] = bank_q[5];
-
-  // transform
-  logic signed [E1_Z_BITS-1:0] z_i [6];
-  logic signed [E1_Z_BITS-1:0] z_q [6];
+  // transform, one bin every three cycles
+  logic signed [E1_Z_BITS-1:0] z_i;
+  logic signed [E1_Z_BITS-1:0] z_q;
 
   dmx_idft6 #(
     .IN_BITS(E1_SUM_BITS),
     .OUT_BITS(E1_Z_BITS)
   ) u_idft (
     .clk(datapath_clk),
-    .load(transform_load),
-    .v_i(v_i),
-    .v_q(v_q),
+    .load(copy_load),
+    .low_i(lower_i[1]),
+    .low_q(lower_q[1]),
+    .high_i(upper_i[2]),
+    .high_q(upper_q[2]),
+    .subtract(pair_subtract),
+    .first(term_first),
+    .twice(term_twice),
+    .negative(term_negative),
+    .cross_on(cross_on),
+    .cross_negative(cross_negative),
     .z_i(z_i),
     .z_q(z_q)
   );
 
-  // serializer and rescale
-  logic signed [E1_Z_BITS-1:0] serial_i;
-  logic signed [E1_Z_BITS-1:0] serial_q;
-  logic [3:0]                  serial_shift;
+  // The transform's accumulator serves as the serializer register. It holds a
+  // bin for one cycle only, so y_i and y_q are valid in the strobe cycle alone.
+  logic [3:0] serial_shift;
 
   always_ff @(posedge datapath_clk) begin
-    case (bin)
-      3'd0: begin
-        serial_i <= z_i[0];
-        serial_q <= z_q[0];
-      end
-      3'd1: begin
-        serial_i <= z_i[1];
-        serial_q <= z_q[1];
-      end
-      3'd2: begin
-        serial_i <= z_i[2];
-        serial_q <= z_q[2];
-      end
-      3'd3: begin
-        serial_i <= z_i[3];
-        serial_q <= z_q[3];
-      end
-      3'd4: begin
-        serial_i <= z_i[4];
-        serial_q <= z_q[4];
-      end
-      default: begin
-        serial_i <= z_i[5];
-        serial_q <= z_q[5];
-      end
-    endcase
     serial_shift <= y_tag ? shift1 : shift0;
   end
 
@@ -333,8 +318,8 @@ module dmx_e1 (
     .BASE(10)
   ) u_rescale (
     .clk(datapath_clk),
-    .z_i(serial_i),
-    .z_q(serial_q),
+    .z_i(z_i),
+    .z_q(z_q),
     .shift(serial_shift),
     .y_i(y_i),
     .y_q(y_q)

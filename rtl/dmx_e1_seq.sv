@@ -24,9 +24,15 @@ module dmx_e1_seq (
   output logic [7:0] coef_addr1,
   output logic       lane_first,
   output logic       lane_set,
-  output logic [5:1] bank_load,
-  output logic       transform_odd,
-  output logic       transform_load,
+  output logic       upper_shift,
+  output logic       lower_shift,
+  output logic       copy_load,
+  output logic       pair_subtract,
+  output logic       term_first,
+  output logic       term_twice,
+  output logic       term_negative,
+  output logic       cross_on,
+  output logic       cross_negative,
   output logic [2:0] bin,
   output logic       y_strobe,
   output logic       y_tag,
@@ -163,7 +169,7 @@ module dmx_e1_seq (
   // Vectors start every 18 cycles, and each lives for 44, so three are in
   // flight. The read stage holds a vector from its start to its last read,
   // the sum stage for the next 18 cycles, and the output stage from its
-  // transform load to the next one.
+  // output load to the next one.
   logic       vector_valid;
   logic       vector_odd;
   logic       vector_first;
@@ -200,33 +206,86 @@ module dmx_e1_seq (
 
   // cycle within the vector period, 0 in the start cycle
   logic [4:0] slot;
+  logic [4:0] slot_next;
+
+  assign slot_next = start ? 5'd1 : (slot == 5'd17) ? 5'd0 : slot + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 5'd0;
-    end else if (start) begin
-      slot <= 5'd1;
     end else begin
-      slot <= (slot == 5'd17) ? 5'd0 : slot + 5'd1;
+      slot <= slot_next;
     end
   end
 
-  // Branch sums 5 to 1 arrive in slots 9, 12, 15, 0 and 3, the last one after
-  // the next vector has started. Odd vectors steer branch p to transform input
-  // p + 3. Branch 3 always goes to bank entry 3, which feeds input 0 or 3.
-  assign bank_load[5] = ((slot == 5'd9) & ~vector_odd) | ((slot == 5'd0) & vector_odd);
-  assign bank_load[2] = ((slot == 5'd9) & vector_odd) | ((slot == 5'd0) & ~vector_odd);
-  assign bank_load[4] = ((slot == 5'd12) & ~vector_odd) | ((slot == 5'd3) & sum_odd);
-  assign bank_load[1] = ((slot == 5'd12) & vector_odd) | ((slot == 5'd3) & ~sum_odd);
-  assign bank_load[3] = slot == 5'd15;
-  assign transform_odd = sum_odd;
-  assign transform_load = (slot == 5'd8) & sum_valid;
+  // Branch sums 5 to 3 enter the upper chain in slots 9, 12 and 15, and 2 and
+  // 1 the lower chain in slots 0 and 3. Both chains then shift out the pairs
+  // (2, 5), (1, 4) and (0, 3) in slots 6 to 8, the last one as branch 0 leaves
+  // the sum register, and the transform copies them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_shift <= 1'b0;
+      lower_shift <= 1'b0;
+      copy_load <= 1'b0;
+    end else begin
+      upper_shift <= (slot_next == 5'd6) | (slot_next == 5'd7) | (slot_next == 5'd9) | (slot_next == 5'd12) | (slot_next == 5'd15);
+      lower_shift <= (slot_next == 5'd0) | (slot_next == 5'd3) | (slot_next == 5'd6) | (slot_next == 5'd7);
+      copy_load <= (slot_next == 5'd6) | (slot_next == 5'd7) | (slot_next == 5'd8);
+    end
+  end
+
+  // pair reads of bin k in slots 6 + 3k to 8 + 3k, mod 18
+  function automatic logic [2:0] read_bin(input logic [4:0] s);
+    return 3'(((s + 5'd12) % 5'd18) / 5'd3);
+  endfunction
+
+  function automatic logic [1:0] read_pair(input logic [4:0] s);
+    return 2'd2 - 2'(s % 5'd3);
+  endfunction
+
+  // An odd vector feeds branch p to input p + 3, and because W(q + 3) = -W(q)
+  // that negates its odd bins and nothing else. The parity is taken before
+  // the first pair read and held for all 18.
+  logic       transform_odd;
+  logic [2:0] next_bin;
+  logic [2:0] bin_read;
+  logic       odd_negate;
+  logic [2:0] q;
+
+  assign next_bin = read_bin(slot_next);
+  assign bin_read = read_bin(slot);
+  assign odd_negate = bin_read[0] & transform_odd;
+  assign q = 3'((6'(bin_read) * 6'(read_pair(slot))) % 6'd6);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transform_odd <= 1'b0;
+      pair_subtract <= 1'b0;
+      term_first <= 1'b0;
+      term_twice <= 1'b0;
+      term_negative <= 1'b0;
+      cross_on <= 1'b0;
+      cross_negative <= 1'b0;
+    end else begin
+      if (slot == 5'd5) begin
+        transform_odd <= sum_odd;
+      end
+      pair_subtract <= (next_bin == 3'd1) | (next_bin == 3'd3) | (next_bin == 3'd5);
+      term_first <= read_pair(slot) == 2'd2;
+      term_twice <= (q == 3'd0) | (q == 3'd3);
+      term_negative <= ((q == 3'd2) | (q == 3'd3) | (q == 3'd4)) ^ odd_negate;
+      cross_on <= (q != 3'd0) & (q != 3'd3);
+      cross_negative <= ((q == 3'd4) | (q == 3'd5)) ^ odd_negate;
+    end
+  end
 
   // serializer and output strobes
+  logic output_load;
   logic bin_step;
   logic strobe_slot;
   logic strobe;
 
+  assign output_load = (slot == 5'd8) & sum_valid;
   assign bin_step = (slot == 5'd11) | (slot == 5'd14) | (slot == 5'd17) | (slot == 5'd2) | (slot == 5'd5);
   assign strobe_slot = (slot == 5'd10) | (slot == 5'd13) | (slot == 5'd16) | (slot == 5'd1) | (slot == 5'd4) | (slot == 5'd7);
 
@@ -242,7 +301,7 @@ module dmx_e1_seq (
       bin <= 3'd0;
       strobe <= 1'b0;
     end else begin
-      if (transform_load) begin
+      if (output_load) begin
         out_valid <= 1'b1;
         y_tag <= sum_tag;
         y_index <= sum_first ? 8'd0 : y_index + 8'd1;
