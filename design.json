@@ -59,7 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap",
+      "+test=tones",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=saturate",
+      "+test=framing",
+      "+test=pending",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -349,9 +349,9 @@ seen low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 
 Every access is carried out in the core domain, once, in the ``clk_core``
 cycle in which the synchronized request is first seen (the take cycle). A
-read returns the register as it was in that cycle. An access takes about 2 to
-3 ``clk_reg`` cycles and 2 ``clk_core`` cycles each way for the
-synchronizers.
+read returns the register as it was in that cycle. From the request to the
+acknowledge an access takes about five ``clk_reg`` cycles, most of it in
+the two synchronizers.
 
 Register map
 ~~~~~~~~~~~~
@@ -434,7 +434,8 @@ refused during BIST, because the macros then listen only to their BIST pins.
 An arm is accepted when the schedule runs, no swap is pending and the other
 set's DENSITY is at most 18. It sets ``armed`` and ``swap_pending``. An arm
 while a swap is pending or the schedule is stopped sets ``arm_refused``, and
-one over 18 sets ``plan_refused``. In both cases nothing else changes.
+one over 18 sets ``plan_refused`` (an arm that is both sets only
+``arm_refused``). In both cases nothing else changes.
 
 A frame marker counts in the cycle after it is at ``smp_*``, when the
 block has registered it. The first in-phase frame marker that counts after
@@ -477,8 +478,14 @@ Where requests meet
    * - BIST entered while running
      - the schedule stops, samples in flight are lost, ``car_valid`` is low
        from the second cycle after ``bist_en`` is first high
-   * - a frame marker while the block is not ready
+      * - a frame marker while the block is not ready
      - ignored, no flag
+   * - samples while the schedule is stopped
+     - ignored, no flag; flags are raised only while ``running`` is high,
+       which includes the first cycle after ``bist_en`` rises
+   * - BIST and the sets
+     - ``active_set``, both sets' plans and scales and the swap state are
+       kept; ``ready`` is low until the histories are zeroed after BIST
 
 Resets
 ~~~~~~
@@ -489,11 +496,14 @@ STATUS and FLAGS, the swap state), and after its release zeroes the histories
 for 256 cycles and waits for an aligning marker. Coefficient memories keep
 their contents. While the core is in reset the register port acknowledges no
 request: the request waits and is carried out after the core leaves reset.
-If a core reset cuts an access that the core has taken but whose
-acknowledge the register domain's synchronizer has not yet captured, the
-access is carried out again after the reset. The register it reaches was returned to its reset value by the
-reset (or, for COEF, receives the same word again), so the result is that of
-one access.
+A core reset that cuts an access after its take cycle finds it carried
+out already. If the register domain's synchronizer has not yet captured the
+acknowledge, the access is carried out again after the reset, so a write
+leaves the written value and a read returns the value after the reset.
+Otherwise the access is complete: the reset then returns the written
+register to its reset value (COEF keeps the word), and a read returns the
+value before the reset. The master cannot tell the two apart and must
+expect either outcome.
 
 A register reset (``rst_reg_n`` low) returns the front end to idle and clears
 ``reg_ack`` and ``reg_rdata``. The core keeps running and keeps its

@@ -133,8 +133,8 @@ module dmx_capture (
   assign sample_extra = running_held && !expected && port_valid;
 
   // invariants
-  assert property (@(posedge clk) align |-> waiting);
-  assert property (@(posedge clk) !(sweep_active && running));
-  assert property (@(posedge clk) sample_count < 4'd12 && slot < 3'd6);
+  assert property (@(posedge clk) disable iff (!rst_n) align |-> waiting);
+  assert property (@(posedge clk) disable iff (!rst_n) !(sweep_active && running));
+  assert property (@(posedge clk) disable iff (!rst_n) sample_count < 4'd12 && slot < 3'd6);
 
 endmodule

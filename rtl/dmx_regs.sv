@@ -205,11 +205,13 @@ module dmx_regs (
   end
 
   // plan and scale of set 0
+  // The gate also opens during reset, so that a simulation that starts inside the reset resets these
+  // registers on clock edges too.
   logic set0_clk;
 
   dmx_clock_gate u_set0_gate (
     .clk(clk),
-    .enable(scale_write[0] | plan_write[0]),
+    .enable(scale_write[0] | plan_write[0] | ~rst_n),
     .test_en(test_en),
     .gated_clk(set0_clk)
   );
@@ -242,7 +244,7 @@ module dmx_regs (
 
   dmx_clock_gate u_set1_gate (
     .clk(clk),
-    .enable(scale_write[1] | plan_write[1]),
+    .enable(scale_write[1] | plan_write[1] | ~rst_n),
     .test_en(test_en),
     .gated_clk(set1_clk)
   );
