@@ -1,0 +1,39 @@
+SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+SIM_DIR := build/tb/sim
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 7.2727
+SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SIM_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/models/sg13g2_slgcp_1.v
+SIM_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM := poppy sim -f $(SIM_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
+  --threads 2 --cache $(SIM_DIR)/cache
+
+.PHONY: sim sim-xcheck
+
+$(SIM_DIR)/files.f: design.json
+	mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $@
+
+# every run of the bench, named as design.json lists them
+sim: $(SIM_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  $(SIM) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict} ($$log)"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
+
+# a short run in four states, in which car_valid and reg_ack must be known once the resets have acted
+sim-xcheck: $(SIM_DIR)/files.f
+	$(SIM) +test=workload +samples=240 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
+	tail -1 $(SIM_DIR)/xcheck.log | grep -qx 'BENCH PASS'
+	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/xcheck.log
