@@ -7,7 +7,7 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 }
 read_def $::env(DEF)
 
-# cells and macros under the TopMetal1 straps, without names, tracks, pin markers and lower wiring
+# cells and macros alone, without names, tracks, pin markers, wiring or the supply straps
 save_image -width 800 \
   -display_option {Tracks/Pref false} \
   -display_option {Shape\ Types/Pins false} \
@@ -22,4 +22,5 @@ save_image -width 800 \
   -display_option {Layers/Via3 false} \
   -display_option {Layers/Via4 false} \
   -display_option {Layers/TopVia1 false} \
+  -display_option {Layers/TopMetal1 false} \
   $::env(PNG)
