@@ -12,7 +12,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place early picture check-floorplan clean
+.PHONY: floorplan place early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -37,6 +37,10 @@ early: $(BUILD)/place/$(DESIGN).def
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
 	  --chains $(BUILD)/place/$(DESIGN).chains
+
+# every check that CI runs, in order
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD) build/signoff

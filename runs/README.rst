@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit
+named, with the figures as the run's own reports give them. Slack is at the
+slow corner (1.08 V, 125 C) with 5 % derates and the constraints'
+uncertainties, on ideal clocks before the clock tree. Overflow is the number
+of global-routing cell edges over capacity in the placement stage's
+congestion estimate. Records of the runs that decided something are beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Logic cells
+     - Core (um)
+   * - synth-1
+     - 1c9fe4d
+     - synthesis
+     - +0.10 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 38,119
+     - 
+   * - place-1
+     - 1c9fe4d
+     - detailed placement
+     - -0.044
+     - -0.088
+     - -0.737
+     - 0
+     - not run
+     - 38,119
+     - 2652.48 x 1323.00
+   * - synth-2
+     - bc0b491
+     - synthesis
+     - +0.10 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 32,468
+     - 
+   * - place-2
+     - bc0b491
+     - detailed placement
+     - -0.013
+     - -0.025
+     - -0.624
+     - 1
+     - not run
+     - 32,468
+     - 2583.84 x 1288.98
+
+Records:
+
+* ``first-synthesis.rst``: size at four lanes, and the lane count.
+* ``first-placement.rst``: the floorplan and the first placed timing.
+* ``shared-transform.rst``: the E1 transform computing one bin at a time.

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Runs each step of the continuous-integration check, counts the steps that
+# pass and fail, and fails when any step fails or cannot run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAILED"
+  fi
+}
+
+regenerate_cases() {
+  rm -rf build/ci/cases
+  mkdir -p build/ci
+  CASES=build/ci/cases python3 model/make_cases.py > build/ci/make_cases.log && diff -r build/ci/cases tests/cases
+}
+
+step model python3 model/check_model.py
+step cases regenerate_cases
+step sign-off-function signoff run signoff/newent_dmx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+step placement make place
+step floorplan-targets make check-floorplan
+step equivalence make eqcheck EQCHECK_NETLIST=build/newent_dmx/place/newent_dmx.v
+step early-sign-off make early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
