@@ -522,6 +522,69 @@ through port B. BIST destroys the histories and both coefficient sets, and
 the schedule starts again with zeroed histories and a new aligning marker.
 The port timing is in the interface specification.
 
+Floorplan
+---------
+
+The outline is 2:1 with the long side west to east, sized for 46 %
+utilization of standard cells and macros over the core. At the first
+synthesis with the shared E1 transform (32,468 logic cells, 532,837 um2) and
+the twelve macros (1,002,699 um2), the core is 1,535,536 / 0.46 =
+3,338,000 um2, which on the 3.78 um rows gives 2583.84 by 1288.98 um. The die
+adds a margin of 10.08 um on each side, 2604.00 by 1312.08 um. The outline
+freezes with the RTL.
+
+Each engine owns a column of 861.28 um, one third of the core. From north to
+south a column holds its history macro 0 (pins facing south), band N, its
+history macro 1 (mirrored, pins facing north), its coefficient macro of set 0
+(pins facing south), band S and its coefficient macro of set 1 (mirrored,
+pins facing north). Every macro therefore faces a logic band, and the
+history pair and the lanes that read it share band N. The channels between
+columns are 158.45 um between history macros and 264.80 um between
+coefficient macros, and carry the north-south wiring: the coefficient words
+up to the lanes, BIST and the register port.
+
+The 764.85 um between the macro rows are split 64 to 36 between band N
+(486.73 um: lanes, transforms, rescale and output selection) and band S
+(278.12 um: coefficient capture, registers and BIST). The middle stack
+(history 1 against coefficient set 0) leaves 7.56 um. Macros have halos of
+10.08 um to the sides and two rows (7.56 um) above and below, and the
+channels beside the middle stack carry a placement blockage that admits at
+most 30 % cells, so that their routing is not filled with logic.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and place
+   * - west
+     - ``smp_*``, ``clk_core``, ``rst_core_n``
+     - Metal3, within band N
+   * - east
+     - ``car_*``
+     - Metal3, within band N
+   * - north
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - Metal4, over the E2 to E3 history channel
+   * - south
+     - ``bist_*``
+     - Metal4, below the E1 to E2 coefficient channel
+   * - south
+     - ``scan_*``
+     - Metal4, below the E2 to E3 coefficient channel
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails on every row
+(0.44 um), Metal5 stripes of 2.0 um running west to east at a pitch of 37.8 um
+(ten rows, so that each stripe lies over a rail of its own net) across the
+rows and over the macros, where they join the macros' Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!), and TopMetal1 straps of 4.0 um running north to
+south at a pitch of 75.6 um. The straps are the block's supply pins.
+TopMetal2 is left to the chip. The static IR drop is judged by the sign-off
+command at the workload's power.
+
 Clocks, resets and modes
 ------------------------
 
