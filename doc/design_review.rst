@@ -3,9 +3,11 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work began, by readers who had no part in it, each hunting one kind of fault
-with a concrete failing case. The table keeps each finding, the fix that the
-plan and this specification carry, and the testbench run or layout run that
-covers it. Runs named ``test=...`` are runs of the top-level testbench;
+with a concrete failing case (DR-1 to DR-12). The specification and interface
+specification that turned the plan into exact rules were reviewed the same
+way once written (DR-13 to DR-26). The table keeps each finding, the fix that
+the plan and the specifications carry, and the testbench run or layout run
+that covers it. Runs named ``test=...`` are runs of the top-level testbench;
 records under ``runs/`` are layout and synthesis runs.
 
 .. list-table::
@@ -99,3 +101,93 @@ records under ``runs/`` are layout and synthesis runs.
      - minor
      - Estimates raised; the BIST input stage is shared by each band.
      - first synthesis record in ``runs/``
+   * - DR-13
+     - Plans written while the schedule is stopped never met the density
+       check: a 42-channel active plan made ``car_valid`` high in all 72
+       cycles of a round after alignment.
+     - serious
+     - An aligning marker is ignored, and ``plan_refused`` set, while the
+       active set's DENSITY is over 18.
+     - ``test=pending``
+   * - DR-14
+     - A COEF write taken in the cycle of the aligning marker reached E1's
+       coefficient macro in the cycle of its first read and was lost without a
+       flag; writes taken at the edges of ``bist_en`` met the macros in
+       cycles that the datasheet forbids.
+     - serious
+     - The marker is ignored while a COEF write is on its way to a macro;
+       COEF writes whose take falls in the BIST window are refused and set
+       ``write_refused``.
+     - ``test=pending``, ``test=bist``
+   * - DR-15
+     - A swap pending when BIST began stayed pending after it, so every
+       later arm and standby write was refused until a core reset.
+     - serious
+     - BIST and the restart command cancel a swap and keep ``active_set``.
+     - ``test=bist``
+   * - DR-16
+     - A row of the table of requests that meet was indented wrongly, so the
+       whole table was lost from the built document.
+     - minor
+     - Row fixed; the documents are parsed without a warning.
+     - document build
+   * - DR-17
+     - Flags were said to rise only while the schedule runs, which
+       contradicted ``arm_refused`` and ``write_refused`` while stopped.
+     - minor
+     - The rule is limited to the three sample flags.
+     - ``test=framing``, ``test=pending``
+   * - DR-18
+     - ``car_valid`` during BIST was stated two ways.
+     - minor
+     - One rule: low from the second cycle after ``bist_en`` rises.
+     - ``test=bist``
+   * - DR-19
+     - The end of ``swap_pending`` had two values (cycle 61 or 63 after the
+       marker).
+     - minor
+     - Low from cycle 63 after the marker, stated once.
+     - ``test=swap``
+   * - DR-20
+     - The frequency shift is a second rounding and saturation point, which
+       the wordlength section denied.
+     - minor
+     - Stated as such; the shift keeps round half up, as the later rounding
+       change concerns the rescales.
+     - model, every run
+   * - DR-21
+     - With the default h1 the five newest taps are zero, so "the newest
+       contributing sample" would move every latency by 30 cycles.
+     - minor
+     - Latency is counted from the window's tap-0 sample.
+     - every run
+   * - DR-22
+     - A minimum-width core reset right after the acknowledge was captured
+       seemed to let the core take the request again.
+     - minor
+     - The register domain withdraws the request within 80 ns of the
+       capture, inside the 120 ns minimum reset; stated.
+     - ``test=reset_core``
+   * - DR-23
+     - After the upstream frame timing moved, only a reset or BIST could
+       realign, and both lose configuration.
+     - minor
+     - A restart command stops the schedule, zeroes the histories and waits
+       for a new marker, keeping plans, scales and coefficients.
+     - ``test=framing``
+   * - DR-24
+     - "``clk_core`` faster than ``clk_reg`` in both modes" is false in the
+       shift mode.
+     - minor
+     - Limited to the functional mode.
+     - none needed
+   * - DR-25
+     - The die height did not follow from the core and the stated margin.
+     - minor
+     - Margins stated as laid out (11.5 um north and south).
+     - ``runs/first-placement.rst``
+   * - DR-26
+     - No clipped value in 23,872 was read as a probability of 4e-5.
+     - minor
+     - Bound corrected to 1.3e-4 at 95 % confidence.
+     - model histograms

@@ -174,11 +174,20 @@ In the functional mode ``scan_en`` and ``scan_mode`` are held low.
 Samples
 -------
 
-Samples arrive at ``smp_*`` in one cycle of every six, and the first cycle
-with ``smp_valid`` and ``smp_frame`` high after the block is ready aligns the
-schedule (the specification, Input capture and frame alignment). Sample x[n]
-after alignment is expected in cycle 6n. A missing sample counts as zero, and
-an extra one is ignored; both set a flag.
+Samples arrive at ``smp_*`` in one cycle of every six. The block is ready (STATUS ``ready``) at most 262 cycles after ``rst_core_n``
+rises, after the first cycle in which ``bist_en`` is low again, or after the
+take of a restart command, once its histories are zeroed.
+The first cycle with ``smp_valid`` and ``smp_frame`` high while it is ready
+aligns the schedule (the specification, Input capture and frame alignment),
+unless one of two holds applies: a marker is ignored, and ``plan_refused`` is
+set, while the active set's DENSITY is over 18, and a marker is ignored without a flag while a COEF write is on its way to a
+macro (a marker at ``smp_*`` in the cycle before the write's take or in the
+take cycle, since a marker counts in the cycle after it is at the port). That cycle is cycle 0, ``running`` is high from cycle 1,
+and sample x[n] is expected in cycle 6n. A missing sample counts as zero and
+sets ``sample_missing``. ``smp_valid`` in any other cycle is ignored and sets
+``sample_extra``, and ``smp_frame`` in that cycle is ignored with it.
+``smp_frame`` with ``smp_valid`` low is ignored. These three flags are raised
+only while ``running`` is high.
 
 Carriers
 --------
@@ -191,8 +200,9 @@ round of 72 cycles, one carrier sample every 4 cycles on average, and each
 carrier has at most one sample in 18 cycles.
 
 Processing latency is counted from the cycle in which the newest input sample
-that contributes to a carrier sample is at ``smp_*`` to the cycle in which
-that carrier sample is at ``car_*``. It is fixed for each channel, whatever
+in a carrier sample's filter window is at ``smp_*`` (the sample at tap 0,
+whatever its coefficient) to the cycle in which that carrier sample is at
+``car_*``. It is fixed for each channel, whatever
 the plan or the data. The newest input sample of output number i of a channel
 (counted from 0 after alignment) is x[3V + 2] where
 
@@ -382,7 +392,7 @@ writes, as do read-only registers. Reserved bits read zero.
      - COMMAND
      - W
      - 
-     - bit 0 arm, bit 1 disarm; reads zero
+     - bit 0 arm, bit 1 disarm, bit 2 restart; reads zero
    * - 0x003
      - FLAGS
      - R, write 1 to clear
@@ -416,20 +426,24 @@ writes, as do read-only registers. Reserved bits read zero.
      - bits 11:0 coefficient h[n]; taps 0 to 71 for E1, 0 to 23 for E2 and
        E3; reads zero
 
-STATUS bits: ``running`` is high from the aligning marker until a core reset
-or BIST; ``ready`` is high while the block waits for an aligning marker;
+STATUS bits: ``running`` is high from the aligning marker until a core reset,
+BIST or a restart; ``ready`` is high while the block waits for an aligning marker;
 ``active_set`` is the set tag given to incoming samples; ``armed`` is high
 from an accepted arm until the flip; ``swap_pending`` is high from an
-accepted arm until the last sample of the old set has left ``car_*``.
+accepted arm to the end of the swap (see below); ``bist`` is high from the
+cycle after ``bist_en`` is first high to the cycle after it is last high.
 
 Sets and swap
 ~~~~~~~~~~~~~
 
 While the schedule is stopped (``running`` low), the register port may write
 both sets. While it runs, a write to SCALE, PLAN or COEF of set s is carried
-out only if s is not the active set and no swap is pending. Otherwise it is
-refused: nothing changes and ``write_refused`` is set. COEF writes are also
-refused during BIST, because the macros then listen only to their BIST pins.
+out only if s is not the active set and no swap is pending. Otherwise it is refused: nothing changes and ``write_refused`` is set. A
+COEF write reaches its macro two cycles after its take, and the macros allow
+no functional access from one cycle before BIST_EN rises to one cycle after
+it falls. A COEF write whose take falls between the cycle in which
+``bist_en`` is first high at the port and the cycle after it is last high is
+therefore refused too, and sets ``write_refused``.
 
 An arm is accepted when the schedule runs, no swap is pending and the other
 set's DENSITY is at most 18. It sets ``armed`` and ``swap_pending``. An arm
@@ -440,13 +454,23 @@ one over 18 sets ``plan_refused`` (an arm that is both sets only
 A frame marker counts in the cycle after it is at ``smp_*``, when the
 block has registered it. The first in-phase frame marker that counts after
 the take cycle of an accepted arm flips
-``active_set`` for its own sample and clears ``armed``. ``swap_pending``
-clears 63 cycles after the marker, when the first E3 sample of the new set is
-at ``car_*``; by then every sample of the old set has left.
+``active_set`` for its own sample and clears ``armed``. ``swap_pending`` is low from cycle 63 after the marker, the cycle in which
+the first E3 sample of the new set is at ``car_*``; the last sample of the
+old set left in cycle 60. An access taken in cycle 63 sees the swap ended.
 
 A disarm while ``armed`` is high cancels the swap: ``armed`` and
-``swap_pending`` clear. A disarm at any other time does nothing. When arm and
-disarm are written together, only the disarm is performed.
+``swap_pending`` clear. A disarm at any other time does nothing. When arm and disarm are written together, only the disarm is performed.
+
+BIST and the restart command cancel a swap: ``armed`` and ``swap_pending``
+read zero from the second cycle after ``bist_en`` is first high, or after the
+take of the restart, and ``active_set`` keeps its value. A restart stops the schedule as
+BIST does, without touching the memories: samples in flight are lost,
+carrier samples due at ``car_*`` up to the second cycle after the take of the
+restart are still presented, ``car_valid`` is low from the third cycle, the
+histories are zeroed, and the block waits for an aligning marker with its
+plans, scales and coefficients kept. It serves to realign after the frame
+timing upstream has moved. When the restart bit is written, arm and disarm
+are ignored.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -471,21 +495,23 @@ Where requests meet
      - the flag stays set
    * - register writes during BIST
      - SCALE and PLAN of either set are written, COEF is refused
-   * - COEF write to the active set taken within two cycles of the aligning
-       marker
-     - may be lost without a flag, because E1's first coefficient read takes
-       the macro in that cycle; load coefficients before the stream starts
+   * - COEF write and an aligning marker
+     - the marker is ignored while the write is on its way to the macro, and
+       a later marker aligns
    * - BIST entered while running
      - the schedule stops, samples in flight are lost, ``car_valid`` is low
        from the second cycle after ``bist_en`` is first high
-      * - a frame marker while the block is not ready
+   * - a frame marker while the block is not ready
      - ignored, no flag
    * - samples while the schedule is stopped
-     - ignored, no flag; flags are raised only while ``running`` is high,
-       which includes the first cycle after ``bist_en`` rises
+     - ignored, no flag; the sample flags are raised only while ``running``
+       is high, which includes the first cycle after ``bist_en`` rises
    * - BIST and the sets
-     - ``active_set``, both sets' plans and scales and the swap state are
-       kept; ``ready`` is low until the histories are zeroed after BIST
+     - ``active_set`` and both sets' plans and scales are kept, the swap is
+       cancelled; ``ready`` is low until the histories are zeroed after BIST
+   * - a core reset while ``bist_en`` is high
+     - the BIST mode ends with the reset and starts again after it, as on a
+       rising ``bist_en``; accesses during the reset are ignored
 
 Resets
 ~~~~~~
@@ -502,8 +528,11 @@ acknowledge, the access is carried out again after the reset, so a write
 leaves the written value and a read returns the value after the reset.
 Otherwise the access is complete: the reset then returns the written
 register to its reset value (COEF keeps the word), and a read returns the
-value before the reset. The master cannot tell the two apart and must
-expect either outcome.
+value before the reset. The master cannot tell the two apart and must expect either outcome. The
+register domain withdraws its request two ``clk_reg`` edges after its
+synchronizer captures the acknowledge, within 80 ns, so a core reset of the
+minimum width ends after the withdrawn request has reached the core, and a
+completed access is never carried out a second time.
 
 A register reset (``rst_reg_n`` low) returns the front end to idle and clears
 ``reg_ack`` and ``reg_rdata``. The core keeps running and keeps its
@@ -515,7 +544,8 @@ ends, a request raised in the first cycle is carried out normally.
 Each reset must be held low for at least three ``clk_reg`` periods (120 ns),
 so that both domains see it; a shorter core reset can reload the read data
 while the register domain samples it. The crossing also assumes that
-``clk_core`` is faster than ``clk_reg``, as it is in both modes.
+``clk_core`` is faster than ``clk_reg``, as it is in the functional mode
+(the shift mode makes no register transfer).
 
 BIST port
 ---------
@@ -544,7 +574,8 @@ BIST reaches one macro at a time through its BIST pins:
 
 With ``bist_en`` first high in cycle t0, the engines stop, and accesses may
 be given from cycle t0 + 1 on, one in every cycle if need be. A write given
-in cycle t (``bist_we`` high) stores ``bist_wdata`` under ``bist_wmask`` at
+in cycle t (``bist_we`` high) stores ``bist_wdata`` in the bits where
+``bist_wmask`` is 1 at
 ``bist_addr`` of the selected macro. A read given in cycle t (``bist_re``
 high) shows the word on ``bist_rdata`` in cycle t + 6, and ``bist_rdata``
 holds it until the next read's word arrives. A read given after a write

@@ -229,12 +229,15 @@ Wordlengths
 
 The reference paper (Section 3) trims the most significant bits of inner
 nodes to what the data statistics reach. Here the inner nodes are kept exact
-and the single rounding point of each stage is its rescale, whose shift is
+and the rounding points are the rescale of each stage, whose shift is
 chosen from histograms of the node before it. The model prints those
 histograms for the two scenarios of the paper (all narrow carriers, and two
 4Rs carriers with one Rs carrier) and the share of clipped values at each
 rescale. The second scenario gives 23,872 E3 values, so its result of no
-clipped value bounds the clipping probability there only to about 4e-5.
+clipped value bounds the clipping probability there only to about 1.3e-4
+(at 95 % confidence). The frequency shift ahead of E2 and E3 is a second,
+smaller rounding and saturation point: it rounds half up on the 45 degree
+phases whatever the rescales do, and can saturate a full-scale sample.
 
 Prototype filters
 ~~~~~~~~~~~~~~~~~
@@ -513,13 +516,15 @@ BIST
 ----
 
 ``bist_en`` is a mode input. While it is high the engines are stopped,
-``car_valid`` is low and the BIST port reaches each macro through its own
+``car_valid`` is low (from the second cycle after ``bist_en`` rises) and the
+BIST port reaches each macro through its own
 BIST pins. The block holds every functional MEN, REN and WEN low from one
 cycle before the macros' BIST_EN rises until one cycle after it falls,
 because the macros allow no access in those cycles and their timing views
 give BIST_EN no arc. BIST writes a history macro through port A and reads it
-through port B. BIST destroys the histories and both coefficient sets, and
-the schedule starts again with zeroed histories and a new aligning marker.
+through port B. BIST writes overwrite the histories and the coefficient sets, so software
+loads both sets again after BIST, and the schedule starts again with zeroed
+histories and a new aligning marker.
 The port timing is in the interface specification.
 
 Floorplan
@@ -530,7 +535,8 @@ utilization of standard cells and macros over the core. At the first
 synthesis with the shared E1 transform (32,468 logic cells, 532,837 um2) and
 the twelve macros (1,002,699 um2), the core is 1,535,536 / 0.46 =
 3,338,000 um2, which on the 3.78 um rows gives 2583.84 by 1288.98 um. The die
-adds a margin of 10.08 um on each side, 2604.00 by 1312.08 um. The outline
+adds 10.08 um on the west and east sides and about 11.5 um on the north
+and south sides, where the rows snap to the grid: 2604.00 by 1312.08 um. The outline
 freezes with the RTL.
 
 Each engine owns a column of 861.28 um, one third of the core. From north to

@@ -9,6 +9,8 @@ module dmx_capture (
   input  logic       func_hold,
   input  logic       armed,
   input  logic       active_set,
+  input  logic       align_hold,
+  input  logic       restart,
   output logic       running,
   output logic       ready,
   output logic       sweep_active,
@@ -19,6 +21,7 @@ module dmx_capture (
   output logic [7:0] x_q,
   output logic       x_tag,
   output logic       marker,
+  output logic       align_held,
   output logic       frame_slip,
   output logic       sample_missing,
   output logic       sample_extra
@@ -53,7 +56,7 @@ module dmx_capture (
       sweep_request <= 1'b1;
       sweep_active <= 1'b0;
       sweep_addr <= 8'd0;
-    end else if (func_hold) begin
+    end else if (func_hold || restart) begin
       sweep_request <= 1'b1;
       sweep_active <= 1'b0;
       sweep_addr <= 8'd0;
@@ -77,7 +80,8 @@ module dmx_capture (
   logic align;
 
   assign waiting = !sweep_request && !sweep_active && !running_held && !bist_mode && !func_hold;
-  assign align = port_ready && port_valid && port_frame && !bist_mode;
+  assign align = port_ready && port_valid && port_frame && !bist_mode && !align_hold;
+  assign align_held = port_ready && port_valid && port_frame && !bist_mode && align_hold;
   assign ready = waiting && !align;
   assign running = running_held || align;
 
@@ -87,7 +91,7 @@ module dmx_capture (
       running_held <= 1'b0;
     end else begin
       port_ready <= ready;
-      running_held <= running && !bist_mode;
+      running_held <= running && !bist_mode && !restart;
     end
   end
 

@@ -140,9 +140,8 @@ module dmx_e1_seq (
       hist_rd_en <= read_next & ~func_hold;
       coef_rd_en[0] <= read_next & ~read_set_next & ~func_hold;
       coef_rd_en[1] <= read_next & read_set_next & ~func_hold;
-      // a write meeting the first read after alignment is dropped, the read wins
-      coef_wr_en[0] <= cw_en & ~cw_set & ~func_hold & ~(read_next & ~read_set_next);
-      coef_wr_en[1] <= cw_en & cw_set & ~func_hold & ~(read_next & read_set_next);
+      coef_wr_en[0] <= cw_en & ~cw_set & ~func_hold;
+      coef_wr_en[1] <= cw_en & cw_set & ~func_hold;
       coef_addr0 <= (read_next & ~read_set_next) ? 8'(coef_word_next) : cw_addr;
       coef_addr1 <= (read_next & read_set_next) ? 8'(coef_word_next) : cw_addr;
     end

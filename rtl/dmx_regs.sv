@@ -13,7 +13,9 @@ module dmx_regs (
   input  logic         running,
   input  logic         ready,
   input  logic         bist_mode,
+  input  logic         func_hold,
   input  logic         marker,
+  input  logic         align_held,
   input  logic         frame_slip,
   input  logic         sample_missing,
   input  logic         sample_extra,
@@ -21,6 +23,8 @@ module dmx_regs (
   input  logic         e3_tag,
   output logic         armed,
   output logic         active_set,
+  output logic         align_hold,
+  output logic         restart,
   output logic [11:0]  scale0,
   output logic [11:0]  scale1,
   output logic [251:0] plan0,
@@ -105,6 +109,12 @@ module dmx_regs (
     endcase
   end
 
+  // A coefficient write reaches the macro pins two cycles after its take. When BIST holds the functional
+  // enables off in the cycle after the take, the engines drop the write, and it counts as refused.
+  logic coef_dropped;
+
+  assign coef_dropped = |cw_en & func_hold;
+
   // set rules
   logic       swap_pending;
   logic       target_set;
@@ -128,7 +138,7 @@ module dmx_regs (
 
   assign set_locked = running & (target_set == active_set | swap_pending);
   assign config_write = write & (scale_hit | plan_hit | coef_hit);
-  assign write_refused = config_write & (set_locked | coef_hit & bist_mode);
+  assign write_refused = config_write & set_locked;
   assign write_accepted = config_write & ~write_refused;
 
   assign scale_write[0] = write_accepted & scale_hit & ~target_set;
@@ -151,8 +161,8 @@ module dmx_regs (
   logic [6:0] standby_density;
 
   assign command_write = write & req_addr == 12'h002;
-  assign arm = command_write & req_wdata[0] & ~req_wdata[1];
-  assign disarm = command_write & req_wdata[1];
+  assign arm = command_write & req_wdata[0] & ~req_wdata[1] & ~req_wdata[2];
+  assign disarm = command_write & req_wdata[1] & ~req_wdata[2];
   assign standby_density = active_set ? density[0] : density[1];
 
   assign arm_refused = arm & (~running | swap_pending);
@@ -164,13 +174,26 @@ module dmx_regs (
   assign disarm_accepted = disarm & armed & ~marker;
   assign swap_done = e3_strobe & e3_tag == active_set & swap_pending & ~armed;
 
+  // a restart stops the schedule like BIST, and both cancel a swap
+  logic stop;
+
+  assign stop = bist_mode | restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= command_write & req_wdata[2];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       active_set <= 1'b0;
       swap_pending <= 1'b0;
     end else begin
-      if (flip | disarm_accepted) begin
+      if (flip | disarm_accepted | stop) begin
         armed <= 1'b0;
       end else if (arm_accepted) begin
         armed <= 1'b1;
@@ -180,20 +203,31 @@ module dmx_regs (
         active_set <= ~active_set;
       end
 
-      if (arm_accepted) begin
-        swap_pending <= 1'b1;
-      end else if (disarm_accepted | swap_done) begin
+      if (disarm_accepted | swap_done | stop) begin
         swap_pending <= 1'b0;
+      end else if (arm_accepted) begin
+        swap_pending <= 1'b1;
       end
     end
   end
+
+  // alignment hold
+  // The schedule must not start on a plan over 18 samples a round, nor while a coefficient write is on
+  // its way to a macro that E1 reads from the first vector on.
+  logic active_dense;
+  logic coef_busy;
+
+  assign active_dense = (active_set ? density[1] : density[0]) > 7'd18;
+  assign coef_busy = write & coef_hit | |cw_en;
+  assign align_hold = active_dense | coef_busy;
 
   // flags, a hardware set wins over a clear
   logic [5:0] flags;
   logic [5:0] flag_set;
   logic [5:0] flag_clear;
 
-  assign flag_set = {sample_extra, sample_missing, frame_slip, plan_refused, arm_refused, write_refused};
+  assign flag_set = {sample_extra, sample_missing, frame_slip, plan_refused | align_held & active_dense, arm_refused,
+                     write_refused | coef_dropped};
   assign flag_clear = write && req_addr == 12'h003 ? req_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -361,6 +395,5 @@ module dmx_regs (
 
   assert property (@(posedge clk) disable iff (!rst_n) armed |-> swap_pending);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(cw_en));
-  assert property (@(posedge clk) disable iff (!rst_n) |cw_en |-> !$past(bist_mode));
 
 endmodule

@@ -137,6 +137,9 @@ module newent_dmx (
   logic [7:0] x_q;
   logic       x_tag;
   logic       marker;
+  logic       align_held;
+  logic       align_hold;
+  logic       restart;
   logic       frame_slip;
   logic       sample_missing;
   logic       sample_extra;
@@ -154,6 +157,8 @@ module newent_dmx (
     .func_hold(func_hold),
     .armed(armed),
     .active_set(active_set),
+    .align_hold(align_hold),
+    .restart(restart),
     .running(running),
     .ready(ready),
     .sweep_active(sweep_active),
@@ -164,6 +169,7 @@ module newent_dmx (
     .x_q(x_q),
     .x_tag(x_tag),
     .marker(marker),
+    .align_held(align_held),
     .frame_slip(frame_slip),
     .sample_missing(sample_missing),
     .sample_extra(sample_extra)
@@ -197,7 +203,9 @@ module newent_dmx (
     .running(running),
     .ready(ready),
     .bist_mode(bist_mode),
+    .func_hold(func_hold),
     .marker(marker),
+    .align_held(align_held),
     .frame_slip(frame_slip),
     .sample_missing(sample_missing),
     .sample_extra(sample_extra),
@@ -205,6 +213,8 @@ module newent_dmx (
     .e3_tag(e3_tag),
     .armed(armed),
     .active_set(active_set),
+    .align_hold(align_hold),
+    .restart(restart),
     .scale0(scale0),
     .scale1(scale1),
     .plan0(plan0),
