@@ -12,11 +12,17 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
-picture: $(BUILD)/place/$(DESIGN).png
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+PICTURE_STAGE ?= place
+picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).png
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 	mkdir -p $(@D)
@@ -28,8 +34,34 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl fl
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl scripts/leaf_slots.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/final.tcl scripts/leaf_slots.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+
+# the GDS is streamed from the final DEF, so it follows the last edit of the database
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	DEF=$(@D)/$(DESIGN).def GDS=$@ klayout -zz -r flow/gds.py 2>&1 | tee $(@D)/gds.log
+
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# the whole sign-off, both modes at every corner
+signoff: $(BUILD)/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early

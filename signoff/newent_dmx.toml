@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/newent_dmx/synth/newent_dmx.v"
-def = "build/newent_dmx/place/newent_dmx.def"
+def = "build/newent_dmx/final/newent_dmx.def"
 gds = "build/newent_dmx/final/newent_dmx.gds"
 
 [[macro]]
