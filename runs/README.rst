@@ -4,10 +4,13 @@ Runs
 Each row is one run of the flow from a clean build folder at the commit
 named, with the figures as the run's own reports give them. Slack is at the
 slow corner (1.08 V, 125 C) with 5 % derates and the constraints'
-uncertainties, on ideal clocks before the clock tree. Overflow is the number
-of global-routing cell edges over capacity in the placement stage's
-congestion estimate. Records of the runs that decided something are beside
-this table.
+uncertainties, on ideal clocks before the clock tree. For a routed run the
+slack is the sign-off run's instead, with extracted parasitics and propagated
+clocks, as the worst over both modes, and hold as the worst over the three
+corners. Overflow is the number of global-routing cell edges over capacity,
+in the placement stage's congestion estimate or, for a routed run, in its
+global route. DRC counts the markers of the sign-off deck. Records of the
+runs that decided something are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +65,54 @@ this table.
      - not run
      - 32,468
      - 2583.84 x 1288.98
+   * - route-1
+     - 17e0c2d and the layout stages
+     - GDS, sign-off
+     - +0.819
+     - 0
+     - +0.036
+     - 0
+     - not kept
+     - 32,468
+     - 2583.84 x 1288.98
+   * - route-2
+     - 17e0c2d and the layout stages
+     - GDS, sign-off
+     - +1.038
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 32,468
+     - 2583.84 x 1288.98
+   * - route-3
+     - 17e0c2d and the layout stages
+     - GDS, sign-off
+     - +1.038
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 32,468
+     - 2583.84 x 1288.98
+   * - route-4
+     - e27e8b2 and the layout stages
+     - GDS, sign-off of layout and timing only
+     - +1.011
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - 32,382
+     - 2583.84 x 1288.98
 
 Records:
 
 * ``first-synthesis.rst``: size at four lanes, and the lane count.
 * ``first-placement.rst``: the floorplan and the first placed timing.
 * ``shared-transform.rst``: the E1 transform computing one bin at a time.
+* ``route-1.rst``: the clock tree with early macro clocks, the first routed
+  layout, and the ports that met logic without a buffer.
+* ``route-2.rst``: port buffers, and the sign-off of the routed layout.
+* ``route-3.rst``: an ECO diode for the one antenna ratio left.
+* ``route-4.rst``: the same flow on the revised register block and capture.
