@@ -588,8 +588,53 @@ Signals use Metal1 to Metal5. The grid has Metal1 rails on every row
 rows and over the macros, where they join the macros' Metal4 supply pins
 (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps of 4.0 um running north to
 south at a pitch of 75.6 um. The straps are the block's supply pins.
-TopMetal2 is left to the chip. The static IR drop is judged by the sign-off
-command at the workload's power.
+TopMetal2 is left to the chip.
+
+At the workload's activity (the densest legal plan) the block draws
+57.5 mW at the typical corner, about 48 mA at 1.2 V, or 14 mA/mm2 over the
+core. A TopMetal1 strap pair then feeds a strip of 75.6 um, about 1.1 mA,
+each Metal5 stripe carries a strip's current at most 18.9 um across, and a
+Metal1 rail carries a row segment's current at most 18.9 um to the nearest
+stripe. The sign-off run measures a worst static drop of 0.11 % on VDD and
+0.05 % on VSS, fed from every strap, against the limit of 3 %. The pitches
+are therefore set by the structure rather than by the drop: ten rows a
+stripe puts every stripe over a rail of its own net, and the strap pitch is
+twice the stripe pitch. The chip's own drop comes on top of this block's.
+
+Clock trees
+-----------
+
+The ``clk_core`` tree is built with at most 7 sinks on every leaf, so that a
+flop added after the tree is frozen can join a leaf of an ungated branch
+without breaking the kit's fanout limit of 8. After the tree is built, a
+script lists the leaf sizes and the leaves with free slots within 150 um of
+each rescale unit.
+
+The SRAM read path is the tightest of the block: clock to DOUT is 5.25 to
+5.50 ns at the slow corner, up to about 5.8 ns with the derate, against a
+period of 7.27 ns less 0.22 ns of uncertainty. Each macro's clock pins are
+therefore moved, after the tree is built, to a buffer fed from a higher net
+of their own branch, so that the macros are clocked 0.24 to 0.36 ns before
+the mean arrival at the flops (1.86 ns at the slow corner). The capture
+registers stand beside the macro pins. The early macro clock costs hold time
+on the SRAM inputs, which hold repair restores at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Leaves
+     - Latency (slow corner)
+     - Skew
+   * - ``clk_core``
+     - 825, at most 7 sinks
+     - 1.67 to 1.82 ns
+     - 147 ps at the tree, 322 ps over all paths with derates
+   * - ``clk_reg``
+     - about 20 buffers for 93 flops
+     - 0.43 ns
+     - 4 ps
+
 
 Clocks, resets and modes
 ------------------------
