@@ -207,8 +207,11 @@ replace_scan_flops scan_en
 # power grid
 source flow/pdn.tcl
 
-# figures
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+# figures, with the die as the pins and grid left it
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+puts [format "floorplan: die %.3f x %.3f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "floorplan: columns %.2f um, channels %.2f um (history) and %.2f um (coefficients)" \
   $column_width $hist_channel $coef_channel]
 puts [format "floorplan: band N %.2f um, band S %.2f um, stack gap %.2f um" $band_n $band_s $stack_gap]

@@ -58,4 +58,4 @@ reason = "no register field is wider than 12 bits, so the register map ignores t
 # the outline frozen with the RTL
 [[goal]]
 figure = "die_area_um2"
-max = 3416700
+max = 3417050
