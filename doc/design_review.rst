@@ -64,7 +64,7 @@ records under ``runs/`` are layout and synthesis runs.
      - serious
      - Every ``clk_core`` leaf holds at most 7 sinks, and a script lists the
        free slots beside each rescale unit after the tree is built.
-     - clock tree run (first full layout pass, not yet run)
+     - the clock-tree stage's leaf-slot report, first routed run (route-1)
    * - DR-7
      - Five lanes lacked a coefficient and sample feed, and three lanes did
        not divide an E2 or E3 vector.
@@ -185,7 +185,7 @@ records under ``runs/`` are layout and synthesis runs.
      - The die height did not follow from the core and the stated margin.
      - minor
      - Margins stated as laid out (11.5 um north and south).
-     - ``runs/first-placement.rst``
+     - first placement record (place-2)
    * - DR-26
      - No clipped value in 23,872 was read as a probability of 4e-5.
      - minor

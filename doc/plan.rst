@@ -13,7 +13,7 @@ coefficients.
 
 The block is one level, ``newent_dmx``, implemented flat in IHP SG13G2 with
 twelve SRAM macros. Ports, registers and the latency of every channel are
-given in the interface specification (``doc/interface.rst``).
+given in the interface specification.
 
 Tree and channels
 -----------------
@@ -530,13 +530,19 @@ The port timing is in the interface specification.
 Floorplan
 ---------
 
+The RTL is frozen at commit e27e8b2, and with it the outline: die 2604.145
+by 1312.155 um (3,417,042 um2) and core 2583.84 by 1288.98 um
+(3,330,518 um2). After freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
 The outline is 2:1 with the long side west to east, sized for 46 %
 utilization of standard cells and macros over the core. At the first
 synthesis with the shared E1 transform (32,468 logic cells, 532,837 um2) and
 the twelve macros (1,002,699 um2), the core is 1,535,536 / 0.46 =
 3,338,000 um2, which on the 3.78 um rows gives 2583.84 by 1288.98 um. The die
-adds 10.08 um on the west and east sides and about 11.5 um on the north
-and south sides, where the rows snap to the grid: 2604.00 by 1312.08 um. The outline
+adds 10.08 um on the west side and 10.225 um on the east side, and
+11.34 um on the south side and 11.835 um on the north side, where the rows
+and tracks snap to their grids: 2604.145 by 1312.155 um. The outline
 freezes with the RTL.
 
 Each engine owns a column of 861.28 um, one third of the core. From north to
@@ -591,12 +597,12 @@ south at a pitch of 75.6 um. The straps are the block's supply pins.
 TopMetal2 is left to the chip.
 
 At the workload's activity (the densest legal plan) the block draws
-57.5 mW at the typical corner, about 48 mA at 1.2 V, or 14 mA/mm2 over the
-core. A TopMetal1 strap pair then feeds a strip of 75.6 um, about 1.1 mA,
+58.4 mW at the typical corner (12.2 mW of it in the macros and 9.6 mW in the
+clock trees), about 49 mA at 1.2 V, or 15 mA/mm2 over the core. A TopMetal1 strap pair then feeds a strip of 75.6 um, about 1.1 mA,
 each Metal5 stripe carries a strip's current at most 18.9 um across, and a
 Metal1 rail carries a row segment's current at most 18.9 um to the nearest
-stripe. The sign-off run measures a worst static drop of 0.11 % on VDD and
-0.05 % on VSS, fed from every strap, against the limit of 3 %. The pitches
+stripe. The sign-off run measures a worst static drop of 0.04 % on VDD and
+0.09 % on VSS (1.05 mV), fed from every strap, against the limit of 3 %. The pitches
 are therefore set by the structure rather than by the drop: ten rows a
 stripe puts every stripe over a rail of its own net, and the strap pitch is
 twice the stripe pitch. The chip's own drop comes on top of this block's.

@@ -97,12 +97,12 @@ runs that decided something are beside this table.
      - 2583.84 x 1288.98
    * - route-4
      - e27e8b2 and the layout stages
-     - GDS, sign-off of layout and timing only
+     - GDS, whole sign-off (outline goal failed, corrected)
      - +1.011
      - 0
      - +0.027
      - 0
-     - not run
+     - 0
      - 32,382
      - 2583.84 x 1288.98
 

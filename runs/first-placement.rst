@@ -20,8 +20,8 @@ TopMetal1 straps at a 75.6 um pitch as the supply pins.
      - 38,119
      - 32,468
    * - die (um)
-     - 2672.82 x 1346.49
-     - 2604.00 x 1312.08
+     - not kept (printed before the grids' snap)
+     - 2604.145 x 1312.155
    * - core (um)
      - 2652.48 x 1323.00
      - 2583.84 x 1288.98

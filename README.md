@@ -9,39 +9,46 @@ and hands out carrier samples at three per symbol with a carrier index.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Placed layout, run place-2](runs/place-2.png)
+![Routed layout, cells and macros, run route-2](runs/route-2.png)
 
 ## Status
 
-This revision is a trial netlist: the full design at four lanes per engine,
-placed on its floorplan with scan chains, and not yet routed. It is not
-signed off. The figures below come from commit bc0b491 (runs synth-2 and
-place-2 in `runs/`, and the testbench through the sign-off command).
+The block is routed, with a GDS, and is not signed off at the last commit.
+The last whole sign-off run (route-4, the frozen RTL of commit e27e8b2 and
+the layout flow of this revision) passed every check except the project's
+own goal on the frozen outline, which had been typed 385 um2 below the real
+die; with the goal corrected, the bench, placement and goals checks pass, and
+a whole run with the corrected configuration is the next step. The layout of
+the RTL before the last review (route-3, commit 921eb86) gave SIGNOFF PASS.
+Figures below are from route-4 unless named otherwise; the sign-off excerpts
+are in `runs/signoff-route-3.txt` and `runs/signoff-route-4.txt`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns, no negative slack | WNS -0.013 ns after placement, ideal clocks | place-2 |
-| hold at slow and fast corners | no negative slack | not closed: -0.62 ns before the clock tree | place-2 |
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +1.011 ns, both modes | sign-off, route-4 |
+| hold, slow, typical and fast corners | no negative slack | worst +0.027 ns (fast corner) | sign-off, route-4 |
 | throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | testbench, workload run |
 | processing latency | fixed, at most 110 cycles | 19 to 66 cycles, fixed for each channel | testbench, every run |
-| size | about 31,000 cells | 32,468 logic cells, 5,407 flops | synth-2 |
-| outline | 2:1, 46 % starting utilization | die 2604.00 x 1312.08 um, 46.1 % | place-2 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set by the flow; held by the floorplan check | place-2 |
-| scan | full scan, chains apart by clock | 8 chains: 7 on `clk_core` (759 or 760 flops), 1 on `clk_reg` (93) | place-2 |
-| static IR drop | under 3 % per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| size | about 31,000 cells | 32,382 logic cells, 5,408 flops | synthesis of the frozen RTL |
+| outline | 2:1, 46 % starting utilization | die 2604.145 x 1312.155 um (3.4170 mm2), core 2583.84 x 1288.98 um, 46.1 % | floorplan |
+| static IR drop | under 3 % per rail | 0.04 % on VDD, 0.09 % on VSS, fed from every strap | sign-off, route-4 |
+| power at the workload | | 58.4 mW (typical corner) | sign-off, route-4 |
+| DRC, LVS, antennas | clean | clean | sign-off, route-4 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and sign-off | route-4 |
+| scan | full scan, chains apart by clock | 8 chains: 7 on `clk_core` (759 or 760 flops), 1 on `clk_reg` (93); shift checked through every chain | scan shift simulation |
+| testbench, coverage, mutants | pass, 90 %, bars | 12 runs pass, 100 % lines and branches, 28 of 30 and 18 of 20 mutants | sign-off, route-4 |
 
-Closed: the specification and interface, the reference model, the RTL, the
-testbench (all twelve runs pass, every carrier sample checked for value and
-cycle), mutants (the bars pass; survivors are listed in `tb/README.rst`),
-equivalence of the synthesized and the placed netlist with the RTL, the
-constraints as the early sign-off check reads them, and the floorplan and
-scan targets.
+RTL freeze: the RTL is frozen at commit e27e8b2, with the outline above
+(die 2604.145 x 1312.155 um, 3,417,042 um2; core 2583.84 x 1288.98 um,
+3,330,518 um2). The outline is held by a goal on `die_area_um2` in the
+sign-off configuration. After freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
-Open: the clock tree, routing, GDS, a whole sign-off run in both modes, IR
-drop, DRC and LVS, coverage, and the two functional revisions. The lane
-count is four; three lanes would come about as near the planned size and
-were not built (`runs/first-synthesis.rst`).
+Open: the two functional revisions (rounding and saturation flags) are not
+started. The lane count is four; three lanes would come about as near the
+planned size and were not built (`runs/first-synthesis.rst`). Four mutants
+survive that no port can show (`tb/README.rst`). The hierarchy has one
+level, so flat timing across levels has nothing to join.
 
 ## Use
 
@@ -52,14 +59,14 @@ holds everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench and mutants through the sign-off command, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make synth` | synthesis at the slow corner |
-| `make place` | floorplan, power grid, scan and placement, with a timing report |
-| `make picture` | the layout picture of the placed design |
-| `make sim`, `make sim-xcheck` | the testbench in the four-state simulator, and the short run in which no control output is unknown after reset |
+| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
+| `make signoff` | every stage from synthesis to the GDS, the whole sign-off in both modes at every corner, then the floorplan and scan targets, the scan shift through every chain and the four-state check |
+| `make synth`, `make place`, `make gds` | synthesis, placement with scan, and the layout through routing and the GDS |
+| `make picture PICTURE_STAGE=route` | the layout picture of a stage |
+| `make sim`, `make sim-xcheck`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, and the scan shift simulation |
 
-Results go to `build/`, which is not committed. Run records and the table of
-runs are in `runs/`.
+Results go to `build/`, which is not committed. Run records, the table of
+runs and excerpts of the sign-off reports are in `runs/`.
 
 ## Layout of the repository
 
@@ -67,12 +74,12 @@ runs are in `runs/`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists them |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the scan shift testbench |
 | `model/` | the reference model, prototypes and case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `constraints/` | constraints for the functional and shift modes |
 | `flow/` | layout scripts |
-| `scripts/` | the floorplan check and the CI script |
+| `scripts/` | the floorplan check, the leaf-slot report and the CI script |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | synthesis script, tool invocations, log excerpts |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures, sign-off excerpts |
