@@ -9,7 +9,7 @@ SYNTH_LIBS := $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SYNTH_SRAMS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SYNTH_PLATFORM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -27,17 +27,17 @@ $(SYNTH_DIR)/$(SYNTH_TOP).sdc: $(SYNTH_NETLIST)
 # the real path with its inputs one folder below. Chains are stitched in
 # layout and checked by the shift simulation, so scan_out is taken off both
 # sides and the scan controls are held low.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/$(SYNTH_TOP)/eqcheck
 
-eqcheck: $(EQCHECK_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_RTL) > $(EQCHECK_DIR)/out/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/out/ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/^\s*output\s*\[7:0\]\s*scan_out\s*;\n//m; s/\(\s*scan_out\[\d+\]\s*\)/()/g; s/^\s*assign\s+scan_out\b[^;]*;\n//mg' \
-	  $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	  $(EQUIVALENCE_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	sed -e 's|@PLATFORM@|$(SYNTH_PLATFORM)|g' -e 's|@SRAMS@|$(SYNTH_SRAMS)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/in/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config in/job.yaml > out/eqcheck.txt 2>&1; \
