@@ -30,7 +30,7 @@ step cases regenerate_cases
 step sign-off-function signoff run signoff/newent_dmx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 step placement make place
 step floorplan-targets make check-floorplan
-step equivalence make eqcheck EQCHECK_NETLIST=build/newent_dmx/place/newent_dmx.v
+step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v
 step early-sign-off make early
 
 echo "ci: $passed passed, $failed failed"
