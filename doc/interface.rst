@@ -174,9 +174,10 @@ In the functional mode ``scan_en`` and ``scan_mode`` are held low.
 Samples
 -------
 
-Samples arrive at ``smp_*`` in one cycle of every six. The block is ready (STATUS ``ready``) at most 262 cycles after ``rst_core_n``
-rises, after the first cycle in which ``bist_en`` is low again, or after the
-take of a restart command, once its histories are zeroed.
+Samples arrive at ``smp_*`` in one cycle of every six. The block is ready
+(STATUS ``ready``) at most 262 cycles after ``rst_core_n`` rises or after the
+take of a restart command, once its histories are zeroed. After BIST it is
+ready only after a restart command (see BIST port).
 The first cycle with ``smp_valid`` and ``smp_frame`` high while it is ready
 aligns the schedule (the specification, Input capture and frame alignment),
 unless one of two holds applies: a marker is ignored, and ``plan_refused`` is
@@ -188,6 +189,11 @@ sets ``sample_missing``. ``smp_valid`` in any other cycle is ignored and sets
 ``sample_extra``, and ``smp_frame`` in that cycle is ignored with it.
 ``smp_frame`` with ``smp_valid`` low is ignored. These three flags are raised
 only while ``running`` is high.
+
+Only the aligning marker sets the schedule. Frames must be a whole number of
+rounds (12 samples) long. A later marker on a sample x[12j] is in phase and
+can flip the set (see Sets and swap). Any other marker is ignored and sets
+``frame_slip``: the schedule runs on, and the carrier samples are unchanged.
 
 Carriers
 --------
@@ -211,7 +217,11 @@ the plan or the data. The newest input sample of output number i of a channel
 * E3 context c: V = 2J + (c div 2 mod 2) with J = 2i + (c mod 2).
 
 Outputs with V such that 3V + 2 would precede the aligning sample do not
-exist: every channel's output 0 is the first that is presented.
+exist: every channel's output 0 is the first that is presented. Because the
+rules repeat every 12 samples, they hold unchanged with the samples counted
+from any in-phase marker and the outputs counted from the first one whose
+newest sample is at or after it, so every carrier sample keeps its place
+relative to each frame's marker.
 
 .. list-table:: Processing latency by channel
    :header-rows: 1
@@ -387,7 +397,7 @@ writes, as do read-only registers. Reserved bits read zero.
      - R
      - 0
      - bit 0 ``swap_pending``, bit 1 ``armed``, bit 2 ``active_set``, bit 3
-       ``running``, bit 4 ``ready``, bit 5 ``bist``
+       ``running``, bit 4 ``ready``, bit 5 ``bist``, bit 6 ``halted``
    * - 0x002
      - COMMAND
      - W
@@ -431,7 +441,9 @@ BIST or a restart; ``ready`` is high while the block waits for an aligning marke
 ``active_set`` is the set tag given to incoming samples; ``armed`` is high
 from an accepted arm until the flip; ``swap_pending`` is high from an
 accepted arm to the end of the swap (see below); ``bist`` is high from the
-cycle after ``bist_en`` is first high to the cycle after it is last high.
+cycle after ``bist_en`` is first high to the cycle after it is last high;
+``halted`` is high from the cycle after ``bist_en`` is first high until the
+take of a restart command while ``bist`` is low.
 
 Sets and swap
 ~~~~~~~~~~~~~
@@ -491,6 +503,9 @@ Where requests meet
        marker does
    * - disarm taken in the cycle in which an in-phase marker counts
      - the marker flips the set, the disarm does nothing
+   * - disarm taken after the flip, while ``swap_pending`` is high
+     - does nothing; writes to either set stay refused until
+       ``swap_pending`` clears
    * - a flag set by the hardware and cleared by a write in the same cycle
      - the flag stays set
    * - register writes during BIST
@@ -508,7 +523,10 @@ Where requests meet
        is high, which includes the first cycle after ``bist_en`` rises
    * - BIST and the sets
      - ``active_set`` and both sets' plans and scales are kept, the swap is
-       cancelled; ``ready`` is low until the histories are zeroed after BIST
+       cancelled; ``ready`` stays low after BIST until a restart command
+   * - restart command while ``bist`` is high
+     - stops nothing more and leaves ``halted`` set; a restart after BIST is
+       needed
    * - a core reset while ``bist_en`` is high
      - the BIST mode ends with the reset and starts again after it, as on a
        rising ``bist_en``; accesses during the reset are ignored
@@ -520,19 +538,23 @@ A core reset (``rst_core_n`` low) stops the schedule, clears ``car_*``,
 returns every core register to its reset value (both plans, both scales,
 STATUS and FLAGS, the swap state), and after its release zeroes the histories
 for 256 cycles and waits for an aligning marker. Coefficient memories keep
-their contents. While the core is in reset the register port acknowledges no
-request: the request waits and is carried out after the core leaves reset.
-A core reset that cuts an access after its take cycle finds it carried
-out already. If the register domain's synchronizer has not yet captured the
-acknowledge, the access is carried out again after the reset, so a write
-leaves the written value and a read returns the value after the reset.
-Otherwise the access is complete: the reset then returns the written
-register to its reset value (COEF keeps the word), and a read returns the
-value before the reset. The master cannot tell the two apart and must expect either outcome. The
-register domain withdraws its request two ``clk_reg`` edges after its
-synchronizer captures the acknowledge, within 80 ns, so a core reset of the
-minimum width ends after the withdrawn request has reached the core, and a
-completed access is never carried out a second time.
+their contents, since no macro pin changes between clock edges, and a COEF
+write taken before the reset still reaches its macro. While the core is in
+reset the register port acknowledges no request: the request waits and is
+carried out after the core leaves reset.
+
+The core's reset status stays low after the reset until the core has seen
+the register domain's request low. The register domain withdraws a request
+whose acknowledge it has not captured while that status is low, and raises
+it again when the status returns, and the core takes no request before then.
+A core reset that cuts an access after its take cycle finds it carried out
+already. If the register domain has not yet captured the acknowledge, the
+access is carried out again after the reset, so a write leaves the written
+value and a read returns the value after the reset. Otherwise the access is
+complete and never carried out a second time: the reset then returns the
+written register to its reset value (COEF keeps the word), and a read returns
+the value before the reset. The master cannot tell the two apart and must
+expect either outcome.
 
 A register reset (``rst_reg_n`` low) returns the front end to idle and clears
 ``reg_ack`` and ``reg_rdata``. The core keeps running and keeps its
@@ -541,9 +563,8 @@ had taken it before the request was withdrawn, and not at all otherwise; the
 master cannot tell which and must read the register back. After either reset
 ends, a request raised in the first cycle is carried out normally.
 
-Each reset must be held low for at least three ``clk_reg`` periods (120 ns),
-so that both domains see it; a shorter core reset can reload the read data
-while the register domain samples it. The crossing also assumes that
+These rules hold for a core reset as short as one ``clk_core`` cycle and a
+register reset as short as one ``clk_reg`` cycle. The crossing assumes that
 ``clk_core`` is faster than ``clk_reg``, as it is in the functional mode
 (the shift mode makes no register transfer).
 
@@ -581,8 +602,14 @@ high) shows the word on ``bist_rdata`` in cycle t + 6, and ``bist_rdata``
 holds it until the next read's word arrives. A read given after a write
 returns the written word. If ``bist_we`` and ``bist_re`` are both high, only
 the write is carried out. The last access must be given while ``bist_en`` is
-still high. After ``bist_en`` falls the block zeroes the histories and waits
-for an aligning marker, and the coefficient memories must be loaded again.
+still high.
+
+BIST overwrites both coefficient sets, so after ``bist_en`` falls the block
+stays stopped with ``halted`` high: it zeroes the histories and ignores
+markers. Software loads both sets' coefficients again (COEF writes are
+carried out from the second cycle after ``bist_en`` is last high) and then
+writes the restart command, after which the block zeroes the histories and
+waits for an aligning marker as after any restart.
 
 Scan
 ----

@@ -480,6 +480,15 @@ After a core reset and after BIST, every history word of the six macros is
 written to zero in 256 cycles, and the block accepts an aligning marker only
 after that. Coefficient memories are never cleared by the block.
 
+The flops that drive macro pins, and the coefficient write from its take to
+the macro, have no asynchronous reset, so the pins change only just after a
+clock edge. A core reset asserted in mid-traffic would otherwise move an
+address or enable inside a macro's setup or hold window and could disturb
+stored words, which neither timing analysis nor RTL simulation shows. Each
+such flop takes its reset value from the cycle after the reset is asserted,
+because its input follows reset registers, and the write enables that a
+COEF write has already set are kept, so the write completes.
+
 Sets and swap
 -------------
 
@@ -503,8 +512,10 @@ While the schedule is stopped (after a reset or BIST, once the histories are
 zeroed), a cycle with ``smp_valid`` and ``smp_frame`` both high aligns the
 schedule: that cycle is cycle 0 and its sample is x[0]. From then on a sample
 is expected in every sixth cycle. A frame marker with an expected sample in a
-round cycle that is a multiple of 72 is in phase; frames are any whole number
-of rounds long. The capture keeps the schedule whatever the port does:
+round cycle that is a multiple of 72 is in phase, and frames must be a whole
+number of rounds long. Later markers never move the schedule: one in phase
+can only flip the set, so every carrier sample keeps its place relative to
+each frame's marker, which a downstream burst time plan relies on. The capture keeps the schedule whatever the port does:
 
 * an expected cycle without ``smp_valid`` enters a zero sample and sets
   ``sample_missing``;
@@ -522,9 +533,10 @@ BIST pins. The block holds every functional MEN, REN and WEN low from one
 cycle before the macros' BIST_EN rises until one cycle after it falls,
 because the macros allow no access in those cycles and their timing views
 give BIST_EN no arc. BIST writes a history macro through port A and reads it
-through port B. BIST writes overwrite the histories and the coefficient sets, so software
-loads both sets again after BIST, and the schedule starts again with zeroed
-histories and a new aligning marker.
+through port B. BIST writes overwrite the histories and the coefficient sets.
+The block therefore stays halted after BIST, ignoring markers, until software
+has loaded both sets again and written the restart command, which zeroes the
+histories and waits for a new aligning marker.
 The port timing is in the interface specification.
 
 Floorplan
@@ -663,6 +675,12 @@ four-phase request and acknowledge, through two-flop synchronizers, with the
 request bundle and the response held stable while the other side samples
 them. Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer that ``scan_mode`` bypasses.
+
+A core reset can be shorter than a ``clk_reg`` period, so the register
+domain could miss it and the core could take a request that was already
+complete. The core's reset status therefore stays low until the core has seen
+the request line low, the core takes nothing before then, and the register
+domain withdraws an unacknowledged request while the status is low.
 
 .. list-table::
    :header-rows: 1
