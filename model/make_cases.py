@@ -56,6 +56,12 @@ def other_set():
     return taps
 
 
+def distant_taps(rng, near):
+    """Taps 512 to 1023 away from near, on the side that stays within 12 bits."""
+    step = rng.integers(512, 1024, len(near))
+    return np.where(near > 0, near - step, near + step)
+
+
 def random_set(rng):
     taps = {
         "h1": rng.integers(-2048, 2048, model.E1_TAPS),
@@ -143,8 +149,13 @@ def swap_case():
     x_re = np.concatenate([first_re, second_re])
     x_im = np.concatenate([first_im, second_im])
     plans = [plan_indices(WORKLOAD_PLAN), plan_indices(OTHER_PLAN, rng.permutation(32))]
-    write_case("swap", [prototypes.default_set(), other_set()], plans, x_re, x_im,
-               np.zeros(SAMPLES, bool), SWAP_AT)
+    default = prototypes.default_set()
+
+    # every E1 tap of set 1 stands far from set 0, so that a vector that reads any word of the wrong set shows
+    second = other_set()
+    second["h1"] = distant_taps(rng, default["h1"])
+    second["scale"] = model.scale_register(14, 12, 10)
+    write_case("swap", [default, second], plans, x_re, x_im, np.zeros(SAMPLES, bool), SWAP_AT)
 
 
 def tones_case():
