@@ -62,11 +62,14 @@ module dmx_bist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_delayed <= 1'b0;
-      macro_bist_en <= 1'b0;
     end else begin
       mode_delayed <= mode;
-      macro_bist_en <= access_open;
     end
+  end
+
+  // flops at macro pins have no asynchronous reset, so that a core reset moves the pins only at a clock edge
+  always_ff @(posedge clk) begin
+    macro_bist_en <= access_open;
   end
 
   // accesses pass only where BIST_EN will be high at the macro pins with them
@@ -93,14 +96,9 @@ module dmx_bist (
   end
 
   // band N, history macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_wr <= 6'd0;
-      hist_rd <= 6'd0;
-    end else begin
-      hist_wr <= write_select[5:0];
-      hist_rd <= read_select[5:0];
-    end
+  always_ff @(posedge clk) begin
+    hist_wr <= write_select[5:0];
+    hist_rd <= read_select[5:0];
   end
 
   always_ff @(posedge clk) begin
@@ -110,14 +108,9 @@ module dmx_bist (
   end
 
   // band S, coefficient macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_wr <= 6'd0;
-      coef_rd <= 6'd0;
-    end else begin
-      coef_wr <= write_select[11:6];
-      coef_rd <= read_select[11:6];
-    end
+  always_ff @(posedge clk) begin
+    coef_wr <= write_select[11:6];
+    coef_rd <= read_select[11:6];
   end
 
   always_ff @(posedge clk) begin

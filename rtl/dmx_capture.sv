@@ -13,6 +13,7 @@ module dmx_capture (
   input  logic       restart,
   output logic       running,
   output logic       ready,
+  output logic       halted,
   output logic       sweep_active,
   output logic [7:0] sweep_addr,
   output logic       x_strobe,
@@ -71,6 +72,17 @@ module dmx_capture (
     end
   end
 
+  // BIST destroys the coefficients, so the block stays halted until a restart after BIST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+    end else if (bist_mode) begin
+      halted <= 1'b1;
+    end else if (restart & ~func_hold) begin
+      halted <= 1'b0;
+    end
+  end
+
   // alignment
   // Align on ready as it was in the marker's own port cycle, to avoid taking a marker
   // that reached the port one cycle before the sweep ended.
@@ -79,7 +91,7 @@ module dmx_capture (
   logic port_ready;
   logic align;
 
-  assign waiting = !sweep_request && !sweep_active && !running_held && !bist_mode && !func_hold;
+  assign waiting = !sweep_request && !sweep_active && !running_held && !bist_mode && !func_hold && !halted;
   assign align = port_ready && port_valid && port_frame && !bist_mode && !align_hold;
   assign align_held = port_ready && port_valid && port_frame && !bist_mode && align_hold;
   assign ready = waiting && !align;

@@ -65,22 +65,23 @@ module dmx_e1_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_write <= 1'b0;
-      hist_wr_en <= 1'b0;
-      hist_wr_addr <= 8'd0;
-      hist_wr_low <= 1'b0;
-      hist_wr_high <= 1'b0;
     end else begin
       second_write <= sample_valid;
-      hist_wr_en <= (sweep_active | sample_valid | (second_write & running)) & ~func_hold;
-      hist_wr_low <= sweep_active | sample_valid;
-      hist_wr_high <= sweep_active | second_write;
-      if (sweep_active) begin
-        hist_wr_addr <= sweep_addr;
-      end else if (sample_valid) begin
-        hist_wr_addr <= x_first ? 8'd0 : sample_word;
-      end else if (second_write) begin
-        hist_wr_addr <= hist_wr_addr + 8'd6;
-      end
+    end
+  end
+
+  // Flops at macro pins have no asynchronous reset, so that a core reset moves the pins only at a clock
+  // edge. Their inputs follow reset registers, which clears them from the cycle after the reset.
+  always_ff @(posedge clk) begin
+    hist_wr_en <= (sweep_active | sample_valid | (second_write & running)) & ~func_hold;
+    hist_wr_low <= sweep_active | sample_valid;
+    hist_wr_high <= sweep_active | second_write;
+    if (sweep_active) begin
+      hist_wr_addr <= sweep_addr;
+    end else if (sample_valid) begin
+      hist_wr_addr <= x_first ? 8'd0 : sample_word;
+    end else if (second_write) begin
+      hist_wr_addr <= hist_wr_addr + 8'd6;
     end
   end
 
@@ -114,37 +115,35 @@ module dmx_e1_seq (
       branch <= 3'd0;
       tap_group <= 2'd0;
       newest_word <= 8'd0;
-      hist_rd_addr0 <= 8'd0;
-      hist_rd_addr1 <= 8'd0;
     end else begin
       reading <= read_next;
       if (read_next) begin
         branch <= branch_next;
         tap_group <= tap_group_next;
         newest_word <= word_next;
-        hist_rd_addr0 <= read_addr_next;
-        hist_rd_addr1 <= read_addr_next - 8'd12;
       end
     end
   end
 
-  // macro enables and coefficient addresses
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_rd_en <= 1'b0;
-      coef_rd_en <= 2'b00;
-      coef_wr_en <= 2'b00;
-      coef_addr0 <= 8'd0;
-      coef_addr1 <= 8'd0;
-    end else begin
-      hist_rd_en <= read_next & ~func_hold;
-      coef_rd_en[0] <= read_next & ~read_set_next & ~func_hold;
-      coef_rd_en[1] <= read_next & read_set_next & ~func_hold;
-      coef_wr_en[0] <= cw_en & ~cw_set & ~func_hold;
-      coef_wr_en[1] <= cw_en & cw_set & ~func_hold;
-      coef_addr0 <= (read_next & ~read_set_next) ? 8'(coef_word_next) : cw_addr;
-      coef_addr1 <= (read_next & read_set_next) ? 8'(coef_word_next) : cw_addr;
+  // macro enables and addresses
+  // A coefficient write in flight comes from flops that no reset clears, and it takes the address and
+  // blocks the read of its macro, so a reset between its take and the macro cannot move either.
+  logic [1:0] coef_write;
+
+  assign coef_write[0] = cw_en & ~cw_set;
+  assign coef_write[1] = cw_en & cw_set;
+
+  always_ff @(posedge clk) begin
+    if (read_next) begin
+      hist_rd_addr0 <= read_addr_next;
+      hist_rd_addr1 <= read_addr_next - 8'd12;
     end
+    hist_rd_en <= read_next & ~func_hold;
+    coef_rd_en[0] <= read_next & ~read_set_next & ~coef_write[0] & ~func_hold;
+    coef_rd_en[1] <= read_next & read_set_next & ~coef_write[1] & ~func_hold;
+    coef_wr_en <= coef_write & {2{~func_hold}};
+    coef_addr0 <= coef_write[0] ? cw_addr : 8'(coef_word_next);
+    coef_addr1 <= coef_write[1] ? cw_addr : 8'(coef_word_next);
   end
 
   // lane controls

@@ -86,20 +86,15 @@ module dmx_e4
   assign sample_word = 4'((sample_index + 5'(!sample_context[0])) >> 1);
   assign sample_high = sample_index[0] ^ sample_context[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_wr_en <= 1'b0;
-      hist_wr_addr <= 8'd0;
-      hist_wr_halves <= 2'b00;
+  // flops at macro pins have no asynchronous reset, so that a core reset moves the pins only at a clock edge
+  always_ff @(posedge clk) begin
+    hist_wr_en <= (sweep_active | (sample_strobe & running)) & ~func_hold;
+    if (sweep_active) begin
+      hist_wr_addr <= sweep_addr;
+      hist_wr_halves <= 2'b11;
     end else begin
-      hist_wr_en <= (sweep_active | (sample_strobe & running)) & ~func_hold;
-      if (sweep_active) begin
-        hist_wr_addr <= sweep_addr;
-        hist_wr_halves <= 2'b11;
-      end else begin
-        hist_wr_addr <= {sample_context, sample_word};
-        hist_wr_halves <= sample_high ? 2'b10 : 2'b01;
-      end
+      hist_wr_addr <= {sample_context, sample_word};
+      hist_wr_halves <= sample_high ? 2'b10 : 2'b01;
     end
   end
 
@@ -243,16 +238,16 @@ module dmx_e4
     if (!rst_n) begin
       tap <= 3'd0;
       read_set <= 1'b0;
-      hist_rd_en <= 1'b0;
-      hist_rd_addr0 <= 8'd0;
-      hist_rd_addr1 <= 8'd0;
     end else begin
       tap <= running ? tap_next : 3'd0;
       read_set <= set_next;
-      hist_rd_en <= reading & ~func_hold;
-      hist_rd_addr0 <= addr0_next;
-      hist_rd_addr1 <= addr1_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_rd_en <= reading & ~func_hold;
+    hist_rd_addr0 <= addr0_next;
+    hist_rd_addr1 <= addr1_next;
   end
 
   // coefficient ports, written only while their set is not read
@@ -269,19 +264,14 @@ module dmx_e4
   assign coef_write[0] = cw_en & ~cw_set;
   assign coef_write[1] = cw_en & cw_set;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_wr_en <= 2'b00;
-      coef_rd_en <= 2'b00;
-      coef_addr0 <= 8'd0;
-      coef_addr1 <= 8'd0;
-    end else begin
-      coef_wr_en <= coef_write & {2{~func_hold}};
-      coef_rd_en[0] <= reading & ~set_next & ~func_hold;
-      coef_rd_en[1] <= reading & set_next & ~func_hold;
-      coef_addr0 <= coef_write[0] ? cw_addr : 8'(tap_next);
-      coef_addr1 <= coef_write[1] ? cw_addr : 8'(tap_next);
-    end
+  // A coefficient write in flight comes from flops that no reset clears, and it takes the address and
+  // blocks the read of its macro, so a reset between its take and the macro cannot move either.
+  always_ff @(posedge clk) begin
+    coef_wr_en <= coef_write & {2{~func_hold}};
+    coef_rd_en[0] <= reading & ~set_next & ~coef_write[0] & ~func_hold;
+    coef_rd_en[1] <= reading & set_next & ~coef_write[1] & ~func_hold;
+    coef_addr0 <= coef_write[0] ? cw_addr : 8'(tap_next);
+    coef_addr1 <= coef_write[1] ? cw_addr : 8'(tap_next);
   end
 
   // the register block repeats the coefficient in every field, so one copy is kept

@@ -83,9 +83,10 @@ module dmx_regport (
         busy <= 1'b0;
       end
 
-      if (done) begin
+      // a request without acknowledge is withdrawn while the core is in reset, and raised again after it
+      if (done | ~core_alive_sync) begin
         req_level <= 1'b0;
-      end else if (busy & core_alive_sync) begin
+      end else if (busy) begin
         req_level <= 1'b1;
       end
     end

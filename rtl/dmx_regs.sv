@@ -12,6 +12,7 @@ module dmx_regs (
   input  logic         reg_alive,
   input  logic         running,
   input  logic         ready,
+  input  logic         halted,
   input  logic         bist_mode,
   input  logic         func_hold,
   input  logic         marker,
@@ -36,15 +37,6 @@ module dmx_regs (
   output logic [47:0]  cw_mask
 );
 
-  // domain status
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= 1'b1;
-    end
-  end
-
   // synchronizers
   logic req_sync;
   logic reg_alive_sync;
@@ -63,12 +55,29 @@ module dmx_regs (
     .q(reg_alive_sync)
   );
 
+  // domain status
+  // After a reset the status stays low until the request line is seen low, so that a reset too short
+  // for the register domain to sample cannot let the core take a request that was already complete.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+      core_alive <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] & ~req_sync) begin
+        core_alive <= 1'b1;
+      end
+    end
+  end
+
   // take and acknowledge
   logic take;
   logic write;
   logic read;
 
-  assign take = req_sync & reg_alive_sync & ~ack_level;
+  assign take = req_sync & reg_alive_sync & core_alive & ~ack_level;
   assign write = take & req_we;
   assign read = take & ~req_we;
 
@@ -326,27 +335,16 @@ module dmx_regs (
   end
 
   // coefficient write port
+  // No reset clears a write between its take and the macro pins, so a core reset lets it complete.
   logic [11:0] coef_value;
   logic [3:0]  lane_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cw_en <= 3'd0;
-      cw_set <= 1'b0;
-      cw_addr <= 8'd0;
-      lane_select <= 4'd0;
-    end else begin
-      cw_en <= coef_write ? 3'(1 << coef_engine) : 3'd0;
-      if (coef_write) begin
-        cw_set <= req_addr[9];
-        cw_addr <= coef_word;
-        lane_select <= 4'(1 << coef_lane);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
+    cw_en <= coef_write ? 3'(1 << coef_engine) : 3'd0;
     if (coef_write) begin
+      cw_set <= req_addr[9];
+      cw_addr <= coef_word;
+      lane_select <= 4'(1 << coef_lane);
       coef_value <= req_wdata[11:0];
     end
   end
@@ -358,11 +356,11 @@ module dmx_regs (
   end
 
   // read multiplexer
-  logic [5:0]  status;
+  logic [6:0]  status;
   logic [5:0]  plan_entry;
   logic [31:0] register_data;
 
-  assign status = {bist_mode, ready, running, active_set, armed, swap_pending};
+  assign status = {halted, bist_mode, ready, running, active_set, armed, swap_pending};
 
   always_comb begin
     plan_entry = 6'd0;
@@ -377,7 +375,7 @@ module dmx_regs (
   always_comb begin
     case (req_addr)
       12'h000: register_data = dmx_pkg::BLOCK_ID;
-      12'h001: register_data = {26'd0, status};
+      12'h001: register_data = {25'd0, status};
       12'h003: register_data = {26'd0, flags};
       12'h008: register_data = {20'd0, scale0};
       12'h009: register_data = {20'd0, scale1};

@@ -129,6 +129,7 @@ module newent_dmx (
   // input capture and schedule
   logic       running;
   logic       ready;
+  logic       halted;
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       x_strobe;
@@ -161,6 +162,7 @@ module newent_dmx (
     .restart(restart),
     .running(running),
     .ready(ready),
+    .halted(halted),
     .sweep_active(sweep_active),
     .sweep_addr(sweep_addr),
     .x_strobe(x_strobe),
@@ -202,6 +204,7 @@ module newent_dmx (
     .reg_alive(reg_alive),
     .running(running),
     .ready(ready),
+    .halted(halted),
     .bist_mode(bist_mode),
     .func_hold(func_hold),
     .marker(marker),
