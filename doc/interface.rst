@@ -190,10 +190,11 @@ sets ``sample_missing``. ``smp_valid`` in any other cycle is ignored and sets
 ``smp_frame`` with ``smp_valid`` low is ignored. These three flags are raised
 only while ``running`` is high.
 
-Only the aligning marker sets the schedule. Frames must be a whole number of
-rounds (12 samples) long. A later marker on a sample x[12j] is in phase and
-can flip the set (see Sets and swap). Any other marker is ignored and sets
-``frame_slip``: the schedule runs on, and the carrier samples are unchanged.
+Only the aligning marker sets the schedule. Frames are expected to be a
+whole number of rounds (12 samples) long. A later marker on a sample x[12j]
+is in phase and can flip the set (see Sets and swap). Any other marker is
+ignored and sets ``frame_slip``: the schedule runs on, and the carrier
+samples are unchanged.
 
 Carriers
 --------
@@ -525,8 +526,11 @@ Where requests meet
      - ``active_set`` and both sets' plans and scales are kept, the swap is
        cancelled; ``ready`` stays low after BIST until a restart command
    * - restart command while ``bist`` is high
-     - stops nothing more and leaves ``halted`` set; a restart after BIST is
-       needed
+     - has no effect beyond BIST's own; ``halted`` stays set until a restart
+       after BIST
+   * - core reset while ``halted`` is high
+     - clears ``halted``, and with it both plans, so no channel is a carrier
+       until software has loaded a plan and its coefficients
    * - a core reset while ``bist_en`` is high
      - the BIST mode ends with the reset and starts again after it, as on a
        rising ``bist_en``; accesses during the reset are ignored

@@ -512,8 +512,8 @@ While the schedule is stopped (after a reset or BIST, once the histories are
 zeroed), a cycle with ``smp_valid`` and ``smp_frame`` both high aligns the
 schedule: that cycle is cycle 0 and its sample is x[0]. From then on a sample
 is expected in every sixth cycle. A frame marker with an expected sample in a
-round cycle that is a multiple of 72 is in phase, and frames must be a whole
-number of rounds long. Later markers never move the schedule: one in phase
+round cycle that is a multiple of 72 is in phase, and frames are expected to
+be a whole number of rounds long. Later markers never move the schedule: one in phase
 can only flip the set, so every carrier sample keeps its place relative to
 each frame's marker, which a downstream burst time plan relies on. The capture keeps the schedule whatever the port does:
 
