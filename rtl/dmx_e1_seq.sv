@@ -317,9 +317,9 @@ module dmx_e1_seq (
   assign y_strobe = strobe & running;
 
   // no write to a set being read, vectors back to back
-  assert property (@(posedge clk) !(coef_wr_en[0] & coef_rd_en[0]));
-  assert property (@(posedge clk) !(coef_wr_en[1] & coef_rd_en[1]));
-  assert property (@(posedge clk) start & reading |-> last_read);
-  assert property (@(posedge clk) running & reading & last_read |-> start);
+  assert property (@(posedge clk) disable iff (!rst_n) !(coef_wr_en[0] & coef_rd_en[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(coef_wr_en[1] & coef_rd_en[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) start & reading |-> last_read);
+  assert property (@(posedge clk) disable iff (!rst_n) running & reading & last_read |-> start);
 
 endmodule
