@@ -13,7 +13,7 @@ SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") 
 SIM := poppy sim -f $(SIM_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
   --threads 2 --cache $(SIM_DIR)/cache
 
-.PHONY: sim sim-xcheck
+.PHONY: sim sim-xcheck sim-pins
 
 $(SIM_DIR)/files.f: design.json
 	mkdir -p $(@D)
@@ -37,3 +37,27 @@ sim-xcheck: $(SIM_DIR)/files.f
 	  || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
 	tail -1 $(SIM_DIR)/xcheck.log | grep -qx 'BENCH PASS'
 	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/xcheck.log
+
+# every run again with the macro pin checker bound into the block, which the bench itself may not do; a
+# run passes on BENCH PASS with a clean exit, since the checker fails it by an error
+PINS_DIR := $(SIM_DIR)/pins
+SIM_PINS := poppy sim -f $(PINS_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
+  --threads 2 --cache $(PINS_DIR)/cache
+
+$(PINS_DIR)/files.f: $(SIM_DIR)/files.f tb/macro_pin_check.sv
+	mkdir -p $(@D)
+	cat $< > $@
+	echo tb/macro_pin_check.sv >> $@
+
+sim-pins: $(PINS_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(PINS_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  $(SIM_PINS) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  pins=$$(grep -m1 -E 'MACRO PINS FAIL|a pin changed' $$log); \
+	  echo "$$run: $${verdict:-no verdict}, exit $$status$${pins:+, $$pins} ($$log)"; \
+	  case "$$verdict:$$status" in "BENCH PASS:0") ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
