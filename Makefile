@@ -61,12 +61,13 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 
 # the whole sign-off, both modes at every corner, then the checks that it
 # does not make: floorplan and scan targets, the shift through every chain of
-# the final netlist, and the four-state run of the testbench
+# the final netlist, the four-state run of the testbench, and the macro pins
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
+	$(MAKE) sim-pins
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
