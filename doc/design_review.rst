@@ -5,7 +5,8 @@ The architecture plan was reviewed against the requirements before design
 work began, by readers who had no part in it, each hunting one kind of fault
 with a concrete failing case (DR-1 to DR-12). The specification and interface
 specification that turned the plan into exact rules were reviewed the same
-way once written (DR-13 to DR-26). The table keeps each finding, the fix that
+way once written (DR-13 to DR-26), and again after the first full layout
+(DR-27 to DR-29). The table keeps each finding, the fix that
 the plan and the specifications carry, and the testbench run or layout run
 that covers it. Runs named ``test=...`` are runs of the top-level testbench;
 records under ``runs/`` are layout and synthesis runs.
@@ -166,7 +167,8 @@ records under ``runs/`` are layout and synthesis runs.
        seemed to let the core take the request again.
      - minor
      - The register domain withdraws the request within 80 ns of the
-       capture, inside the 120 ns minimum reset; stated.
+       capture, inside the 120 ns minimum reset; stated. Replaced by the fix
+       of DR-29, which needs no minimum width.
      - ``test=reset_core``
    * - DR-23
      - After the upstream frame timing moved, only a reset or BIST could
@@ -191,3 +193,37 @@ records under ``runs/`` are layout and synthesis runs.
      - minor
      - Bound corrected to 1.3e-4 at 95 % confidence.
      - model histograms
+   * - DR-27
+     - ``rst_core_n`` asserted in mid-traffic cleared the address and enable
+       flops of the coefficient macros at once, between clock edges, inside
+       a macro's setup or hold window. Stored words could be disturbed while
+       timing analysis and RTL simulation showed nothing, and the
+       specification said that the coefficients survive a core reset.
+     - serious
+     - Flops at macro pins, and the coefficient write from its take to the
+       macro, have no asynchronous reset; a write in flight takes its
+       macro's address and blocks its read (specification, Memories).
+     - ``make sim-pins`` (every bench run with a checker on each macro's
+       pins; ``test=reset_core`` and ``test=registers`` failed it before
+       the fix)
+   * - DR-28
+     - BIST destroyed both coefficient sets, but the block aligned on the
+       next marker after BIST with its plans kept, so ``car_valid`` marked
+       carriers computed from BIST patterns before software could reload
+       (about 120 register writes against 262 cycles to ready).
+     - serious
+     - The block stays halted after BIST (STATUS ``halted``) until a
+       restart command taken after BIST; COEF writes are refused and flagged
+       from ``bist_en`` rising until one cycle after it falls.
+     - ``test=bist``
+   * - DR-29
+     - A core reset of one ``clk_core`` cycle, between the register
+       domain's capture of the acknowledge and the withdrawal of its
+       request, let the core take the finished request a second time after
+       the reset.
+     - minor
+     - The core's reset status stays low until the core has seen the
+       request low, the core takes nothing before then, and the register
+       domain withdraws an unacknowledged request while the status is low
+       (specification, Clocks, resets and modes).
+     - ``test=reset_core``, ``test=reset_reg``

@@ -542,10 +542,13 @@ The port timing is in the interface specification.
 Floorplan
 ---------
 
-The RTL is frozen at commit e27e8b2, and with it the outline: die 2604.145
+The RTL was frozen at commit e27e8b2, and with it the outline: die 2604.145
 by 1312.155 um (3,417,042 um2) and core 2583.84 by 1288.98 um
 (3,330,518 um2). After freeze an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. One such change followed, at commit 1b26b29, for
+the review findings DR-27 to DR-29 (macro pins under a core reset, the halt
+after BIST, the core reset status), with the outline, pins and latency
+unchanged; the frozen RTL is now that commit's.
 
 The outline is 2:1 with the long side west to east, sized for 46 %
 utilization of standard cells and macros over the core. At the first
