@@ -13,8 +13,9 @@ Clocks and resets
 block holds the only crossing between them. ``clk_core`` must be faster than
 ``clk_reg``. Both resets are active low, asserted asynchronously and released
 inside the block through synchronizers, so they can come from any source.
-Each must be held low for at least 120 ns. ``scan_mode`` bypasses the reset
-synchronizers and must be low in the functional mode, as must ``scan_en``.
+A reset of one cycle of its clock is enough, and a core reset keeps the
+coefficient memories. ``scan_mode`` bypasses the reset synchronizers and must
+be low in the functional mode, as must ``scan_en``.
 
 Port timing
 -----------
@@ -58,9 +59,14 @@ check its DENSITY (at most 18), write the arm command and wait for
 ``swap_pending`` to clear. The swap takes effect at the next in-phase frame
 marker, and no vector or carrier sample mixes the two sets.
 
-BIST is a mode: raise ``bist_en``, test the macros through the BIST port,
-lower ``bist_en``, then load both coefficient sets again and restart the
-sample stream with a frame marker.
+BIST is a mode: raise ``bist_en``, test the macros through the BIST port and
+lower ``bist_en``. The block then stays halted (STATUS ``halted``) and
+ignores frame markers until both coefficient sets are loaded again and the
+restart command is written, after which the next frame marker aligns it.
+
+Frames are expected to be a whole number of 12-sample rounds. A marker
+elsewhere is ignored and flagged (``frame_slip``), so a swap waits for the
+next marker on a round boundary.
 
 Power
 -----
