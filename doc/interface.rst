@@ -558,7 +558,12 @@ value and a read returns the value after the reset. Otherwise the access is
 complete and never carried out a second time: the reset then returns the
 written register to its reset value (COEF keeps the word), and a read returns
 the value before the reset. The master cannot tell the two apart and must
-expect either outcome.
+expect either outcome. The acknowledge counts as captured once the first
+flop of the register domain's synchronizer holds it, about one ``clk_reg``
+cycle before ``reg_ack`` rises, so a completed access shows ``reg_ack``
+within two ``clk_reg`` cycles of the reset, and an access carried out again
+shows it only after the handshake has run again. A core reset asserted in
+the take cycle cuts the access before it is carried out.
 
 A register reset (``rst_reg_n`` low) returns the front end to idle and clears
 ``reg_ack`` and ``reg_rdata``. The core keeps running and keeps its
