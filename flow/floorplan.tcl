@@ -16,11 +16,12 @@ set block [ord::get_db_block]
 set synth_area [cell_area $block]
 
 # outline
-# Utilization counts standard cells and macros over the core, and the aspect ratio
-# is height over width, so the long side runs west to east. The margin is a whole
-# number of sites and of tracks, which keeps the rows on the track grid.
-set margin 10.08
-initialize_floorplan -utilization 46 -aspect_ratio 0.5 -core_space $margin -site CoreSite
+# The outline froze with the RTL. It was sized for 46 % utilization of cells and
+# macros at a 2:1 aspect ratio, and is now given as numbers, because a sizing by
+# utilization follows every change of the netlist's area.
+set die_area {0 0 2604.145 1312.155}
+set core_area {10.08 11.34 2593.92 1300.32}
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 
 # tracks on the cell grid, 0.48 across and 0.42 along the rows
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
