@@ -59,5 +59,18 @@ to ``u_bist.read_word_held``, which gathers a word from macros across the
 whole die; the next paths, in the E2 transform, have 0.77 ns.
 
 The whole sign-off run route-5, on commit 660cf3f (the RTL of 5b09f88, which
-adds only assertion guards to 1b26b29, and the ECO stage of 537f54b), is
-given below with its excerpt in ``signoff-route-5.txt``.
+adds only assertion guards to 1b26b29, and the ECO stage of 537f54b), passed
+28 checks, DRC in 63 minutes and LVS among them, and failed one of the
+project's own goals (``signoff-route-5.txt``):
+
+::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 3.4191e+06 (at most 3.417e+06)
+
+The floorplan still sized the core by utilization, so the larger netlist
+(33,418 cells against 33,302 at route-4, ties and buffers included) widened
+the core by one site, to 2584.32 um, and the die to 2604.930 um. The frozen
+outline would have moved without any error from the flow. The floorplan now
+gives the frozen die and core as numbers and reproduces them exactly, and the
+layout was built again for route-6.
