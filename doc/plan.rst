@@ -545,10 +545,11 @@ Floorplan
 The RTL was frozen at commit e27e8b2, and with it the outline: die 2604.145
 by 1312.155 um (3,417,042 um2) and core 2583.84 by 1288.98 um
 (3,330,518 um2). After freeze an RTL change needs a reason from a report, a
-review or a failing test. One such change followed, at commit 1b26b29, for
-the review findings DR-27 to DR-29 (macro pins under a core reset, the halt
-after BIST, the core reset status), with the outline, pins and latency
-unchanged; the frozen RTL is now that commit's.
+review or a failing test. One such change followed, at commit 1b26b29 (with
+assertion guards at 5b09f88), for the review findings DR-27 to DR-29 (macro
+pins under a core reset, the halt after BIST, the core reset status), with
+the outline, pins and latency unchanged; the frozen RTL is now that of
+5b09f88.
 
 The outline is 2:1 with the long side west to east, sized for 46 %
 utilization of standard cells and macros over the core. At the first
@@ -558,7 +559,8 @@ the twelve macros (1,002,699 um2), the core is 1,535,536 / 0.46 =
 adds 10.08 um on the west side and 10.225 um on the east side, and
 11.34 um on the south side and 11.835 um on the north side, where the rows
 and tracks snap to their grids: 2604.145 by 1312.155 um. The outline
-freezes with the RTL.
+freezes with the RTL, and from then on the floorplan gives the die and core
+as these numbers rather than sizing them by utilization.
 
 Each engine owns a column of 861.28 um, one third of the core. From north to
 south a column holds its history macro 0 (pins facing south), band N, its
