@@ -105,6 +105,36 @@ runs that decided something are beside this table.
      - 0
      - 32,382
      - 2583.84 x 1288.98
+   * - route-5a
+     - 1b26b29 and the layout stages of f3e73a4
+     - GDS, whole sign-off stopped in DRC (hold missed)
+     - +0.454
+     - 0
+     - -0.006
+     - 0
+     - not run
+     - 32,606
+     - 2583.84 x 1288.98
+   * - route-5
+     - 660cf3f
+     - GDS, whole sign-off (outline goal failed)
+     - +0.453
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 32,606
+     - 2584.32 x 1288.98
+   * - route-6
+     - 4523ed6
+     - GDS, whole sign-off
+     - +0.691
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 32,606
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -116,3 +146,7 @@ Records:
 * ``route-2.rst``: port buffers, and the sign-off of the routed layout.
 * ``route-3.rst``: an ECO diode for the one antenna ratio left.
 * ``route-4.rst``: the same flow on the revised register block and capture.
+* ``route-5.rst``: the RTL fixes of the second review, a hold ECO on
+  extracted wires, and a core sized by utilization that moved the outline.
+* ``route-6.rst``: the frozen outline given as numbers, and the sign-off of
+  the base revision.

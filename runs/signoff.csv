@@ -1,16 +1,16 @@
 name,figure,value
 newent_dmx,bench_cycles_per_carrier_sample,4
 newent_dmx,bench_latency_cycles,66
-newent_dmx,cell_area_um2,707177
+newent_dmx,cell_area_um2,709690
 newent_dmx,core_area_um2,3.33052e+06
 newent_dmx,die_area_um2,3.41704e+06
-newent_dmx,excepted_endpoints,5744
+newent_dmx,excepted_endpoints,5356
 newent_dmx,exceptions,8
-newent_dmx,hold_slack_ns,0.026983
+newent_dmx,hold_slack_ns,0.075138
 newent_dmx,max_delays_ns,47.2727
 newent_dmx,period_ns,7.2727
-newent_dmx,power_mw,58.3511
-newent_dmx,setup_slack_ns,1.01122
-newent_dmx,synth_cells,33302
-newent_dmx,timed_endpoints,28740
-newent_dmx,wire_length_um,3.18829e+06
+newent_dmx,power_mw,58.1896
+newent_dmx,setup_slack_ns,0.691195
+newent_dmx,synth_cells,33418
+newent_dmx,timed_endpoints,28388
+newent_dmx,wire_length_um,3.07936e+06
