@@ -12,7 +12,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -56,13 +56,22 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	DEF=$(@D)/$(DESIGN).def GDS=$@ klayout -zz -r flow/gds.py 2>&1 | tee $(@D)/gds.log
 
+# hand-off views: a timing model for each corner, each in a session of its own,
+# and with the slow corner the abstract LEF, the netlist, the SPEF and the SDC
+VIEW_CORNERS := slow typ fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # the whole sign-off, both modes at every corner, then the checks that it
 # does not make: floorplan and scan targets, the shift through every chain of
 # the final netlist, the four-state run of the testbench, and the macro pins
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff: $(BUILD)/final/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
