@@ -43,6 +43,38 @@ every output drives 20 fF in the block's own timing.
      - ``clk_core`` (scan chain 7 on ``clk_reg``)
      - 3.3 ns each way
 
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/newent_dmx/views/``, beside the GDS in ``build/newent_dmx/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``newent_dmx.lef``
+     - abstract: outline, pins, and every routing layer blocked over the die
+   * - ``newent_dmx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner (1.08 V 125 C, 1.20 V 25 C, 1.32 V
+       -40 C), each written with that corner alone loaded
+   * - ``newent_dmx.v``
+     - netlist of the final layout, with the scan chains and, for LVS, the
+       fill cells
+   * - ``newent_dmx.spef``
+     - parasitics from a nominal extraction of the routed wires
+   * - ``newent_dmx.sdc``
+     - the functional constraints as the layout tool read them
+
+The timing models are written from constraints without the input driving
+cell, so that the chip's own drivers take its place, and they leave out the
+path exceptions given with ``-through`` or ``-to``, such as the bounds
+between the two clocks (the tool warns that the model may then be tighter
+than the block). The SPEF is nominal, while the sign-off
+command scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+one.
+
 Bring-up
 --------
 

@@ -68,8 +68,9 @@ holds everything that names those tools.
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every stage from synthesis to the GDS, the whole sign-off in both modes at every corner, then the floorplan and scan targets, the scan shift through every chain, the four-state check and the macro pin check |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the floorplan and scan targets, the scan shift through every chain, the four-state check and the macro pin check |
 | `make synth`, `make place`, `make gds` | synthesis, placement with scan, and the layout through routing and the GDS |
+| `make views` | the hand-off views of the final layout: abstract LEF, a timing model for each corner, netlist, SPEF and SDC (`doc/integration.rst`) |
 | `make picture PICTURE_STAGE=route` | the layout picture of a stage |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
