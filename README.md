@@ -17,8 +17,10 @@ The base revision is signed off: the whole sign-off run route-6, on commit
 4523ed6 (the frozen RTL of 5b09f88 and the layout flow of that commit), gave
 SIGNOFF PASS, and the project's own scripts (floorplan and scan targets, the
 scan shift through every chain, the four-state run and the macro pin check)
-passed on the same build. Later commits change only documents and run
-records. Figures below are from route-6 unless named otherwise; the sign-off
+passed on the same build. Later commits add the script and target of the
+hand-off views (`make views`) and change documents and run records; the
+layout they start from is unchanged. The views are written from the
+signed-off layout but no check reads them back. Figures below are from route-6 unless named otherwise; the sign-off
 excerpt is `runs/signoff-route-6.txt` and its figures are in
 `runs/signoff.csv`. The two functional revisions are not started.
 
