@@ -380,6 +380,11 @@ Register map
 Addresses are word addresses. Unmapped addresses read zero and ignore
 writes, as do read-only registers. Reserved bits read zero.
 
+The map holds for both revisions of the block. Revision 2 differs from the
+base revision in the rounding rule of the three rescale units (the
+specification, Rescale) and in the SATURATION register. Software tells the
+two apart by the ID register.
+
 .. list-table::
    :header-rows: 1
 
@@ -391,8 +396,9 @@ writes, as do read-only registers. Reserved bits read zero.
    * - 0x000
      - ID
      - R
-     - 0x4E440001
-     - block identifier and revision
+     - see content
+     - block identifier and revision: 0x4E440001 in the base revision,
+       0x4E440002 in revision 2
    * - 0x001
      - STATUS
      - R
@@ -412,9 +418,10 @@ writes, as do read-only registers. Reserved bits read zero.
        bit 3 ``frame_slip``, bit 4 ``sample_missing``, bit 5 ``sample_extra``
    * - 0x004
      - SATURATION
-     - R
+     - R, write 1 to clear
      - 0
-     - reserved for saturation flags; reads zero in this revision
+     - revision 2: bit 0 ``e1_saturated``, bit 1 ``e2_saturated``, bit 2
+       ``e3_saturated``. The base revision reads zero and ignores writes.
    * - 0x008 + s
      - SCALE of set s
      - R/W
@@ -485,6 +492,87 @@ plans, scales and coefficients kept. It serves to realign after the frame
 timing upstream has moved. When the restart bit is written, arm and disarm
 are ignored.
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+In revision 2 each engine has a sticky flag in SATURATION that records a
+saturated rescale. A stage's flag is set when its rescale unit, in a cycle in
+which it loads an output sample, rounds the I or the Q value to a number
+outside -127 to 127 and therefore saturates it. The rounded value is that of
+the revision 2 rule before saturation (the specification, Rescale), which is
+Z itself when the shift is 0. The samples that count are:
+
+* E1 (bit 0): the six bins of every vector, channels 0 to 5;
+* E2 (bit 1): bins 0 and 1 of every context, channels 6 to 17;
+* E3 (bit 2): bins 0 and 1 of every context, channels 18 to 41.
+
+Every channel counts, whether or not a plan marks it as a carrier. The
+frequency shift ahead of E2 and E3 sets no flag, although it can clip. It
+clips only an E1 output of large magnitude, which the E1 field f1 of SCALE
+controls, and counting it in the E2 or E3 flag would point software at the
+wrong field.
+
+A rescale unit loads a channel sample two cycles before the cycle in which
+the sample is at ``car_*``, or would be if its channel were a carrier. A
+saturated sample that belongs at ``car_*`` in cycle c therefore sets its flag
+at the end of cycle c - 2, and a read taken in cycle c - 1 or later returns
+the flag set. Every sample loaded while ``running`` is high counts, including
+those that a restart or BIST drops before they reach ``car_*``. The last
+cycle that can set a flag is the last one in which ``running`` is high: the
+cycle after the take of a restart, or cycle t0 + 1 for BIST entered with
+``bist_en`` first high at the port in cycle t0.
+
+A flag stays set until a write to SATURATION with its bit at 1, or a core
+reset, clears it. A 0 bit leaves its flag as it is, and bits 31:3 of the
+write data are ignored. Writes to SATURATION are never refused, since the set
+rules of SCALE, PLAN and COEF do not apply to it, and they never set
+``write_refused``. In normal use software reads SATURATION and writes the
+value read back, which clears exactly the flags it has seen. A flag that was
+clear in the read and is set before the write then stays set.
+
+.. list-table:: Where requests meet on SATURATION
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a saturation in the take cycle of a write that clears its flag
+     - the flag stays set, as in FLAGS
+   * - a saturation in the take cycle of a read
+     - the read returns the flag as it was before that cycle, and the next
+       read returns it set
+   * - a clear and a read
+     - the port carries one request at a time, so they never meet in one
+       cycle. A read taken after the clear's take returns the cleared bits
+       at 0 unless a saturation has set them again since.
+   * - a core reset alone, in mid-traffic
+     - all three flags read 0 from the reset on, and a saturation in the
+       cycle in which ``rst_core_n`` falls is lost. The port takes no request
+       until the core's reset status is up again.
+   * - an access in the first cycle after a core reset ends
+     - it is carried out once the core's reset status is up. A read returns 0
+       in bits 2:0, because no sample is loaded before the histories are
+       zeroed and a marker aligns the schedule. A clear cut by the reset and
+       carried out again after it therefore finds the flags at 0 and has no
+       effect.
+   * - a register reset alone, in mid-traffic
+     - the flags keep their values and go on being set, because they belong
+       to the core domain. A clear cut by the reset is carried out once or
+       not at all, as for any register.
+   * - an access in the first cycle after a register reset ends
+     - carried out normally. A read returns the flags as they stand in its
+       take cycle.
+   * - BIST
+     - no flag is set after the last running cycle (above). The flags keep
+       their values, and reads and clears are carried out as usual, since
+       BIST does not reach the register.
+   * - the halt after BIST, and the restart command
+     - the flags keep their values and no flag is set while halted. The
+       restart does not clear them. Flags are set again only after a marker
+       has aligned the schedule.
+   * - a swap of sets
+     - the flags belong to no set. A sample counts under the scale of its
+       own set.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -540,7 +628,7 @@ Resets
 
 A core reset (``rst_core_n`` low) stops the schedule, clears ``car_*``,
 returns every core register to its reset value (both plans, both scales,
-STATUS and FLAGS, the swap state), and after its release zeroes the histories
+STATUS, FLAGS and SATURATION, the swap state), and after its release zeroes the histories
 for 256 cycles and waits for an aligning marker. Coefficient memories keep
 their contents, since no macro pin changes between clock edges, and a COEF
 write taken before the reset still reaches its macro. While the core is in
