@@ -107,16 +107,21 @@ def plan_is_legal(marked):
 
 # arithmetic
 
+# base revision: round half up, -128 to 127. revision 2: round half to even, -127 to 127
+LIMITS = {"half_up": (-128, 127), "half_even": (-127, 127)}
+
+
 def saturate(value, low=-128, high=127):
     return np.clip(value, low, high)
 
 
-def channelize(u_re, u_im, taps, M, D, p0, count):
+def channelize(u_re, u_im, taps, M, D, p0, count, dtype=np.int64):
     """Plain downconverting channelizer.
 
     Z_k[m] = sum_n h[n] u'[mD - n] W(k (n - mD)) with u'[i] = u[i + p0].
     taps has one row of coefficients per vector. Returns the real and
-    imaginary parts, each of shape (count, M).
+    imaginary parts, each of shape (count, M). A float dtype gives the
+    same sums on unrounded inputs.
     """
     taps = np.asarray(taps, dtype=np.int64)
     length = taps.shape[1]
@@ -126,10 +131,10 @@ def channelize(u_re, u_im, taps, M, D, p0, count):
     index = m * D + p0 - n
     valid = index >= 0
     index = np.where(valid, index, 0)
-    x_re = np.where(valid, np.asarray(u_re, dtype=np.int64)[index], 0)
-    x_im = np.where(valid, np.asarray(u_im, dtype=np.int64)[index], 0)
-    z_re = np.zeros((count, M), dtype=np.int64)
-    z_im = np.zeros((count, M), dtype=np.int64)
+    x_re = np.where(valid, np.asarray(u_re, dtype=dtype)[index], 0)
+    x_im = np.where(valid, np.asarray(u_im, dtype=dtype)[index], 0)
+    z_re = np.zeros((count, M), dtype=dtype)
+    z_im = np.zeros((count, M), dtype=dtype)
     for k in range(M):
         q = (k * (n - m * D)) % M
         c = cos[q]
@@ -139,19 +144,34 @@ def channelize(u_re, u_im, taps, M, D, p0, count):
     return z_re, z_im
 
 
-def rescale(z, shift, rounding="half_up"):
+def round_shift(z, shift, rounding="half_up"):
+    """z / 2^shift rounded by the rule, before saturation."""
     z = np.asarray(z, dtype=np.int64)
     shift = np.asarray(shift, dtype=np.int64)
     if z.ndim == 2 and shift.ndim == 1:
         shift = shift[:, None]
     half = np.left_shift(1, shift) >> 1
     if rounding == "half_up":
-        return saturate((z + half) >> shift)
+        return (z + half) >> shift
+    if rounding != "half_even":
+        raise ValueError(f"unknown rounding {rounding}")
+
+    # the floor quotient and a remainder in 0 to 2^shift - 1 make negative ties go to the even side too
     quotient = z >> shift
     remainder = z - (quotient << shift)
+    above = (remainder > half) & (shift > 0)
     tie = (remainder == half) & (shift > 0)
-    quotient = quotient + ((remainder > half) & (shift > 0)) + (tie & (quotient & 1 == 1))
-    return saturate(quotient, -127, 127)
+    return quotient + above + (tie & ((quotient & 1) == 1))
+
+
+def rescale(z, shift, rounding="half_up"):
+    return saturate(round_shift(z, shift, rounding), *LIMITS[rounding])
+
+
+def saturates(z, shift, rounding="half_up"):
+    low, high = LIMITS[rounding]
+    rounded = round_shift(z, shift, rounding)
+    return (rounded < low) | (rounded > high)
 
 
 def rotate(y_re, y_im, index):
@@ -177,6 +197,7 @@ class Outputs:
         self.re = [None] * CHANNELS
         self.im = [None] * CHANNELS
         self.tag = [None] * CHANNELS
+        self.saturated = [None] * CHANNELS
 
     def count(self, ch):
         return len(self.re[ch])
@@ -186,8 +207,10 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
     """Outputs and set tags of all 42 channels for an input stream.
 
     A missing sample is given as zero. Each of the two sets holds h1, h2, h3
-    and the SCALE register value. A probe dict collects the values ahead of
-    saturation at each rescale and shift.
+    and the SCALE register value. saturated[ch][i] is true where output i of
+    channel ch saturated at its rescale, I or Q, under the given rule. A
+    probe dict collects the values ahead of saturation at each rescale and
+    shift.
     """
     x_re = np.asarray(x_re, dtype=np.int64)
     x_im = np.asarray(x_im, dtype=np.int64)
@@ -203,10 +226,13 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
     z_re, z_im = channelize(x_re, x_im, taps, 6, 3, 2, count)
     y_re = rescale(z_re, shift, rounding)
     y_im = rescale(z_im, shift, rounding)
+    clipped = saturates(z_re, shift, rounding) | saturates(z_im, shift, rounding)
     for k in range(6):
         out.re[k], out.im[k], out.tag[k] = y_re[:, k], y_im[:, k], vector_set
+        out.saturated[k] = clipped[:, k]
         if probe is not None:
-            probe[("rescale", k)] = _rounded(z_re[:, k], z_im[:, k], shift)
+            probe[("rescale", k)] = (round_shift(z_re[:, k], shift, rounding),
+                                     round_shift(z_im[:, k], shift, rounding))
 
     # E2 and E3 on the shifted parent channels
     stage_input = [(2, E2_TAPS, "h2", 1, k, k) for k in range(6)]
@@ -229,14 +255,32 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
             out.re[ch] = rescale(z_re[:, b], shift, rounding)
             out.im[ch] = rescale(z_im[:, b], shift, rounding)
             out.tag[ch] = vector_set
+            out.saturated[ch] = saturates(z_re[:, b], shift, rounding) | saturates(z_im[:, b], shift, rounding)
             if probe is not None:
-                probe[("rescale", ch)] = _rounded(z_re[:, b], z_im[:, b], shift)
+                probe[("rescale", ch)] = (round_shift(z_re[:, b], shift, rounding),
+                                          round_shift(z_im[:, b], shift, rounding))
     return out
 
 
-def _rounded(z_re, z_im, shift):
-    half = np.left_shift(1, shift) >> 1
-    return (z_re + half) >> shift, (z_im + half) >> shift
+STAGE_CHANNELS = (range(0, 6), range(6, 18), range(18, 42))
+
+
+def saturation_flags(out, first=None, last=None):
+    """SATURATION bits 0 to 2 of revision 2 for a run with rounding="half_even".
+
+    Every channel counts, carrier or not. first[ch] and last[ch], if given,
+    bound the outputs of channel ch that the rescale loaded in a window (from
+    a clear to a read, say), as in a Python slice. The shift sets no flag.
+    """
+    flags = []
+    for channels in STAGE_CHANNELS:
+        hit = False
+        for ch in channels:
+            start = None if first is None else first[ch]
+            stop = None if last is None else last[ch]
+            hit = hit or bool(np.any(out.saturated[ch][start:stop]))
+        flags.append(hit)
+    return flags
 
 
 # stimulus
