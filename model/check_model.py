@@ -85,19 +85,85 @@ def check_tones():
 
 
 def check_rounding():
-    z = np.array([-384, -320, -256, -192, -64, 64, 192, 320, 33000, -33000])
-    half_up = [-3, -2, -2, -1, 0, 1, 2, 3, 127, -128]
-    half_even = [-3, -2, -2, -2, 0, 0, 2, 2, 127, -127]
-    failures = int(np.any(model.rescale(z, 7, "half_up") != half_up))
+    # shift 1 gives exact halves: 1.5, 3.5, 0.5, 2.5, -0.5, -1.5, -2.5, 127.5, -127.5
+    z = np.array([3, 7, 1, 5, -1, -3, -5, 255, -255, -256, -258, -300])
+    half_up = [2, 4, 1, 3, 0, -1, -2, 127, -127, -128, -128, -128]
+    half_even = [2, 4, 0, 2, 0, -2, -2, 127, -127, -127, -127, -127]
+    saturated = [0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1]
+    failures = int(np.any(model.rescale(z, 1, "half_up") != half_up))
+    failures += int(np.any(model.rescale(z, 1, "half_even") != half_even))
+    failures += int(np.any(model.saturates(z, 1, "half_even") != saturated))
+
+    # the same ties at the shifts of the E1 rescale
+    for shift in (10, 21, 25):
+        failures += int(np.any(model.rescale(z << (shift - 1), shift, "half_even") != half_even))
+
+    # seven bits below the point: halves, and values beside them
+    z = np.array([-384, -320, -256, -192, -64, 64, 192, 320, -321, 321, 33000, -33000])
+    half_up = [-3, -2, -2, -1, 0, 1, 2, 3, -3, 3, 127, -128]
+    half_even = [-3, -2, -2, -2, 0, 0, 2, 2, -3, 3, 127, -127]
+    failures += int(np.any(model.rescale(z, 7, "half_up") != half_up))
     failures += int(np.any(model.rescale(z, 7, "half_even") != half_even))
-    failures += int(np.any(model.rescale(np.array([-200, 200]), 0) != [-128, 127]))
-    print(f"rounding and saturation spot values: {failures} differ")
+
+    # shift 0 only saturates
+    z = np.array([-200, -128, -127, 127, 128])
+    failures += int(np.any(model.rescale(z, 0, "half_up") != [-128, -128, -127, 127, 127]))
+    failures += int(np.any(model.rescale(z, 0, "half_even") != [-127, -127, -127, 127, 127]))
+    failures += int(np.any(model.saturates(z, 0, "half_up") != [1, 0, 0, 0, 1]))
+    failures += int(np.any(model.saturates(z, 0, "half_even") != [1, 1, 0, 0, 1]))
+    print(f"rounding and saturation spot values: {failures} groups differ")
+    return failures
+
+
+def check_shift():
+    # on E1 outputs of revision 2 quarter turns are exact, and eighth turns clip from |a -+ b| = 181
+    values = np.arange(-127, 128)
+    y_re, y_im = [v.ravel() for v in np.meshgrid(values, values)]
+    failures = 0
+    for q in range(8):
+        raw_re, raw_im, u_re, u_im = model.rotate(y_re, y_im, np.full(y_re.shape, q))
+        clipped = (raw_re != u_re) | (raw_im != u_im)
+        if q % 2 == 0:
+            failures += int(np.any(clipped))
+            continue
+        quarter = q // 2
+        a = [y_re, -y_im, -y_re, y_im][quarter]
+        b = [y_im, y_re, -y_im, -y_re][quarter]
+        expected = (a - b >= 181) | (a - b <= -182) | (a + b >= 181) | (a + b <= -182)
+        failures += int(np.any(clipped != expected))
+        lowest = ((a - b <= -181) & (u_re == -128)) | ((a + b <= -181) & (u_im == -128))
+        failures += int(np.sum(lowest) != np.sum(u_re == -128) + np.sum(u_im == -128))
+    print(f"frequency shift on E1 outputs of -127 to 127: {failures} phases differ")
+    return failures
+
+
+def check_flags():
+    default = prototypes.default_set()
+    n = np.arange(TONE_SAMPLES)
+    tags = np.zeros(TONE_SAMPLES, dtype=np.int64)
+    tone = 100 * np.exp(2j * np.pi * n / 36 * model.channel_centre(6) + 0.3j)
+    cases = [
+        (20, (11, 11, 11), [False, False, False]),
+        (100, (0, 15, 15), [True, False, False]),
+        (100, (15, 0, 15), [False, True, False]),
+        (100, (15, 15, 0), [False, False, True]),
+    ]
+    failures = 0
+    for amplitude, fields, expected in cases:
+        sets = [dict(default, scale=model.scale_register(*fields))] * 2
+        x = tone * amplitude / 100
+        out = model.run_tree(np.round(x.real), np.round(x.imag), tags, sets, "half_even")
+        flags = model.saturation_flags(out)
+        if flags != expected:
+            print(f"tone of {amplitude} at fields {fields}: flags {flags}, expected {expected}")
+            failures += 1
+    print(f"saturation flags of four tone runs: {failures} differ")
     return failures
 
 
 def main():
     rng = np.random.default_rng(7)
-    failures = compare_engines(rng) + check_tones() + check_rounding()
+    failures = compare_engines(rng) + check_tones() + check_rounding() + check_shift() + check_flags()
     if failures:
         print("FAIL")
         return 1
