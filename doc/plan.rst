@@ -179,22 +179,113 @@ j^(q div 2), which is exact (a 9-bit range):
 
 ``sat`` limits to -128 to 127. Here ``m`` is the stream's own index from
 alignment: the E1 vector number for E2 inputs, the E2 context's vector number
-for E3 inputs.
+for E3 inputs. The shift is the same in both revisions (see Rescale).
 
 Rescale
 ~~~~~~~
 
-Each engine's rescale unit returns a bin to 8-bit I and Q:
+Each engine's rescale unit returns a bin to 8-bit I and Q by dividing Z by
+2^S, rounding and saturating, on I and Q separately. S is ``10 + f1`` for E1
+and ``f2`` or ``f3`` for E2 and E3, where f is a 4-bit field of the scale
+register of the vector's set. For S = 0 nothing is rounded. The rule differs
+between the two revisions, which the ID register tells apart (the interface
+specification, Register map):
 
-.. math::
+.. list-table::
+   :header-rows: 1
 
-   y = \mathrm{sat}\left(\left\lfloor \frac{Z + 2^{S-1}}{2^S} \right\rfloor\right)
+   * - Revision
+     - ID
+     - Rounding
+     - Saturation
+   * - base
+     - 0x4E440001
+     - round half up: ``floor((Z + 2^(S-1)) / 2^S)``
+     - -128 to 127
+   * - 2
+     - 0x4E440002
+     - round half to even: the nearest integer to Z / 2^S, and of two
+       equally near the even one, for negative Z too
+     - -127 to 127
 
-for S > 0, and ``y = sat(Z)`` for S = 0 (round half up, saturation to -128 to
-127, on I and Q separately). S is ``10 + f1`` for E1 and ``f2`` or ``f3`` for
-E2 and E3, where f is a 4-bit field of the scale register of the vector's set.
-A later revision replaces this by round half to even with symmetric
-saturation (-127 to 127); the reference model has both.
+In revision 2, for example, 2.5 rounds to 2, 3.5 to 4, -2.5 to -2 and -1.5
+to -2, and -127.5 rounds to -128 and saturates to -127. The same rule holds
+at all three rescales. Round half to even removes the bias of the ties, and
+the symmetric range keeps negation exact, so a carrier's constellation has
+no preferred direction. Revision 2 also records every saturated rescale in a
+sticky flag per stage (the interface specification, Saturation flags).
+
+The frequency shift ahead of E2 and E3 keeps its own rounding in revision 2
+(181/256 for 1/sqrt(2), round half up, saturation to -128 to 127). It is not
+a rescale, and the change is limited to the three rescales, so the shift's
+logic is unchanged. With E1 outputs in -127 to 127 the quarter turns are
+exact and never clip. An eighth turn still clips when a - b or a + b is 181
+or more, or -182 or less, and gives -128 whenever it is -181 or less. E2 and
+E3 can therefore still see -128 at their inputs in revision 2, only from the
+eighth turns of large E1 outputs. The model checks these bounds over every
+pair of E1 outputs.
+
+Implementation loss
+^^^^^^^^^^^^^^^^^^^
+
+The loss of each rule is measured against an unrounded channelizer: the same
+tree with the same coefficients, scale (0xBBB) and structure, including the
+shift's 181/256, computed in floating point with no rounding and no
+saturation anywhere. Both take the same integer input, so the figures hold
+the error of the three rescales and of the shift alone. The inputs are those
+of the histograms below (144,000 samples at 32 LSB rms on I and Q, the first
+64 outputs of each channel left out). The error of a carrier sample is the
+rounded output less the unrounded one, in LSB of the 8-bit output, and its
+power is given relative to the power of the unrounded carrier samples.
+
+.. list-table:: Error of the carrier samples (``python3 implementation_loss.py`` in ``model/``, commit e9eb03c)
+   :header-rows: 1
+
+   * - Scenario
+     - Rule
+     - Mean error I, Q (LSB)
+     - Error rms (LSB)
+     - Error over signal power
+     - Saturated carrier samples
+   * - 18 carriers at Rs (214,848 samples)
+     - round half up, -128 to 127
+     - +0.0011, +0.0010
+     - 0.7585
+     - -36.89 dB
+     - 0
+   * - 
+     - round half to even, -127 to 127
+     - +0.0008, +0.0008
+     - 0.7586
+     - -36.89 dB
+     - 0
+   * - two carriers at 4Rs, one at Rs (107,808 samples)
+     - round half up, -128 to 127
+     - -0.0003, +0.0008
+     - 0.4582
+     - -43.32 dB
+     - 0
+   * - 
+     - round half to even, -127 to 127
+     - -0.0004, +0.0008
+     - 0.4581
+     - -43.32 dB
+     - 0
+
+At the default scale the two rules differ by less than 0.001 LSB in mean
+error and by less than 0.01 dB in error power, because ties are rare at
+shifts of 21 and 11 bits. These are the figures that the approval of the
+implementation-loss budget for revision 2 rests on. No budget is stated or
+approved here.
+
+The same run counts the saturated samples of every channel, as the flags of
+revision 2 see them. In the second scenario no carrier sample saturates, but
+E2 channel 9 saturates 361 samples and E3 channels 22 to 25 and 34 to 37
+saturate 6,285, because these channels lie under a 4Rs carrier and see it
+across their whole band. In that legal plan at the default scale the E2 and
+E3 flags are therefore set although no carrier is clipped. In the first
+scenario 4 E2 samples saturate (3 under round half up), in channels that feed
+E3 carriers.
 
 Wordlengths
 ~~~~~~~~~~~
@@ -236,8 +327,7 @@ histograms for the two scenarios of the paper (all narrow carriers, and two
 rescale. The second scenario gives 23,872 E3 values, so its result of no
 clipped value bounds the clipping probability there only to about 1.3e-4
 (at 95 % confidence). The frequency shift ahead of E2 and E3 is a second,
-smaller rounding and saturation point: it rounds half up on the 45 degree
-phases whatever the rescales do, and can saturate a full-scale sample.
+smaller rounding and saturation point (see Rescale).
 
 Prototype filters
 ~~~~~~~~~~~~~~~~~
@@ -538,6 +628,24 @@ The block therefore stays halted after BIST, ignoring markers, until software
 has loaded both sets again and written the restart command, which zeroes the
 histories and waits for a new aligning marker.
 The port timing is in the interface specification.
+
+Revision 2
+----------
+
+Revision 2 is the frozen design with two changes: round half to even with
+symmetric saturation at the three rescales (see Rescale), and the SATURATION
+register, which holds a sticky flag per stage (the interface specification,
+Saturation flags). Its ID register reads 0x4E440002. The macros, pins, clock
+tree, outline and the latency of every channel are those of the base
+revision, and the frequency shift is unchanged.
+
+The new rounding stays within the rescale unit's own cycle. Each flag is a
+flop in the core domain on an ungated leaf of the ``clk_core`` tree beside
+its rescale unit, set from the rounded value of the cycle in which the unit
+loads an output sample and cleared in the take cycle of a write to
+SATURATION. It must not be on the engines' gated clock, because the flags
+keep their values and can be read and cleared while the schedule is stopped
+(after a reset, in BIST and in the halt after it).
 
 Floorplan
 ---------
