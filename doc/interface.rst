@@ -510,7 +510,10 @@ Every channel counts, whether or not a plan marks it as a carrier. The
 frequency shift ahead of E2 and E3 sets no flag, although it can clip. It
 clips only an E1 output of large magnitude, which the E1 field f1 of SCALE
 controls, and counting it in the E2 or E3 flag would point software at the
-wrong field.
+wrong field. Note that channels under a 2Rs or 4Rs carrier see that carrier
+across their whole band and can saturate at a scale that suits the carrier,
+so a flag can be set in a legal plan although no carrier sample is clipped
+(the specification, Implementation loss).
 
 A rescale unit loads a channel sample two cycles before the cycle in which
 the sample is at ``car_*``, or would be if its channel were a carrier. A
