@@ -12,7 +12,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views readiness signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -64,6 +64,15 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+# ECO readiness at the rescale units
+# READINESS_BUILD names the build folder whose final database and constraints
+# are read, by default this one. The reports go to this build's readiness folder.
+READINESS_BUILD ?= $(BUILD)
+readiness: $(READINESS_BUILD)/final/$(DESIGN).odb scripts/eco_readiness.tcl scripts/leaf_slots.tcl
+	mkdir -p $(BUILD)/readiness
+	BUILD=$(READINESS_BUILD) SDC=$(READINESS_BUILD)/synth/$(DESIGN).sdc READINESS_DIR=$(BUILD)/readiness \
+	  $(PNR) scripts/eco_readiness.tcl 2>&1 | tee $(BUILD)/readiness/readiness.log
 
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
