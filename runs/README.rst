@@ -150,3 +150,8 @@ Records:
   extracted wires, and a core sized by utilization that moved the outline.
 * ``route-6.rst``: the frozen outline given as numbers, and the sign-off of
   the base revision.
+* ``eco-readiness.rst``: slack, density and free clock leaf slots at the
+  rescale units of the route-6 database before the ECOs. Worst slack into
+  the output registers is 1.554, 1.427 and 1.561 ns (E1, E2, E3, plan
+  1.5 ns), density within 50 um is 50.3, 53.8 and 51.7 % (plan under 50 %),
+  and the largest clock leaf has 7 sinks (plan at most 7).
