@@ -1,7 +1,7 @@
-SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SYNTH_SDC := constraints/$(SYNTH_TOP).func.sdc
-SYNTH_DIR := build/$(SYNTH_TOP)/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -13,7 +13,7 @@ SYNTH_LIBS := $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(SYNTH_RTL) $(SYNTH_SDC) constraints/$(SYNTH_TOP).sdc
+$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/$(SYNTH_TOP).sdc
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_TOP) $@ $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 \
@@ -28,7 +28,7 @@ $(SYNTH_DIR)/$(SYNTH_TOP).sdc: $(SYNTH_NETLIST)
 # layout and checked by the shift simulation, so scan_out is taken off both
 # sides and the scan controls are held low.
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR := build/$(SYNTH_TOP)/eqcheck
+EQCHECK_DIR := $(BUILD)/eqcheck
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQCHECK_DIR)

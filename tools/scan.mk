@@ -1,4 +1,4 @@
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD)/place/$(DESIGN).chains
 SCAN_SEED ?= 1

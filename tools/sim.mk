@@ -1,5 +1,5 @@
-SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-SIM_DIR := build/tb/sim
+SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.2727
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -8,14 +8,14 @@ SIM_MODELS := $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SIM_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/models/sg13g2_slgcp_1.v
-SIM_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 SIM := poppy sim -f $(SIM_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
   --threads 2 --cache $(SIM_DIR)/cache
 
 .PHONY: sim sim-xcheck sim-pins
 
-$(SIM_DIR)/files.f: design.json
+$(SIM_DIR)/files.f: $(DESIGN_JSON)
 	mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $@
 
