@@ -1,12 +1,52 @@
 DESIGN := newent_dmx
-BUILD ?= build/$(DESIGN)
-NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-SDC ?= $(BUILD)/synth/$(DESIGN).sdc
-export BUILD NETLIST SDC
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
+
+# revisions
+# The base is the frozen design. A later revision is a copy of the base's RTL,
+# testbench and design description with its ECO patches applied in order, and
+# its layout is the previous revision's, changed by the last ECO's stage.
+REVISION ?= base
+ECOS_a := a_rounding
+ECOS_ab := a_rounding b_saturation_flags
+PREVIOUS_a := base
+PREVIOUS_ab := a
+ifeq ($(REVISION),base)
+BUILD ?= build/$(DESIGN)
+DESIGN_JSON := design.json
+else ifneq ($(ECOS_$(REVISION)),)
+BUILD ?= build/$(DESIGN)_$(REVISION)
+DESIGN_JSON := $(BUILD)/design.json
+else
+$(error REVISION is base, a or ab, not $(REVISION))
+endif
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SDC ?= $(BUILD)/synth/$(DESIGN).sdc
+export BUILD NETLIST SDC
+
+.PHONY: source FORCE
+source: $(DESIGN_JSON)
+
+ifneq ($(REVISION),base)
+ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch)
+
+# make reads the revision's design description only once this is made
+include $(BUILD)/source.mk
+
+$(BUILD)/source.mk: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(BUILD)/source
+	mkdir -p $(BUILD)/source
+	cp -r rtl tb design.json $(BUILD)/source/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(BUILD)/source < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  root = sys.argv[1] + "/"; design = json.load(open(root + "design.json")); bench = design["bench"]; \
+	  design["files"] = [root + f for f in design["files"]]; design["inc"] = [root + f for f in design["inc"]]; \
+	  bench["files"] = [root + f for f in bench["files"]]; bench["inc"] = [root + f for f in bench["inc"]]; \
+	  json.dump(design, sys.stdout, indent=2)' $(BUILD)/source > $(DESIGN_JSON)
+	echo "# revision $(REVISION): $(ECO_PATCHES) applied in $(BUILD)/source" > $@
+endif
 
 include tools/*.mk
 
@@ -42,9 +82,33 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/rou
 	mkdir -p $(@D)
 	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+ifeq ($(REVISION),base)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+else
+# An ECO stage changes the previous revision's final database: the changed
+# registers' cones are taken from this revision's netlist, placed beside their
+# logic and routed, and hold is repaired as in the base.
+PREVIOUS := $(PREVIOUS_$(REVISION))
+PREVIOUS_BUILD := build/$(DESIGN)$(if $(filter base,$(PREVIOUS)),,_$(PREVIOUS))
+ECO := $(lastword $(ECOS_$(REVISION)))
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v: FORCE
+	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$(PREVIOUS) final
+
+$(BUILD)/eco/$(DESIGN).odb: $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(NETLIST) \
+    eco/$(ECO).registers scripts/eco_cones.py flow/setup.tcl flow/scan.tcl flow/eco_change.tcl
+	mkdir -p $(BUILD)/start $(@D)
+	cp $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(BUILD)/start/
+	python3 scripts/eco_cones.py --netlist $(NETLIST) --start $(PREVIOUS_BUILD)/final/$(DESIGN).v \
+	  --liberty $(ECO_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --lef ,$(ECO_LEFS)) \
+	  --registers eco/$(ECO).registers --prefix eco_$(firstword $(subst _, ,$(ECO))) --output $(@D)/patch.tcl
+	$(PNR) flow/eco_change.tcl 2>&1 | tee $(@D)/eco.log
+endif
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/final.tcl scripts/leaf_slots.tcl
 	mkdir -p $(@D)
