@@ -56,14 +56,38 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	DEF=$(@D)/$(DESIGN).def GDS=$@ klayout -zz -r flow/gds.py 2>&1 | tee $(@D)/gds.log
 
-# hand-off views: a timing model for each corner, each in a session of its own,
-# and with the slow corner the abstract LEF, the netlist, the SPEF and the SDC
+# hand-off views of the layout in BUILD, which may be a revision's build folder
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
+VIEW_SCRIPTS := flow/view_libs.tcl flow/view_stamp.tcl
+VIEW_SDC := constraints/$(DESIGN).sdc $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
+FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+views: $(VIEW_FILES)
+
+# each corner's parasitics and timing model are written in sessions of their own, because with several
+# corners loaded a model can take the delays of another corner
+$(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/logs/$(DESIGN)_%.slack: $(FINAL_DB) flow/views_spef.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$* $(PNR) flow/views_spef.tcl 2>&1 | tee $(VIEWS)/logs/spef_$*.log
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DB) flow/views_lib.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	VIEW_CORNER=$* $(PNR) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$*.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DB) flow/views_abstract.tcl flow/view_stamp.tcl
+	mkdir -p $(VIEWS)/logs
+	$(PNR) flow/views_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+$(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	VIEW_MODE=$* $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*.log
+
+# A build folder may hold only the synthesis products and the final layout, as a revision's does, so the
+# stages between them are not made again when they are missing.
+.SECONDARY: $(foreach stage,floorplan place cts route eco,$(BUILD)/$(stage)/$(DESIGN).odb)
 
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
