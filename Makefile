@@ -12,7 +12,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -85,6 +85,35 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DB) flow/views_abstract.t
 $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
 	VIEW_MODE=$* $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*.log
 
+# read-back of the views
+# The netlist is compared with the one that sign-off writes of the same layout, or else with the layout
+# tool's own. The record of the base's sign-off run serves only the base's build folder.
+VIEW_SIGNOFF_RUN ?= build/signoff/full
+VIEW_REFERENCE = $(firstword $(wildcard $(VIEW_SIGNOFF_RUN)/layout/final.v) $(BUILD)/final/$(DESIGN).v)
+VIEW_SIGNOFF_RECORD ?= $(if $(filter build/$(DESIGN),$(BUILD)),runs/signoff-route-6.txt)
+export VIEW_SIGNOFF_RECORD
+
+check-views: $(VIEW_FILES)
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final/$(DESIGN).def
+	python3 scripts/check_netlist.py --view $(VIEWS)/$(DESIGN).v --reference $(VIEW_REFERENCE)
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/logs/check_spef_$$corner.log; \
+	  VIEW_CORNER=$$corner $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
+	  [ $$status -eq 0 ] && grep -qx "SPEF $$corner PASS" $$log || exit 1; \
+	done
+	@log=$(VIEWS)/logs/check_sdc_slow.log; \
+	VIEW_SDC=$(VIEWS)/$(DESIGN).func.sdc VIEW_CORNER=slow $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
+	[ $$status -eq 0 ] && grep -qx "SPEF slow PASS" $$log
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/logs/check_liberty_$$corner.log; \
+	  VIEW_SIDE=block VIEW_CORNER=$$corner $(PNR) scripts/check_liberty.tcl > $$log 2>&1 \
+	    && VIEW_SIDE=model VIEW_CORNER=$$corner $(PNR) scripts/check_liberty.tcl >> $$log 2>&1; \
+	  status=$$?; grep -E '^(liberty|LIBERTY|Error)' $$log; \
+	  [ $$status -eq 0 ] && grep -qx "LIBERTY $$corner PASS" $$log || exit 1; \
+	done
+
 # A build folder may hold only the synthesis products and the final layout, as a revision's does, so the
 # stages between them are not made again when they are missing.
 .SECONDARY: $(foreach stage,floorplan place cts route eco,$(BUILD)/$(stage)/$(DESIGN).odb)
@@ -93,10 +122,12 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # the whole sign-off, both modes at every corner, then the checks that it
-# does not make: floorplan and scan targets, the shift through every chain of
-# the final netlist, the four-state run of the testbench, and the macro pins
+# does not make: the read-back of the views, floorplan and scan targets, the
+# shift through every chain of the final netlist, the four-state run of the
+# testbench, and the macro pins
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
+	$(MAKE) check-views
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
