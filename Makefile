@@ -12,7 +12,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views check-views signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views committed-views signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -113,6 +113,16 @@ check-views: $(VIEW_FILES)
 	  status=$$?; grep -E '^(liberty|LIBERTY|Error)' $$log; \
 	  [ $$status -eq 0 ] && grep -qx "LIBERTY $$corner PASS" $$log || exit 1; \
 	done
+
+# the small views of a revision, committed beside the project and compared with a fresh build by
+# sign-off's rebuilt check (VIEW_RELEASE=revision2 with that revision's BUILD)
+VIEW_RELEASE ?= base
+VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
+
+committed-views: $(VIEW_COMMITTED)
+	mkdir -p views/$(VIEW_RELEASE)
+	cp $(VIEW_COMMITTED) views/$(VIEW_RELEASE)/
 
 # A build folder may hold only the synthesis products and the final layout, as a revision's does, so the
 # stages between them are not made again when they are missing.
