@@ -20,7 +20,9 @@ scan shift through every chain, the four-state run and the macro pin check)
 passed on the same build. Later commits add the script and target of the
 hand-off views (`make views`) and change documents and run records; the
 layout they start from is unchanged. The views are written from the
-signed-off layout but no check reads them back. Figures below are from route-6 unless named otherwise; the sign-off
+signed-off layout with each corner's own parasitics, `make check-views`
+reads them back, and the abstract, timing models and SDC of the base are
+committed in `views/base`. Figures below are from route-6 unless named otherwise; the sign-off
 excerpt is `runs/signoff-route-6.txt` and its figures are in
 `runs/signoff.csv`. The two functional revisions are not started.
 
@@ -70,9 +72,10 @@ holds everything that names those tools.
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the floorplan and scan targets, the scan shift through every chain, the four-state check and the macro pin check |
+| `make signoff` | every stage from synthesis to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views, the floorplan and scan targets, the scan shift through every chain, the four-state check and the macro pin check |
 | `make synth`, `make place`, `make gds` | synthesis, placement with scan, and the layout through routing and the GDS |
-| `make views` | the hand-off views of the final layout: abstract LEF, a timing model for each corner, netlist, SPEF and SDC (`doc/integration.rst`) |
+| `make views` | the hand-off views of the final layout in `BUILD`: abstract LEF, a timing model and SPEF for each corner, netlist, and the SDC of each mode (`doc/integration.rst`) |
+| `make check-views` | the views read back against the final layout and its timing at each corner |
 | `make picture PICTURE_STAGE=route` | the layout picture of a stage |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
