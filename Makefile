@@ -52,7 +52,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views readiness signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -120,14 +120,77 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	DEF=$(@D)/$(DESIGN).def GDS=$@ klayout -zz -r flow/gds.py 2>&1 | tee $(@D)/gds.log
 
-# hand-off views: a timing model for each corner, each in a session of its own,
-# and with the slow corner the abstract LEF, the netlist, the SPEF and the SDC
+# hand-off views of the layout in BUILD, which may be a revision's build folder
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
+VIEW_SCRIPTS := flow/view_libs.tcl flow/view_stamp.tcl
+VIEW_SDC := constraints/$(DESIGN).sdc $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
+FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+views: $(VIEW_FILES)
+
+# each corner's parasitics and timing model are written in sessions of their own, because with several
+# corners loaded a model can take the delays of another corner
+$(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/logs/$(DESIGN)_%.slack: $(FINAL_DB) flow/views_spef.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$* $(PNR) flow/views_spef.tcl 2>&1 | tee $(VIEWS)/logs/spef_$*.log
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DB) flow/views_lib.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	VIEW_CORNER=$* $(PNR) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$*.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DB) flow/views_abstract.tcl flow/view_stamp.tcl
+	mkdir -p $(VIEWS)/logs
+	$(PNR) flow/views_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+$(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(VIEW_SDC)
+	VIEW_MODE=$* $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*.log
+
+# read-back of the views
+# The netlist is compared with the one that sign-off writes of the same layout, or else with the layout
+# tool's own. The record of the base's sign-off run serves only the base's build folder.
+VIEW_SIGNOFF_RUN ?= build/signoff/full
+VIEW_REFERENCE = $(firstword $(wildcard $(VIEW_SIGNOFF_RUN)/layout/final.v) $(BUILD)/final/$(DESIGN).v)
+VIEW_SIGNOFF_RECORD ?= $(if $(filter build/$(DESIGN),$(BUILD)),runs/signoff-route-6.txt)
+export VIEW_SIGNOFF_RECORD
+
+check-views: $(VIEW_FILES)
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final/$(DESIGN).def
+	python3 scripts/check_netlist.py --view $(VIEWS)/$(DESIGN).v --reference $(VIEW_REFERENCE)
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/logs/check_spef_$$corner.log; \
+	  VIEW_CORNER=$$corner $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
+	  [ $$status -eq 0 ] && grep -qx "SPEF $$corner PASS" $$log || exit 1; \
+	done
+	@log=$(VIEWS)/logs/check_sdc_slow.log; \
+	VIEW_SDC=$(VIEWS)/$(DESIGN).func.sdc VIEW_CORNER=slow $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
+	[ $$status -eq 0 ] && grep -qx "SPEF slow PASS" $$log
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/logs/check_liberty_$$corner.log; \
+	  VIEW_SIDE=block VIEW_CORNER=$$corner $(PNR) scripts/check_liberty.tcl > $$log 2>&1 \
+	    && VIEW_SIDE=model VIEW_CORNER=$$corner $(PNR) scripts/check_liberty.tcl >> $$log 2>&1; \
+	  status=$$?; grep -E '^(liberty|LIBERTY|Error)' $$log; \
+	  [ $$status -eq 0 ] && grep -qx "LIBERTY $$corner PASS" $$log || exit 1; \
+	done
+
+# the small views of a revision, committed beside the project and compared with a fresh build by
+# sign-off's rebuilt check (VIEW_RELEASE=revision2 with that revision's BUILD)
+VIEW_RELEASE ?= base
+VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
+
+committed-views: $(VIEW_COMMITTED)
+	mkdir -p views/$(VIEW_RELEASE)
+	cp $(VIEW_COMMITTED) views/$(VIEW_RELEASE)/
+
+# A build folder may hold only the synthesis products and the final layout, as a revision's does, so the
+# stages between them are not made again when they are missing.
+.SECONDARY: $(foreach stage,floorplan place cts route eco,$(BUILD)/$(stage)/$(DESIGN).odb)
 
 # ECO readiness at the rescale units
 # READINESS_BUILD names the build folder whose final database and constraints
@@ -142,10 +205,12 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # the whole sign-off, both modes at every corner, then the checks that it
-# does not make: floorplan and scan targets, the shift through every chain of
-# the final netlist, the four-state run of the testbench, and the macro pins
+# does not make: the read-back of the views, floorplan and scan targets, the
+# shift through every chain of the final netlist, the four-state run of the
+# testbench, and the macro pins
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
+	$(MAKE) check-views
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
