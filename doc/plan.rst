@@ -233,10 +233,17 @@ tree with the same coefficients, scale (0xBBB) and structure, including the
 shift's 181/256, computed in floating point with no rounding and no
 saturation anywhere. Both take the same integer input, so the figures hold
 the error of the three rescales and of the shift alone. The inputs are those
-of the histograms below (144,000 samples at 32 LSB rms on I and Q, the first
-64 outputs of each channel left out). The error of a carrier sample is the
-rounded output less the unrounded one, in LSB of the 8-bit output, and its
-power is given relative to the power of the unrounded carrier samples.
+of the histograms below (144,000 samples at 32 LSB rms on I and Q). The error
+of a carrier sample is the rounded output less the unrounded one, in LSB of
+the 8-bit output. The error figures and the saturated carrier samples leave
+out the first 64 outputs of each channel.
+
+The error rms is given per component, sqrt(mean(eI^2 + eQ^2) / 2), like the
+signal levels, which are 37.5 LSB rms on I and Q for the carriers of the
+first scenario and 47.5 LSB for those of the second. The script prints the
+rms of the complex error, which is sqrt(2) times larger. The error power is
+given relative to the power of the unrounded carrier samples, so it is the
+square of the ratio of the two rms values.
 
 .. list-table:: Error of the carrier samples (``python3 implementation_loss.py`` in ``model/``, commit e9eb03c)
    :header-rows: 1
@@ -244,48 +251,59 @@ power is given relative to the power of the unrounded carrier samples.
    * - Scenario
      - Rule
      - Mean error I, Q (LSB)
-     - Error rms (LSB)
+     - Error rms per component (LSB)
      - Error over signal power
      - Saturated carrier samples
-   * - 18 carriers at Rs (214,848 samples)
+   * - 18 carriers at Rs (214,848 samples, 37.5 LSB rms)
      - round half up, -128 to 127
      - +0.0011, +0.0010
-     - 0.7585
+     - 0.536
      - -36.89 dB
      - 0
    * - 
      - round half to even, -127 to 127
      - +0.0008, +0.0008
-     - 0.7586
+     - 0.536
      - -36.89 dB
      - 0
-   * - two carriers at 4Rs, one at Rs (107,808 samples)
+   * - two carriers at 4Rs, one at Rs (107,808 samples, 47.5 LSB rms)
      - round half up, -128 to 127
      - -0.0003, +0.0008
-     - 0.4582
+     - 0.324
      - -43.32 dB
      - 0
    * - 
      - round half to even, -127 to 127
      - -0.0004, +0.0008
-     - 0.4581
+     - 0.324
      - -43.32 dB
      - 0
 
 At the default scale the two rules differ by less than 0.001 LSB in mean
 error and by less than 0.01 dB in error power, because ties are rare at
-shifts of 21 and 11 bits. These are the figures that the approval of the
+shifts of 21 and 11 bits.
+
+Counted as noise added to the carrier, an error-to-signal power ratio r
+lowers the carrier's Es/N0 by 10 log10(1 + r Es/N0). At Es/N0 = 10 dB this
+is 0.009 dB for the 18 carriers at Rs (r = 2.05e-4) and 0.002 dB for the
+carriers of the second scenario (r = 4.66e-5), under either rule. These
+figures hold for an input at 32 LSB rms on I and Q and the default scale.
+The rounding error does not scale with the signal, so r and the loss grow as
+the input level falls. These are the figures that the approval of the
 implementation-loss budget for revision 2 rests on. No budget is stated or
 approved here.
 
-The same run counts the saturated samples of every channel, as the flags of
-revision 2 see them. In the second scenario no carrier sample saturates, but
-E2 channel 9 saturates 361 samples and E3 channels 22 to 25 and 34 to 37
-saturate 6,285, because these channels lie under a 4Rs carrier and see it
-across their whole band. In that legal plan at the default scale the E2 and
-E3 flags are therefore set although no carrier is clipped. In the first
-scenario 4 E2 samples saturate (3 under round half up), in channels that feed
-E3 carriers.
+The same run counts the saturated samples of every channel as the flags of
+revision 2 see them: all outputs from the first, carrier or not. No E1 sample
+and no carrier sample saturates in either scenario. In the first scenario
+4 E2 samples saturate (3 under round half up), in channels that feed E3
+carriers. In the second, which is a legal plan, 361 of the 24,000 outputs of
+E2 channel 9 saturate, and 6,285 outputs of E3 channels 22 to 25 and 34 to
+37 (343 and 6,140 under round half up). Most of the E3 saturations fall in
+channels 23, 24, 35 and 36. These channels lie under the 4Rs carriers and see
+them across their whole band, so at the default scale the E2 and E3 flags
+are set although no carrier is clipped (the interface specification,
+Saturation flags).
 
 Wordlengths
 ~~~~~~~~~~~
@@ -324,10 +342,10 @@ and the rounding points are the rescale of each stage, whose shift is
 chosen from histograms of the node before it. The model prints those
 histograms for the two scenarios of the paper (all narrow carriers, and two
 4Rs carriers with one Rs carrier) and the share of clipped values at each
-rescale. The second scenario gives 23,872 E3 values, so its result of no
-clipped value bounds the clipping probability there only to about 1.3e-4
-(at 95 % confidence). The frequency shift ahead of E2 and E3 is a second,
-smaller rounding and saturation point (see Rescale).
+rescale. The second scenario gives 23,872 E3 values of its Rs carrier, so
+its result of no clipped value bounds the clipping probability there only to
+about 1.3e-4 (at 95 % confidence). The frequency shift ahead of E2 and E3 is
+a second, smaller rounding and saturation point (see Rescale).
 
 Prototype filters
 ~~~~~~~~~~~~~~~~~
@@ -388,9 +406,16 @@ give:
 
 The h1 stopband is set by the 12-bit coefficients, not by the length: the
 five outermost taps at each end round to zero. The default scale fields are
-f1 = f2 = f3 = 11 (SCALE = 0xBBB, the reset value). With the input at 32 LSB
-rms, the model's histograms show no clipped value at any rescale for two
-4Rs carriers with one Rs carrier, and 3 in 574,464 at E2 for 18 Rs carriers.
+f1 = f2 = f3 = 11 (SCALE = 0xBBB, the reset value).
+
+The histograms (``python3 histograms.py`` in ``model/``, commit e9eb03c)
+count the I and Q values of the carriers and of the channels that feed them,
+from output 64 on, under the base revision's rule. With the input at 32 LSB
+rms they show 3 clipped values in 574,464 at the E2 rescale for 18 Rs
+carriers, and no clipped value at any rescale for two 4Rs carriers with one
+Rs carrier. The flags of revision 2 count every channel of a stage under that
+revision's rule, including channels that feed no carrier, so the same inputs
+give the higher counts of Implementation loss.
 
 The coefficients are register contents, so a ground plan may load others.
 The model (``model/``) writes the defaults into ``tests/cases/``.
