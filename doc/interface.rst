@@ -506,14 +506,25 @@ Z itself when the shift is 0. The samples that count are:
 * E2 (bit 1): bins 0 and 1 of every context, channels 6 to 17;
 * E3 (bit 2): bins 0 and 1 of every context, channels 18 to 41.
 
-Every channel counts, whether or not a plan marks it as a carrier. The
-frequency shift ahead of E2 and E3 sets no flag, although it can clip. It
-clips only an E1 output of large magnitude, which the E1 field f1 of SCALE
-controls, and counting it in the E2 or E3 flag would point software at the
-wrong field. Note that channels under a 2Rs or 4Rs carrier see that carrier
-across their whole band and can saturate at a scale that suits the carrier,
-so a flag can be set in a legal plan although no carrier sample is clipped
-(the specification, Implementation loss).
+Every channel counts, whether or not a plan marks it as a carrier, so a set
+flag means that a channel sample of the stage saturated, not that a carrier
+sample was clipped. An E2 channel whose E1 parent is marked (a 4Rs carrier),
+and an E3 channel whose E2 parent or E1 grandparent is marked (a 2Rs or 4Rs
+carrier), sees that carrier across its whole band and can saturate often at
+a scale that suits the carrier. Bit 1 therefore carries information only in
+plans that mark no E1 channel, and bit 2 only in plans that mark no E1 or E2
+channel. The specification (Implementation loss) gives the counts of a legal
+plan with two 4Rs carriers at the default scale.
+
+The frequency shift ahead of E2 and E3 sets no flag, although it can clip.
+Ahead of E2 it clips E1 outputs, whose level f1 sets, and ahead of E3 it
+clips E2 outputs, whose level f2 sets. An E1 or E2 output (I, Q) is clipped
+at some phases of the shift when I - Q or I + Q is 181 or more in magnitude,
+and at every odd phase (m mod 8 odd) when either is 182 or more. For example,
+an E1 output of (100, 100) at m mod 8 = 1 leaves the shift as (0, 141) and
+enters E2 as (0, 127), with all three flags clear. A carrier can therefore be
+clipped while SATURATION reads 0. To avoid it, f1 and f2 must keep I - Q and
+I + Q of every E1 and E2 output within 180 in magnitude.
 
 A rescale unit loads a channel sample two cycles before the cycle in which
 the sample is at ``car_*``, or would be if its channel were a carrier. A

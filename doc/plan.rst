@@ -218,12 +218,14 @@ sticky flag per stage (the interface specification, Saturation flags).
 The frequency shift ahead of E2 and E3 keeps its own rounding in revision 2
 (181/256 for 1/sqrt(2), round half up, saturation to -128 to 127). It is not
 a rescale, and the change is limited to the three rescales, so the shift's
-logic is unchanged. With E1 outputs in -127 to 127 the quarter turns are
-exact and never clip. An eighth turn still clips when a - b or a + b is 181
-or more, or -182 or less, and gives -128 whenever it is -181 or less. E2 and
-E3 can therefore still see -128 at their inputs in revision 2, only from the
-eighth turns of large E1 outputs. The model checks these bounds over every
-pair of E1 outputs.
+logic is unchanged. With E1 and E2 outputs in -127 to 127 the quarter turns
+are exact and never clip. An eighth turn still clips when a - b or a + b is
+181 or more, or -182 or less, and gives -128 whenever it is -181 or less. E2
+and E3 can therefore still see clipped values and -128 at their inputs in
+revision 2. Ahead of E2 they come from large E1 outputs, whose level f1 sets,
+and ahead of E3 from large E2 outputs, whose level f2 sets. The model checks
+these bounds over every pair of values in -127 to 127, which covers the
+outputs of both stages.
 
 Implementation loss
 ^^^^^^^^^^^^^^^^^^^
