@@ -549,8 +549,6 @@ clear in the read and is set before the write then stays set.
 
    * - Case
      - Outcome
-   * - a saturation in the take cycle of a write that clears its flag
-     - the flag stays set, as in FLAGS
    * - a saturation in the take cycle of a read
      - the read returns the flag as it was before that cycle, and the next
        read returns it set
@@ -609,7 +607,8 @@ Where requests meet
    * - disarm taken after the flip, while ``swap_pending`` is high
      - does nothing; writes to either set stay refused until
        ``swap_pending`` clears
-   * - a flag set by the hardware and cleared by a write in the same cycle
+   * - a flag of FLAGS or SATURATION set by the hardware in the take cycle
+       of a write that clears it
      - the flag stays set
    * - register writes during BIST
      - SCALE and PLAN of either set are written, COEF is refused
