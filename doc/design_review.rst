@@ -6,10 +6,12 @@ work began, by readers who had no part in it, each hunting one kind of fault
 with a concrete failing case (DR-1 to DR-12). The specification and interface
 specification that turned the plan into exact rules were reviewed the same
 way once written (DR-13 to DR-26), and again after the first full layout
-(DR-27 to DR-29). The table keeps each finding, the fix that
-the plan and the specifications carry, and the testbench run or layout run
-that covers it. Runs named ``test=...`` are runs of the top-level testbench;
-records under ``runs/`` are layout and synthesis runs.
+(DR-27 to DR-29). The review of revision 2, with its rounding change and
+saturation flags, found DR-30 to DR-37. The table keeps each finding, the fix
+that the plan and the specifications carry, and the testbench run or layout
+run that covers it. Runs named ``test=...`` are runs of the top-level
+testbench, and runs of the revision 2 testbench are named by what they check.
+Records under ``runs/`` are layout and synthesis runs.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,87 @@ records under ``runs/`` are layout and synthesis runs.
        domain withdraws an unacknowledged request while the status is low
        (specification, Clocks, resets and modes).
      - ``test=reset_core``, ``test=reset_reg``
+   * - DR-30
+     - In the model's second scenario (carriers 1 and 4 at 4Rs, 26 at Rs),
+       a legal plan, at the default scale and 32 LSB rms, E2 channel 9
+       saturates 361 of 24,000 samples with at most 411 samples (about
+       108 us) between saturations. E3 channels 23, 24, 35 and 36 saturate
+       1,471 to 1,668 of 12,000 each, at most 64 samples (about 34 us)
+       apart. No carrier is clipped, yet bits 1 and 2 are set again within
+       about 0.1 ms of every clear.
+     - serious
+     - None in revision 2. Counting only the samples that feed a marked
+       carrier needs each sample's channel and its descendants looked up in
+       the plan of its set, far beyond the change's three flops and about
+       30 gates. The interface specification (Saturation flags) states that
+       bit 1 carries information only in plans that mark no E1 channel and
+       bit 2 only in plans that mark no E1 or E2 channel, and that a set
+       flag does not mean a clipped carrier.
+     - ``python3 implementation_loss.py`` in ``model/`` (E2 and E3 counts),
+       revision 2 bench, flags run
+   * - DR-31
+     - The shift was said to clip only E1 outputs, under f1. Ahead of E3 it
+       clips E2 outputs, under f2: output 291 of E2 channel 9 in the second
+       scenario, (125, 79) at m mod 8 = 3, gives a - b = -204, rounded to
+       -144 and clipped to -128. An E1 output of (100, 100) at m mod 8 = 1
+       gives (0, 141), clipped to (0, 127) with all flags clear.
+     - minor
+     - Both specifications say E1 or E2 outputs, under f1 or f2, and the
+       interface specification gives the bound (I - Q or I + Q of 181 or
+       more in magnitude), so a carrier can be clipped while SATURATION
+       reads 0. The shift still sets no flag, because a further flag lies
+       outside the change's budget and the change names only the three
+       rescales.
+     - ``python3 check_model.py`` (the shift over every pair in -127 to
+       127), revision 2 bench, rounding run and flags run
+   * - DR-32
+     - The prototype filter figures (no clipped value at any rescale in the
+       second scenario, 3 in 574,464 at E2 in the first) contradicted
+       Implementation loss (361 E2 and 6,285 E3 saturations in the second,
+       4 at E2 in the first under revision 2).
+     - minor
+     - Both counting rules stated. The histograms count the carriers and the
+       channels that feed them from output 64 under the base rule, and the
+       flags count every channel from the first output under the rule of
+       revision 2 (specification, Prototype filters and Implementation
+       loss).
+     - ``python3 histograms.py`` and ``python3 implementation_loss.py`` in
+       ``model/``
+   * - DR-33
+     - The saturation counts included the first 64 outputs of each channel,
+       which the error figures of the same run leave out, without saying
+       so. Without them the second scenario gives 360 and 6,254.
+     - minor
+     - The counts are stated as all outputs, as the flags see them.
+     - specification, Implementation loss
+   * - DR-34
+     - The error rms (0.7586 and 0.4581 LSB) was that of the complex error,
+       sqrt(mean(eI^2 + eQ^2)), while the signal levels are per component,
+       so the error-to-signal ratio could not be recomputed.
+     - minor
+     - The column gives the rms per component (0.536 and 0.324 LSB) beside
+       the signal rms of 37.5 and 47.5 LSB.
+     - ``python3 implementation_loss.py`` in ``model/``
+   * - DR-35
+     - The implementation loss was given as an error-to-signal ratio only,
+       with no loss at an operating point.
+     - minor
+     - 10 log10(1 + r Es/N0) at Es/N0 = 10 dB gives 0.009 and 0.002 dB at
+       32 LSB rms input and the default scale. No budget is approved.
+     - specification, Implementation loss
+   * - DR-36
+     - The rule that a flag set in the take cycle of its clearing write
+       stays set was stated twice in the interface specification.
+     - minor
+     - One row, for FLAGS and SATURATION (Where requests meet).
+     - revision 2 bench, flags run
+   * - DR-37
+     - The Revision 2 section said nothing about scan for the three flag
+       flops.
+     - minor
+     - Each flag flop joins the ``clk_core`` chain of the nearest scan
+       flop, ahead of it, so three of chains 0 to 6 grow by one flop each
+       (or one by more). The ECO stage traces the revision's chain lists
+       into ``eco/newent_dmx.chains`` of its build folder, and the scan
+       shift simulation flushes them.
+     - scan shift simulation of revision 2 on the ECO stage's chain lists
