@@ -70,13 +70,15 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 
 # the whole sign-off, both modes at every corner, then the checks that it
 # does not make: floorplan and scan targets, the shift through every chain of
-# the final netlist, the four-state run of the testbench, and the macro pins
+# the final netlist, the four-state run of the testbench, the macro pins, and
+# the latency of every channel in the final netlist with its layout's delays
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
+	$(MAKE) sim-latency
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
