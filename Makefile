@@ -207,7 +207,8 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 # the whole sign-off, both modes at every corner, then the checks that it
 # does not make: the read-back of the views, floorplan and scan targets, the
 # shift through every chain of the final netlist, the four-state run of the
-# testbench, and the macro pins
+# testbench, the macro pins, and the latency of every channel in the final
+# netlist with its layout's delays
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
 	$(MAKE) check-views
@@ -215,6 +216,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds views
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
+	$(MAKE) sim-latency
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
