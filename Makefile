@@ -48,11 +48,19 @@ $(BUILD)/source.mk: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
 	echo "# revision $(REVISION): $(ECO_PATCHES) applied in $(BUILD)/source" > $@
 endif
 
+# sign-off configuration and run folder of the revision, and the scan chains as
+# its layout traced them
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
+SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
+ifneq ($(REVISION),base)
+SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
+endif
+
 include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision early picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -152,7 +160,7 @@ $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sd
 # read-back of the views
 # The netlist is compared with the one that sign-off writes of the same layout, or else with the layout
 # tool's own. The record of the base's sign-off run serves only the base's build folder.
-VIEW_SIGNOFF_RUN ?= build/signoff/full
+VIEW_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 VIEW_REFERENCE = $(firstword $(wildcard $(VIEW_SIGNOFF_RUN)/layout/final.v) $(BUILD)/final/$(DESIGN).v)
 VIEW_SIGNOFF_RECORD ?= $(if $(filter build/$(DESIGN),$(BUILD)),runs/signoff-route-6.txt)
 export VIEW_SIGNOFF_RECORD
@@ -180,7 +188,7 @@ check-views: $(VIEW_FILES)
 
 # the small views of a revision, committed beside the project and compared with a fresh build by
 # sign-off's rebuilt check (VIEW_RELEASE=revision2 with that revision's BUILD)
-VIEW_RELEASE ?= base
+VIEW_RELEASE ?= $(if $(filter base,$(REVISION)),base,revision2)
 VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 
@@ -204,19 +212,34 @@ readiness: $(READINESS_BUILD)/final/$(DESIGN).odb scripts/eco_readiness.tcl scri
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-# the whole sign-off, both modes at every corner, then the checks that it
-# does not make: the read-back of the views, floorplan and scan targets, the
-# shift through every chain of the final netlist, the four-state run of the
+# the whole sign-off of one revision, both modes at every corner, then the
+# checks that it does not make: the read-back of the views, the floorplan and
+# scan targets of the base or the equivalence of each ECO step of a revision,
+# the shift through every chain of the final netlist, the four-state run of the
 # testbench, the macro pins, and the latency of every channel in the final
 # netlist with its layout's delays
-signoff: $(BUILD)/final/$(DESIGN).gds views
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full
+ECO_STEPS_ab := a ab
+
+signoff-revision: $(BUILD)/final/$(DESIGN).gds views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
+ifeq ($(REVISION),base)
 	$(MAKE) check-floorplan
+else
+	for step in $(ECO_STEPS_$(REVISION)); do \
+	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$step equivalence \
+	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
+	done
+endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
 	$(MAKE) sim-latency
+
+# both delivered revisions: the base, and the revision with both ECOs
+signoff:
+	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=base signoff-revision
+	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=ab signoff-revision
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early

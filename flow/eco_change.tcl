@@ -130,13 +130,6 @@ foreach entry $eco_registers {
   }
 }
 
-# new registers take their reset from a register that shares it
-foreach inst $new_registers {
-  set name [$inst getName]
-  set sibling [find_inst [dict get $siblings $name RESET_B]]
-  [$inst findITerm RESET_B] connect [[$sibling findITerm RESET_B] getNet]
-}
-
 # dead cells of the old cones
 # Cells that only fed the old register inputs now drive nothing and go, back to
 # the registers and ports that bound the cones.
@@ -178,11 +171,25 @@ while {[llength $pending] > 0} {
 }
 puts "eco: [llength $new_registers] registers and [llength $new_cells] cells added, $removed cells removed"
 
-# places, each new cell at the centre of the pins it connects
-# Fixed pins pull the new cells, which settle in a few rounds of averaging.
-set movable [concat $new_cells $new_registers]
+# places
+# A new register goes to the centre of the registers of its own unit that feed
+# it. Each new cell then goes to the centre of the pins it connects, settling in
+# a few rounds of averaging.
+set movable $new_cells
 foreach inst $movable {
   dict set position $inst {}
+}
+foreach {name anchors} $eco_anchors {
+  set sum_x 0
+  set sum_y 0
+  foreach anchor $anchors {
+    lassign [centre [find_inst $anchor]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set inst [find_inst $name]
+  $inst setLocation [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]
+  $inst setPlacementStatus PLACED
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $movable {
@@ -191,7 +198,8 @@ for {set round 0} {$round < 30} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 ||
+          [[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCD SCE}} {
         continue
       }
       foreach other [$net getITerms] {
@@ -224,6 +232,53 @@ foreach inst $movable {
   }
   $inst setLocation [lindex $point 0] [lindex $point 1]
   $inst setPlacementStatus PLACED
+}
+
+# reset of the new registers
+# Each takes the reset net of the nearest flop whose reset comes from the same
+# synchronizer, with the same number of inversions, as the register that shares
+# its reset in the revision's netlist.
+proc reset_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] kind]} {
+      return [list $net [expr {$inversions % 2}]]
+    }
+    if {[string match *inv_ $kind]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: no root for reset net [$net getName]"
+}
+
+foreach inst $new_registers {
+  set sibling [find_inst [dict get $siblings [$inst getName] RESET_B]]
+  set root [reset_root [[$sibling findITerm RESET_B] getNet]]
+  lassign [centre $inst] x y
+  set best ""
+  foreach flop [$block getInsts] {
+    set pin [$flop findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [lsearch $new_registers $flop] >= 0 ||
+        ![string match sg13g2_s*df* [[$flop getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $flop] flop_x flop_y
+    set distance [expr {hypot($flop_x - $x, $flop_y - $y)}]
+    if {($best eq "" || $distance < [lindex $best 1]) && [reset_root [$pin getNet]] eq $root} {
+      set best [list [$pin getNet] $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no flop shares the reset of [$inst getName]"
+  }
+  [$inst findITerm RESET_B] connect [lindex $best 0]
 }
 
 # clock and scan of the new registers
@@ -315,40 +370,44 @@ global_connect
 # repair of the new logic on placement estimates
 # Cells and nets of the start are held, so that the repair sizes and buffers
 # only what the change added.
-set held_cells {}
-set held_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $routed [$inst getName]]} {
-    $inst setDoNotTouch true
-    lappend held_cells $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set fresh 0
-  foreach iterm [$net getITerms] {
-    if {![dict exists $routed [[$iterm getInst] getName]]} {
-      set fresh 1
-      break
+proc hold_start {routed} {
+  set ::held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $routed [$inst getName]]} {
+      $inst setDoNotTouch true
+      lappend ::held $inst
     }
   }
-  if {!$fresh} {
-    $net setDoNotTouch true
-    lappend held_nets $net
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set fresh 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $routed [[$iterm getInst] getName]]} {
+        set fresh 1
+        break
+      }
+    }
+    if {!$fresh} {
+      $net setDoNotTouch true
+      lappend ::held $net
+    }
   }
 }
+
+proc release_start {} {
+  foreach object $::held {
+    $object setDoNotTouch false
+  }
+}
+
+hold_start $routed
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.2 -max_buffer_percent 1
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 1 -warn_on_max_buffer_count
-foreach inst $held_cells {
-  $inst setDoNotTouch false
-}
-foreach net $held_nets {
-  $net setDoNotTouch false
-}
+release_start
 
 proc legalize_changed {routed} {
   set locked {}
@@ -415,6 +474,12 @@ foreach inst [$block getInsts] {
   dict set changed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# the new logic sized again on its routed wires, then hold with the base's margin
+# The margin leaves room for a later change that extends these paths.
+hold_start $routed
+repair_timing -setup -setup_margin 1.0 -max_buffer_percent 1
+release_start
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -warn_on_max_buffer_count
 legalize_changed $changed
 reroute_changed $changed $stage hold

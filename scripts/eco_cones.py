@@ -289,6 +289,34 @@ def main():
         lines.append(f"  {{{tcl_word(name)} {master} {{{connections}}}}}")
     lines.append("}")
 
+    # registers of the same unit in the whole fan-in cone of each new register,
+    # whose centre is the new register's place
+    start_registers = {n for n, (m, _) in start_cells.items() if REGISTER_MASTERS.match(m)}
+    lines.append("set eco_anchors {")
+    for name in targets:
+        if name in start_registers:
+            continue
+        unit = name.split(".")[0] + "."
+        anchors = set()
+        pending = [cells[name][1]["D"]]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net in visited or net not in driver:
+                continue
+            visited.add(net)
+            source, pin = driver[net]
+            master, pins = cells[source]
+            if BOUNDARY_MASTERS.match(master):
+                if source != name and source.startswith(unit) and source in start_registers:
+                    anchors.add(source)
+                continue
+            pending += [n for p, n in pins.items() if p not in outputs[master]]
+        if not anchors:
+            sys.exit(f"eco_cones: no register of {unit[:-1]} feeds {name}")
+        lines.append(f"  {tcl_word(name)} {{{' '.join(tcl_word(a) for a in sorted(anchors))}}}")
+    lines.append("}")
+
     # a register that shares a clock or reset net, for each such net of a changed register
     lines.append("set eco_siblings {")
     for name in targets:
