@@ -1,9 +1,9 @@
 LATENCY_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 LATENCY_DIR ?= $(dir $(LATENCY_NETLIST))latency
 LATENCY_CORNER ?= slow
-LATENCY_RUNS ?= +test=tones +test=workload
+LATENCY_RUNS ?= $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if p.split()[0] in ("+test=tones", "+test=workload")))' 2>/dev/null)
 LATENCY_SPEC ?= doc/interface.rst
-LATENCY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATENCY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 LATENCY_SDF = $(LATENCY_DIR)/$(DESIGN)_$(LATENCY_CORNER).sdf
 LATENCY_SIM = poppy sim -f $(LATENCY_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
   --threads 2
@@ -11,7 +11,7 @@ LATENCY_SIM = poppy sim -f $(LATENCY_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1
 # The timing checks only report, because a flop that samples another clock domain would otherwise turn
 # unknown. The report of each run is checked instead.
 LATENCY_DELAYS = $(if $(LATENCY_CORNER), \
-  -sdf max:$(SIM_TOP).dut=$(LATENCY_SDF) -sdf_macro $(shell python3 -c 'import json; print(",".join(json.load(open("design.json"))["macros"]))') \
+  -sdf max:$(SIM_TOP).dut=$(LATENCY_SDF) -sdf_macro $(shell python3 -c 'import json; print(",".join(json.load(open("$(DESIGN_JSON)"))["macros"]))') \
   +no_notifier -tchk_report $(LATENCY_DIR)/runs/$$name.tchk.txt, -nospecify)
 
 .PHONY: sim-latency

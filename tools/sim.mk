@@ -1,5 +1,6 @@
 SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
 SIM_DIR := $(BUILD)/sim
+comma := ,
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 7.2727
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -32,8 +33,10 @@ sim: $(SIM_DIR)/files.f
 	exit $$failed
 
 # a short run in four states, in which car_valid and reg_ack must be known once the resets have acted
+SIM_XCHECK_RUN := $(filter +test=workload%,$(SIM_RUNS))
+
 sim-xcheck: $(SIM_DIR)/files.f
-	$(SIM) +test=workload +samples=240 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1 \
+	$(SIM) $(subst $(comma), ,$(SIM_XCHECK_RUN)) +samples=240 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
 	tail -1 $(SIM_DIR)/xcheck.log | grep -qx 'BENCH PASS'
 	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/xcheck.log
