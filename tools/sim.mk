@@ -23,7 +23,7 @@ $(SIM_DIR)/files.f: $(DESIGN_JSON)
 sim: $(SIM_DIR)/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,/' '-__').log; \
 	  $(SIM) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$run: $${verdict:-no verdict} ($$log)"; \
@@ -52,7 +52,7 @@ $(PINS_DIR)/files.f: $(SIM_DIR)/files.f tb/macro_pin_check.sv
 sim-pins: $(PINS_DIR)/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
-	  log=$(PINS_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  log=$(PINS_DIR)/$$(echo $$run | tr -d '+' | tr '=,/' '-__').log; \
 	  $(SIM_PINS) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
