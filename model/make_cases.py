@@ -13,10 +13,19 @@ SWAP_AT = 600
 FRAMING_SAMPLES = 3072
 NO_SWAP = 0xFFFFFFFF
 
+# revision 2 cases, with round half to even at every rescale
+REVISION2 = "revision2"
+
 # densest plans, each 18 channel samples a round
 WORKLOAD_PLAN = [0, 1, 10, 12, 32, 33, 35, 37, 39, 41]
 OTHER_PLAN = [2, 5, 6, 9, 14, 30, 31, 36, 37]
 TONE_PLANS = (list(range(18, 36)), [7, 9, 11, 12, 13, 14] + list(range(36, 42)))
+
+# rounding case: every plan holds carriers of all three engines, and the shifts are small enough for frequent ties
+ROUNDING_PLANS = ([1, 2, 6, 14, 20, 21, 36, 37, 40, 41], [4, 5, 7, 9, 13, 18, 19, 30, 31])
+ROUNDING_SCALES = (model.scale_register(0, 1, 1), model.scale_register(1, 2, 2))
+ROUNDING_SEGMENT = 36
+ROUNDING_LEAST = 4
 
 
 def plan_indices(channels, order=None):
@@ -87,7 +96,14 @@ def write_hex(path, words, digits):
             f.write(f"{int(word):0{digits}X}\n")
 
 
-def write_case(name, sets, plans, x_re, x_im, missing, swap_at):
+def write_case(name, sets, plans, x_re, x_im, missing, swap_at, revisions=("base", REVISION2)):
+    for revision in revisions:
+        rounding = "half_even" if revision == REVISION2 else "half_up"
+        folder = os.path.join(CASES, name) if revision == "base" else os.path.join(CASES, revision, name)
+        write_revision(folder, name, sets, plans, x_re, x_im, missing, swap_at, rounding)
+
+
+def write_revision(folder, name, sets, plans, x_re, x_im, missing, swap_at, rounding):
     n = len(x_re)
     tags = np.zeros(n, dtype=np.int64)
     if swap_at != NO_SWAP:
@@ -99,7 +115,7 @@ def write_case(name, sets, plans, x_re, x_im, missing, swap_at):
         for key in ("h1", "h2", "h3"):
             assert np.all((s[key] >= -2048) & (s[key] <= 2047)), name
 
-    out = model.run_tree(np.where(missing, 0, x_re), np.where(missing, 0, x_im), tags, sets)
+    out = model.run_tree(np.where(missing, 0, x_re), np.where(missing, 0, x_im), tags, sets, rounding)
     stride = max(out.count(ch) for ch in range(model.CHANNELS))
     expect = np.zeros(model.CHANNELS * stride, dtype=np.int64)
     for ch in range(model.CHANNELS):
@@ -107,7 +123,6 @@ def write_case(name, sets, plans, x_re, x_im, missing, swap_at):
         words = (out.re[ch] & 0xFF) | ((out.im[ch] & 0xFF) << 8)
         expect[ch * stride:ch * stride + len(words)] = words
 
-    folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     config = [sets[0]["scale"], sets[1]["scale"], n, swap_at, stride,
               len(plans[0]), len(plans[1]), 0]
@@ -123,10 +138,11 @@ def write_case(name, sets, plans, x_re, x_im, missing, swap_at):
     write_hex(os.path.join(folder, "expect.hex"), expect, 4)
 
     outputs = sum(out.count(ch) for ch in range(model.CHANNELS))
-    rails = sum(np.sum((np.abs(out.re[ch] + 0.5) > 127) | (np.abs(out.im[ch] + 0.5) > 127))
+    low, high = model.LIMITS[rounding]
+    rails = sum(np.sum((out.re[ch] <= low) | (out.re[ch] >= high) | (out.im[ch] <= low) | (out.im[ch] >= high))
                 for ch in range(model.CHANNELS))
     swap = "none" if swap_at == NO_SWAP else str(swap_at)
-    print(f"{name:9} N {n:4}  swap {swap:4}  scale {sets[0]['scale']:03X} {sets[1]['scale']:03X}"
+    print(f"{name:9} {rounding:9} N {n:4}  swap {swap:4}  scale {sets[0]['scale']:03X} {sets[1]['scale']:03X}"
           f"  carriers {len(plans[0]):2} {len(plans[1]):2}"
           f"  density {model.plan_density(plans[0]):2} {model.plan_density(plans[1]):2}"
           f"  missing {int(np.sum(missing)):2}  outputs {outputs:5}"
@@ -208,6 +224,94 @@ def random_case():
     write_case("random", sets, plans, x_re, x_im, np.zeros(SAMPLES, bool), SWAP_AT)
 
 
+def rescale_inputs(x_re, x_im, tags, sets, out):
+    """Z, shift and set of every output at each rescale, by channel, taken again from the tree's outputs."""
+    fields = [model.scale_fields(s["scale"]) for s in sets]
+    values = {}
+    count = len(x_re) // 3
+    vector_set = tags[3 * np.arange(count) + 2]
+    taps = np.array([sets[t]["h1"] for t in vector_set])
+    z_re, z_im = model.channelize(x_re, x_im, taps, 6, 3, 2, count)
+    shift = np.array([10 + fields[t][0] for t in vector_set], dtype=np.int64)
+    for k in range(6):
+        values[k] = (z_re[:, k], z_im[:, k], shift, vector_set)
+    for ch in range(6, model.CHANNELS):
+        stage, context, b = model.channel_source(ch)
+        parent = model.channel_parent(ch)
+        index = np.arange(len(out.re[parent]))
+        u_re, u_im = model.rotate(out.re[parent], out.im[parent], index)[2:]
+        p0 = context % 2
+        count = (len(u_re) - p0 + 1) // 2
+        vector_set = out.tag[parent][2 * np.arange(count) + p0]
+        taps = np.array([sets[t]["h2" if stage == 2 else "h3"] for t in vector_set])
+        z_re, z_im = model.channelize(u_re, u_im, taps, 4, 2, p0, count)
+        shift = np.array([fields[t][stage - 1] for t in vector_set], dtype=np.int64)
+        values[ch] = (z_re[:, b], z_im[:, b], shift, vector_set)
+    for ch, (z_re, z_im, shift, _) in values.items():
+        assert np.array_equal(model.rescale(z_re, shift, "half_even"), out.re[ch])
+        assert np.array_equal(model.rescale(z_im, shift, "half_even"), out.im[ch])
+    return values
+
+
+TIE_KINDS = ("half below an odd value", "half below an even value", "negative half, odd floor",
+             "negative half, even floor", "-128 under round half up")
+
+
+def tie_counts(values, plans):
+    """Carrier samples of each kind at each engine's rescale, I and Q counted apart."""
+    counts = np.zeros((3, len(TIE_KINDS)), dtype=np.int64)
+    for ch, (z_re, z_im, shift, vector_set) in values.items():
+        stage = model.channel_source(ch)[0]
+        carrier = np.array([ch in plans[t] for t in vector_set])
+        for z in (z_re, z_im):
+            floor = z >> shift
+            tie = (shift > 0) & (z - (floor << shift) == (np.left_shift(1, shift) >> 1)) & carrier
+            kinds = [tie & (floor >= 0) & (floor % 2 == 0), tie & (floor >= 0) & (floor % 2 == 1),
+                     tie & (floor < 0) & (floor % 2 == 1), tie & (floor < 0) & (floor % 2 == 0),
+                     carrier & (model.round_shift(z, shift, "half_up") <= -128)]
+            counts[stage - 1] += [int(np.sum(kind)) for kind in kinds]
+    return counts
+
+
+def sparse_taps(rng, length, count, largest):
+    taps = np.zeros(length, dtype=np.int64)
+    taps[rng.choice(length, count, replace=False)] = rng.integers(1, largest + 1, count) * rng.choice([-1, 1], count)
+    return taps
+
+
+def rounding_case():
+    """The first seed whose taps and input give every kind of tie and -128 at all three rescales in both sets."""
+    plans = [plan_indices(plan) for plan in ROUNDING_PLANS]
+    tags = np.zeros(SAMPLES, dtype=np.int64)
+    tags[SWAP_AT:] = 1
+    for seed in range(100, 200):
+        rng = np.random.default_rng(seed)
+        sets = []
+        for s, scale in enumerate(ROUNDING_SCALES):
+            sets.append({"h1": sparse_taps(rng, model.E1_TAPS, 4, 1 + s),
+                         "h2": sparse_taps(rng, model.E2_TAPS, 4, 1 + s),
+                         "h3": sparse_taps(rng, model.E3_TAPS, 4, 1 + s),
+                         "scale": scale})
+
+        # E1 ties need a real or an imaginary input alone, since 887/1024 makes the other part's share irregular
+        x_re, x_im = uniform_input(rng, SAMPLES)
+        segment = (np.arange(SAMPLES) // ROUNDING_SEGMENT) % 3
+        x_re = np.where(segment == 1, 0, x_re)
+        x_im = np.where(segment == 0, 0, x_im)
+        out = model.run_tree(x_re, x_im, tags, sets, "half_even")
+        values = rescale_inputs(x_re, x_im, tags, sets, out)
+        counts = [tie_counts(values, [plans[0], {}]), tie_counts(values, [{}, plans[1]])]
+        if np.all(np.array(counts) >= ROUNDING_LEAST):
+            break
+    else:
+        raise RuntimeError("no seed gives every kind of tie at every rescale in both sets")
+    for s in range(2):
+        for stage in range(3):
+            print(f"rounding  seed {seed} set {s} E{stage + 1}: " + ", ".join(
+                f"{kind} {count}" for kind, count in zip(TIE_KINDS, counts[s][stage])))
+    write_case("rounding", sets, plans, x_re, x_im, np.zeros(SAMPLES, bool), SWAP_AT, (REVISION2,))
+
+
 def main():
     workload_case("workload", SAMPLES, 1)
     swap_case()
@@ -216,6 +320,7 @@ def main():
     framing_case()
     random_case()
     workload_case("bist", 300, 7)
+    rounding_case()
 
 
 if __name__ == "__main__":
