@@ -27,6 +27,20 @@ ROUNDING_SCALES = (model.scale_register(0, 1, 1), model.scale_register(1, 2, 2))
 ROUNDING_SEGMENT = 36
 ROUNDING_LEAST = 4
 
+# saturation flag cases: bursts that saturate one engine alone, and zeros after the last sample for the flags
+FLAG_BURST = 48
+FLAG_FIRST = 24
+FLAG_SAMPLES = 1200
+SATURATION_TAIL = 48
+
+# single taps (h1 tap 2, h2 and h3 tap 0) make every engine a plain gain of tap / 2^f, 2 or 4 on the engine that
+# saturates and 1/2 on those before and after it, so that a clipped sample never clips again further on
+FLAG_SETTINGS = {
+    1: ((0, 1, 1), (2, 1, 1)),
+    2: ((1, 0, 1), (1, 4, 1)),
+    3: ((1, 0, 0), (1, 1, 4)),
+}
+
 
 def plan_indices(channels, order=None):
     """Carrier indices in order of frequency, or in the order given."""
@@ -136,6 +150,8 @@ def write_revision(folder, name, sets, plans, x_re, x_im, missing, swap_at, roun
     words = (x_re & 0xFF) | ((x_im & 0xFF) << 8) | (missing.astype(np.int64) << 16)
     write_hex(os.path.join(folder, "input.hex"), words, 5)
     write_hex(os.path.join(folder, "expect.hex"), expect, 4)
+    if rounding == "half_even":
+        write_saturated(folder, name, out, sets, tags, np.where(missing, 0, x_re), np.where(missing, 0, x_im))
 
     outputs = sum(out.count(ch) for ch in range(model.CHANNELS))
     low, high = model.LIMITS[rounding]
@@ -147,6 +163,24 @@ def write_revision(folder, name, sets, plans, x_re, x_im, missing, swap_at, roun
           f"  density {model.plan_density(plans[0]):2} {model.plan_density(plans[1]):2}"
           f"  missing {int(np.sum(missing)):2}  outputs {outputs:5}"
           f"  at a rail {100 * rails / outputs:5.1f} %")
+
+
+def write_saturated(folder, name, out, sets, tags, x_re, x_im):
+    """saturated.hex: for every output number, one bit per channel where the rescale saturated.
+
+    The bench drives zeros after the last sample, so the model runs on SATURATION_TAIL more of them and the
+    flags are known a little beyond the last output of the case.
+    """
+    pad = np.zeros(SATURATION_TAIL, dtype=np.int64)
+    longer_tags = np.concatenate([tags, np.full(SATURATION_TAIL, tags[-1])])
+    longer = model.run_tree(np.concatenate([x_re, pad]), np.concatenate([x_im, pad]), longer_tags, sets, "half_even")
+    count = max(longer.count(ch) for ch in range(model.CHANNELS))
+    masks = np.zeros(count, dtype=np.int64)
+    for ch in range(model.CHANNELS):
+        assert np.array_equal(longer.saturated[ch][:out.count(ch)], out.saturated[ch]), name
+        masks[:longer.count(ch)] |= longer.saturated[ch].astype(np.int64) << ch
+    write_hex(os.path.join(folder, "saturated.hex"), masks, 11)
+    return longer
 
 
 # cases
@@ -312,6 +346,38 @@ def rounding_case():
     write_case("rounding", sets, plans, x_re, x_im, np.zeros(SAMPLES, bool), SWAP_AT, (REVISION2,))
 
 
+def flags_case(stage):
+    """Bursts of one sample every FLAG_BURST samples, each of which saturates the given engine alone."""
+    rng = np.random.default_rng(10 + stage)
+    fields, gains = FLAG_SETTINGS[stage]
+    taps = {"h1": np.zeros(model.E1_TAPS, dtype=np.int64), "h2": np.zeros(model.E2_TAPS, dtype=np.int64),
+            "h3": np.zeros(model.E3_TAPS, dtype=np.int64), "scale": model.scale_register(*fields)}
+    taps["h1"][2], taps["h2"][0], taps["h3"][0] = gains
+    x_re = np.zeros(FLAG_SAMPLES, dtype=np.int64)
+    x_im = np.zeros(FLAG_SAMPLES, dtype=np.int64)
+    bursts = np.arange(FLAG_FIRST, FLAG_SAMPLES - FLAG_BURST, FLAG_BURST)
+    x_re[bursts] = rng.integers(100, 128, len(bursts)) * rng.choice([-1, 1], len(bursts))
+    x_im[bursts] = rng.integers(100, 128, len(bursts)) * rng.choice([-1, 1], len(bursts))
+    name = f"flags_e{stage}"
+    plan = plan_indices(WORKLOAD_PLAN)
+    write_case(name, [taps, taps], [plan, plan], x_re, x_im, np.zeros(FLAG_SAMPLES, bool), NO_SWAP, (REVISION2,))
+
+    # every burst saturates its engine, and no other engine ever saturates
+    out = model.run_tree(x_re, x_im, np.zeros(FLAG_SAMPLES, dtype=np.int64), [taps, taps], "half_even")
+    for other, channels in enumerate(model.STAGE_CHANNELS):
+        hits = np.zeros(FLAG_SAMPLES, dtype=bool)
+        for ch in channels:
+            newest = [3 * model.newest_vector(ch, i) + 2 for i in np.flatnonzero(out.saturated[ch])]
+            hits[newest] = True
+        per_burst = [np.any(hits[start:start + FLAG_BURST]) for start in bursts]
+        if other + 1 == stage:
+            assert all(per_burst), f"{name}: a burst saturates nothing in E{stage}"
+        else:
+            assert not np.any(hits), f"{name}: E{other + 1} saturates"
+    print(f"{name}  {len(bursts)} bursts, saturated samples in E{stage} "
+          f"{sum(int(np.sum(out.saturated[ch])) for ch in model.STAGE_CHANNELS[stage - 1])}")
+
+
 def main():
     workload_case("workload", SAMPLES, 1)
     swap_case()
@@ -321,6 +387,8 @@ def main():
     random_case()
     workload_case("bist", 300, 7)
     rounding_case()
+    for stage in (1, 2, 3):
+        flags_case(stage)
 
 
 if __name__ == "__main__":
