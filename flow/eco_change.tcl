@@ -134,11 +134,12 @@ foreach entry $eco_registers {
 # Cells that only fed the old register inputs now drive nothing and go, back to
 # the registers and ports that bound the cones.
 set removed 0
+set destroyed [dict create]
 set pending $old_inputs
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [dict exists $destroyed $net] || [llength [$net getBTerms]] > 0} {
     continue
   }
   set driver ""
@@ -167,6 +168,7 @@ while {[llength $pending] > 0} {
   }
   if {[llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
+    dict set destroyed $net 1
   }
 }
 puts "eco: [llength $new_registers] registers and [llength $new_cells] cells added, $removed cells removed"

@@ -14,6 +14,7 @@ register input that the cones drive.
 import argparse
 import hashlib
 import re
+import subprocess
 import sys
 from fnmatch import fnmatchcase
 
@@ -69,8 +70,52 @@ def read_functions(liberty):
             body = text.replace("!", "~").replace("*", "&").replace("+", "|")
             if body.strip() == "1":
                 body = "-1"
-            compiled[(cell, pin)] = (names, eval(f"lambda {', '.join(names)}: {body}"))
+            compiled[(cell, pin)] = (names, eval(f"lambda {', '.join(names)}: {body}"), smt_expression(text))
     return compiled
+
+
+def smt_expression(text):
+    """A Liberty function as an SMT-LIB term over its pin names."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^&|()01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def level(operators, inner, name):
+        terms = [inner()]
+        while peek() in operators:
+            take()
+            terms.append(inner())
+        return terms[0] if len(terms) == 1 else f"({name} {' '.join(terms)})"
+
+    def atom():
+        token = take()
+        if token == "!":
+            return f"(not {atom()})"
+        if token == "(":
+            term = either()
+            take()
+            return term
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return f"pin_{token}"
+
+    def both():
+        return level(("*", "&"), atom, "and")
+
+    def differ():
+        return level(("^",), both, "xor")
+
+    def either():
+        return level(("+", "|"), differ, "or")
+
+    return either()
 
 
 # Each shared point gets the same pattern in both netlists. Blocks of the
@@ -132,7 +177,7 @@ class Simulation:
             master, pins = self.cells[name]
             if (master, pin) not in self.functions:
                 sys.exit(f"eco_cones: no function for {master} {pin}")
-            names, function = self.functions[(master, pin)]
+            names, function, _ = self.functions[(master, pin)]
             missing = [pins.get(n) for n in names if pins.get(n) is not None and pins[n] not in self.values]
             if missing:
                 stack.extend(missing)
@@ -141,6 +186,79 @@ class Simulation:
             self.values[current] = function(*arguments) & MASK
             stack.pop()
         return self.values[net]
+
+
+class Prover:
+    """Proves a net of the revision's netlist equal to a net of the database.
+
+    Both are written as terms over the shared points and handed to an SMT
+    solver. A match stands only when the solver finds no input that tells the
+    two apart; a timeout or any other answer rejects it.
+    """
+
+    def __init__(self, revision, start, functions):
+        self.sides = {"rev": revision, "start": start}
+        self.functions = functions
+        self.proved = 0
+        self.refuted = 0
+
+    def definitions(self, side, net, lines, defined, sources):
+        simulation = self.sides[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = f"{side}_{len(defined)}" if (side, current) not in defined else defined[(side, current)]
+            if (side, current) in defined:
+                stack.pop()
+                continue
+            key = simulation.source_key(current)
+            if key is not None:
+                if key == "undriven":
+                    term = "false"
+                else:
+                    variable = "point_" + hashlib.sha256(key.encode()).hexdigest()[:16]
+                    if variable not in sources:
+                        sources.add(variable)
+                        lines.append(f"(declare-const {variable} Bool)")
+                    term = variable
+                defined[(side, current)] = term
+                stack.pop()
+                continue
+            cell, pin = simulation.driver[current]
+            master, pins = simulation.cells[cell]
+            names, _, expression = self.functions[(master, pin)]
+            missing = [pins[n] for n in names if n in pins and (side, pins[n]) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            term = expression
+            for pin_name in sorted(names, key=len, reverse=True):
+                value = defined[(side, pins[pin_name])] if pin_name in pins else "false"
+                term = re.sub(rf"\bpin_{pin_name}\b", value, term)
+            lines.append(f"(define-fun {name} () Bool {term})")
+            defined[(side, current)] = name
+            stack.pop()
+        return defined[(side, net)]
+
+    def equal(self, revision_net, start_net):
+        lines = ["(set-logic QF_UF)"]
+        defined = {}
+        sources = set()
+        left = self.definitions("rev", revision_net, lines, defined, sources)
+        right = self.definitions("start", start_net, lines, defined, sources)
+        lines += [f"(assert (not (= {left} {right})))", "(check-sat)"]
+        try:
+            answer = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(lines), capture_output=True,
+                                    text=True, timeout=120).stdout.strip()
+        except FileNotFoundError:
+            sys.exit("eco_cones: the SMT solver z3 is not installed")
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        if answer == "unsat":
+            self.proved += 1
+            return True
+        self.refuted += 1
+        return False
 
 
 def unescape(name):
@@ -212,15 +330,23 @@ def main():
             if pin in outputs[master]:
                 driver[net] = (name, pin)
 
-    patterns = [line.strip() for line in open(args.registers) if line.strip() and not line.startswith("#")]
+    # A pattern followed by the word "whole" takes the register's cone whole,
+    # without matching: random values rarely reach a decode of one address.
+    patterns = [line.split() for line in open(args.registers) if line.strip() and not line.startswith("#")]
     targets = []
-    for pattern in patterns:
+    whole = set()
+    for words in patterns:
+        pattern = words[0]
         # only '*' is a wildcard, so that bus brackets match literally
         glob = pattern.replace("[", "[[]")
         found = sorted(n for n, (m, _) in cells.items() if REGISTER_MASTERS.match(m) and fnmatchcase(n, glob))
         if not found:
             sys.exit(f"eco_cones: no register matches {pattern}")
         targets += found
+        if words[1:] == ["whole"]:
+            whole.update(found)
+        elif words[1:]:
+            sys.exit(f"eco_cones: unknown word after {pattern}")
 
     # functions of the database's nets, but clock nets and constants
     start = Simulation(start_inputs, start_cells, outputs, functions)
@@ -236,20 +362,23 @@ def main():
         if value not in known or re.match(r"^sg13g2_buf_", start_cells[known[value][1]][0]):
             known[value] = (net, name)
     revision = Simulation(inputs, cells, outputs, functions)
+    prover = Prover(revision, start, functions)
 
     # cones, from each register's data input back to the boundary
     cone = set()
     matched = 0
     boundary = {}
-    pending = [cells[t][1]["D"] for t in targets]
+    pending = [(cells[t][1]["D"], t in whole) for t in targets]
     seen = set()
+    copied = set()
     while pending:
-        net = pending.pop()
-        if net in seen:
+        net, exact = pending.pop()
+        if (net, exact) in seen or net in copied:
             continue
-        seen.add(net)
+        seen.add((net, exact))
         value = revision.value(net)
-        if value in known and net not in boundary_names(cells, driver, inputs, net):
+        if (not exact and value in known and net not in boundary_names(cells, driver, inputs, net)
+                and prover.equal(net, known[value][0])):
             boundary[net] = ("net", known[value][0])
             matched += 1
             continue
@@ -260,9 +389,11 @@ def main():
                 boundary[net] = ("pin", name, pin)
                 continue
             cone.add(name)
+            copied.add(net)
+            boundary.pop(net, None)
             for other, other_net in pins.items():
                 if other not in outputs[master]:
-                    pending.append(other_net)
+                    pending.append((other_net, exact))
         elif net in inputs:
             boundary[net] = ("port", net)
         else:
@@ -333,7 +464,8 @@ def main():
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"eco_cones: {len(targets)} registers, {len(cone)} cone cells, {len(boundary)} boundary nets, "
-          f"{matched} of them matched to nets of the database")
+          f"{matched} of them matched to nets of the database; {prover.proved} matches proved, "
+          f"{prover.refuted} refuted")
 
 
 if __name__ == "__main__":
