@@ -60,7 +60,8 @@ reason = "no register field is wider than 12 bits, so the register map ignores t
 [frozen]
 start = "build/newent_dmx/final/newent_dmx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "macros, pins, the outline and the clock tree are frozen for late changes"
+except = ["u_e1.saturated$_DFF_PP0_", "u_e2.saturated$_DFF_PP0_", "u_e3.saturated$_DFF_PP0_"]
+reason = "macros, pins, the outline and the clock tree are frozen for late changes; the three saturation flags are new flops, which join existing clock leaves as the late-change rules require"
 
 # the outline frozen with the RTL
 [[goal]]
