@@ -60,7 +60,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision early picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision early picture units-picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -212,6 +212,13 @@ readiness: $(READINESS_BUILD)/final/$(DESIGN).odb scripts/eco_readiness.tcl scri
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# the final layout in colour: engines, rescale units, ECO cells and macros
+PYTHON_EXE ?= python3
+units-picture: $(BUILD)/final/$(DESIGN)-units.png
+
+$(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
+	DEF=$< PNG=$@ $(PYTHON_EXE) flow/picture.py
+
 # the whole sign-off of one revision, both modes at every corner, then the
 # checks that it does not make: the read-back of the views, the floorplan and
 # scan targets of the base or the equivalence of each ECO step of a revision,
@@ -220,8 +227,11 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 # netlist with its layout's delays
 ECO_STEPS_ab := a ab
 
+# SIGNOFF_FLAGS may add --release and --record
+SIGNOFF_FLAGS ?=
+
 signoff-revision: $(BUILD)/final/$(DESIGN).gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
 ifeq ($(REVISION),base)
 	$(MAKE) check-floorplan
