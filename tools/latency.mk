@@ -26,7 +26,7 @@ sim-latency:
 	$(if $(LATENCY_CORNER),DB=$(basename $(LATENCY_NETLIST)).odb SDF_CORNER=$(LATENCY_CORNER) SDF=$(LATENCY_SDF) \
 	  $(PNR) flow/sdf.tcl > $(LATENCY_DIR)/sdf.log 2>&1 || { tail -20 $(LATENCY_DIR)/sdf.log; exit 1; })
 	@for run in $(LATENCY_RUNS); do \
-	  name=$$(echo $$run | tr -d '+' | tr '=,' '-_'); \
+	  name=$$(echo $$run | tr -d '+' | tr '=,/' '-__'); \
 	  while [ $$(jobs -r | wc -l) -ge 2 ]; do wait -n; done; \
 	  echo "$$run: $(LATENCY_NETLIST)$(if $(LATENCY_CORNER), with delays of the $(LATENCY_CORNER) corner)"; \
 	  { $(LATENCY_SIM) --cache $(LATENCY_DIR)/cache-$$name $(LATENCY_DELAYS) $$(echo $$run | tr ',' ' ') \
