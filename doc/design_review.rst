@@ -246,7 +246,8 @@ Records under ``runs/`` are layout and synthesis runs.
        bit 2 only in plans that mark no E1 or E2 channel, and that a set
        flag does not mean a clipped carrier.
      - ``python3 implementation_loss.py`` in ``model/`` (E2 and E3 counts),
-       revision 2 bench, flags run
+       ``test=saturate`` of revision 2 (its flag
+       tests)
    * - DR-31
      - The shift was said to clip only E1 outputs, under f1. Ahead of E3 it
        clips E2 outputs, under f2: output 291 of E2 channel 9 in the second
@@ -261,7 +262,8 @@ Records under ``runs/`` are layout and synthesis runs.
        outside the change's budget and the change names only the three
        rescales.
      - ``python3 check_model.py`` (the shift over every pair in -127 to
-       127), revision 2 bench, rounding run and flags run
+       127), ``test=rounding`` and ``test=saturate``
+       of revision 2
    * - DR-32
      - The prototype filter figures (no clipped value at any rescale in the
        second scenario, 3 in 574,464 at E2 in the first) contradicted
@@ -302,14 +304,15 @@ Records under ``runs/`` are layout and synthesis runs.
        stays set was stated twice in the interface specification.
      - minor
      - One row, for FLAGS and SATURATION (Where requests meet).
-     - revision 2 bench, flags run
+     - ``test=saturate`` of revision 2 (its flag
+       tests)
    * - DR-37
      - The Revision 2 section said nothing about scan for the three flag
        flops.
      - minor
      - Each flag flop joins the ``clk_core`` chain of the nearest scan
-       flop, ahead of it, so three of chains 0 to 6 grow by one flop each
-       (or one by more). The ECO stage traces the revision's chain lists
+       flop, ahead of it (in the layout, chain 2 grows to 761 flops and
+       chain 5 to 762). The ECO stage traces the revision's chain lists
        into ``eco/newent_dmx.chains`` of its build folder, and the scan
        shift simulation flushes them.
      - scan shift simulation of revision 2 on the ECO stage's chain lists
