@@ -14,16 +14,16 @@ ECOS_ab := a_rounding b_saturation_flags
 PREVIOUS_a := base
 PREVIOUS_ab := a
 ifeq ($(REVISION),base)
-BUILD ?= build/$(DESIGN)
+BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
 else ifneq ($(ECOS_$(REVISION)),)
-BUILD ?= build/$(DESIGN)_$(REVISION)
+BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
 $(error REVISION is base, a or ab, not $(REVISION))
 endif
-NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-SDC ?= $(BUILD)/synth/$(DESIGN).sdc
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+SDC := $(BUILD)/synth/$(DESIGN).sdc
 export BUILD NETLIST SDC
 
 .PHONY: source FORCE
