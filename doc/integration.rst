@@ -6,6 +6,68 @@ payload processor, once for each uplink beam. Each copy takes its beam's
 samples on the west edge, delivers carrier samples on the east edge, and is
 configured from the north edge. The south edge carries BIST and scan.
 
+The block is handed over in two revisions. The base revision is the frozen
+design, signed off in the run route-6. Revision 2 is the base layout changed
+by two scripted ECOs, so a chip can take either revision into the same place
+without any change to its floorplan, wiring or clocks.
+
+Revisions
+---------
+
+Revision 2 differs from the base only in the rounding of the three rescale
+units and in the saturation flags. Software tells the two apart by the ID
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Revision 2
+   * - ID (0x000)
+     - 0x4E440001
+     - 0x4E440002
+   * - rounding at the E1, E2 and E3 rescales
+     - round half up
+     - round half to even
+   * - saturation at the rescales
+     - -128 to 127
+     - -127 to 127
+   * - SATURATION (0x004)
+     - reads zero, ignores writes
+     - sticky flags ``e1_saturated``, ``e2_saturated`` and ``e3_saturated``
+       in bits 0 to 2, write 1 to clear
+
+The rules of both roundings are in the specification (Rescale), and the
+flags are specified in the interface specification (Saturation flags). The
+frequency shift ahead of E2 and E3 keeps its own rounding in both revisions.
+
+Everything else that the chip sees is the same in both revisions: the
+outline, the pins and their order, the port timing budgets, the clocks, the
+resets, the latency of every channel, and the use of BIST and scan apart from
+two longer chains (see Scan). The abstract of revision 2 is identical to
+the base's, line for line. The timing models differ a little, as given under
+Port timing.
+
+Each revision has its own whole sign-off run, in both modes at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Revision 2
+   * - sign-off run
+     - route-6, commit 4523ed6
+     - see runs/revision2.rst
+   * - setup WNS, slow corner, both modes
+     - +0.691 ns
+     - see runs/revision2.rst
+   * - hold WNS, every corner
+     - +0.075 ns
+     - see runs/revision2.rst
+
 Clocks and resets
 -----------------
 
@@ -14,15 +76,30 @@ block holds the only crossing between them. ``clk_core`` must be faster than
 ``clk_reg``. Both resets are active low, asserted asynchronously and released
 inside the block through synchronizers, so they can come from any source.
 A reset of one cycle of its clock is enough, and a core reset keeps the
-coefficient memories. ``scan_mode`` bypasses the reset synchronizers and must
-be low in the functional mode, as must ``scan_en``.
+coefficient memories. In revision 2 the saturation flags belong to the core
+domain, so a core reset clears them and a register reset does not.
+``scan_mode`` bypasses the reset synchronizers and must be low in the
+functional mode, as must ``scan_en``.
+
+Latency
+-------
+
+The processing latency of each channel is fixed at 19 to 66 cycles of
+``clk_core`` in both revisions, and the interface specification (Processing
+latency by channel) gives it for every channel. The final netlist of each
+revision, simulated with the slow corner's delays of its own layout, showed
+every one of the 42 channels at its table latency (``make sim-latency`` on
+commit 2a748f1 for the base, ``make REVISION=ab sim-latency`` on commit
+f9ca2a7 for revision 2). These runs time the netlist with the nominal
+extraction and do not probe the port budgets.
 
 Port timing
 -----------
 
 The budgets below are counted from the mean clock arrival at the block's
-port registers. Every input sees a driver equal to ``sg13g2_buf_4`` and
-every output drives 20 fF in the block's own timing.
+port registers, and are the same in both revisions. Every input sees a
+driver equal to ``sg13g2_buf_4`` and every output drives 20 fF in the
+block's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +120,256 @@ every output drives 20 fF in the block's own timing.
      - ``clk_core`` (scan chain 7 on ``clk_reg``)
      - 3.3 ns each way
 
+The two revisions' timing models have the same pins and the same arcs, but
+their values differ on the ports below. The figures compare the models of
+revision 2 (``make REVISION=ab views`` on commit a95c9fb) with those of the
+base in ``views/base``, at the slow corner, as the largest change anywhere in
+an arc's table (revision 2 minus base). Every other arc changes by at most
+1.3 ps, apart from the minimum period of ``clk_core`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Change
+     - Ports changed
+   * - ``smp_q[0]``
+     - setup, hold
+     - +92 ps, -84 ps
+     - 1 of 8
+   * - ``smp_frame``
+     - setup, hold
+     - -2 ps, +2 ps
+     - 1
+   * - ``car_*``
+     - clock to output
+     - +8 to +12 ps
+     - all 22
+   * - ``reg_addr``
+     - setup, hold
+     - -14 ps, +13 ps
+     - 4 of 12
+   * - ``reg_wdata``
+     - setup, hold
+     - -6 ps, +5 ps
+     - 2 of 12
+   * - ``reg_rdata``
+     - clock to output
+     - +23 ps (bit 2)
+     - 2 of 32
+   * - ``bist_rdata``
+     - clock to output
+     - +56 ps (bit 14)
+     - 10 of 48
+   * - ``scan_in[4]``
+     - setup, hold
+     - +96 ps, -87 ps
+     - 2 of 8
+   * - ``scan_out``
+     - clock to output
+     - +26 ps (bit 7)
+     - 2 of 8
+   * - ``rst_core_n``
+     - setup
+     - -2 ps
+     - 1
+   * - ``clk_core``
+     - latest clock tree path, minimum pulse width
+     - +13 ps
+     - 1
+
+The two largest changes come from the hold repair of the ECO stages, which
+resized the delay cell behind ``smp_q[0]`` and the one behind ``scan_in[4]``
+from ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd2_1``. The smaller
+changes were not traced to their cells. At the typical and fast corners the
+same ports change by less: at the fast corner
+``smp_q[0]`` by +44 and -40 ps, ``scan_in[4]`` by +46 and -41 ps, and
+``bist_rdata`` by at most +17 ps. The chip must therefore be timed with the
+models of the revision that it carries.
+
+The minimum period of ``clk_core`` in the slow model is 6.611 ns in the base
+and 7.173 ns in revision 2, against the period of 7.2727 ns. This arc is the
+period less the block's own worst setup slack, including its uncertainty, so
+revision 2 has 0.100 ns of setup margin inside the block at the slow corner
+in the models' extraction, where the base has 0.661 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The three flag flops of revision 2 join existing ungated leaves of the
+``clk_core`` tree, which is otherwise that of the base. The sign-off of
+revision 2 holds the tree to the base's, with the three flags as its only
+new sinks.
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 straps of VDD and VSS, 4.0 um wide
+at a pitch of 75.6 um and running north to south, 34 straps of each net. The
+abstract obstructs Metal1 to TopMetal1 over the whole die and nothing on
+TopMetal2, which is left to the chip for its own grid. The SRAM supplies (VDD!, VDDARRAY! and
+VSS!) are joined to VDD and VSS inside the block.
+
+Power is given at the workload (the densest legal plan, sustained), at the
+typical corner. The static IR drop is the worst over the block, with the grid
+fed from every TopMetal1 strap at once. The figure is therefore the block's
+own share of the drop. The drop of the chip's grid down to the straps adds to
+it, and must stay within what is left of the specification's 3 % per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Revision 2
+   * - power at the workload, typical corner
+     - 58.2 mW
+     - see runs/revision2.rst
+   * - IR drop on VDD, block
+     - 0.06 %
+     - see runs/revision2.rst
+   * - IR drop on VSS, block
+     - 0.08 %
+     - see runs/revision2.rst
+   * - left for the chip's grid, VDD
+     - 2.94 %
+     - see runs/revision2.rst
+   * - left for the chip's grid, VSS
+     - 2.92 %
+     - see runs/revision2.rst
+
+The activity for power comes from a run without cell delays, so glitch power
+is not included. No figure here was measured with the chip's own grid.
+
+Bring-up
+--------
+
+After both resets the block zeroes its histories (256 cycles of
+``clk_core``) and then waits for an aligning frame marker (STATUS
+``ready``). Before the sample stream starts, load both coefficient sets, both
+scale registers and both plans through the register port. All of them may be
+written while the schedule is stopped. The first sample with ``smp_frame``
+then aligns the schedule, and carrier samples follow after the latencies of
+the interface specification. In revision 2, SATURATION can be read and
+cleared at any time, and its flags are set only while the schedule runs.
+
+To change the plan or the coefficients in service, write the standby set,
+check its DENSITY (at most 18), write the arm command and wait for
+``swap_pending`` to clear. The swap takes effect at the next in-phase frame
+marker, and no vector or carrier sample mixes the two sets.
+
+Frames are expected to be a whole number of 12-sample rounds. A marker
+elsewhere is ignored and flagged (``frame_slip``), so a swap waits for the
+next marker on a round boundary.
+
+BIST
+----
+
+BIST is used in the same way in both revisions. It is a mode: raise
+``bist_en``, test the twelve macros through the BIST port one at a time
+(``bist_sel``) and lower ``bist_en``. The block then stays halted (STATUS
+``halted``) and ignores frame markers until both coefficient sets are loaded
+again and the restart command is written, after which the next frame marker
+aligns it. The saturation flags of revision 2 keep their values through BIST
+and the halt.
+
+Scan
+----
+
+Both revisions have eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted
+in the ``shift`` mode with both clocks at 25 MHz from the tester and
+``scan_en`` and ``scan_mode`` high. Chains 0 to 6 are on ``clk_core`` and
+chain 7 on ``clk_reg``. Each saturation flag of revision 2 is a scan flop
+inserted in an existing chain, so two chains are longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - base revision
+     - 759
+     - 760
+     - 760
+     - 759
+     - 760
+     - 760
+     - 760
+     - 93
+   * - revision 2
+     - 759
+     - 760
+     - 761
+     - 759
+     - 760
+     - 762
+     - 760
+     - 93
+
+The E2 flag is placed in chain 2, and the E1 and E3 flags in chain 5. Test
+patterns and chain orders must therefore be taken from the netlist of the
+revision that the chip carries. The scan shift simulation passed through
+every chain of each revision's final netlist, which gave the lengths above
+(``make scan-shift`` on route-6, and ``make REVISION=ab scan-shift`` with
+the revision's final netlist and its traced chains on commit a95c9fb).
+
+Building the revisions
+----------------------
+
+A clean checkout builds both revisions and their views with the installed
+tools. The project needs:
+
+* the sign-off command ``signoff``;
+* the design tools and the open layout tools that the tool notes (Tools)
+  list with their versions;
+* the IHP SG13G2 PDK under ``PDK_ROOT`` and the OpenROAD flow's platform
+  files under ``FLOW_HOME``;
+* the SMT solver z3 (Debian package ``z3``, 4.13.3 here) and numpy, which the
+  ECO stage uses to prove every reused net before it is kept;
+* KLayout, for the GDS merge, and KLayout's Python module (Python package
+  ``klayout``) for the colour picture of the final layout. ``PYTHON_EXE``
+  names a Python that has it, if ``python3`` does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make gds``
+     - the base revision's final layout and GDS in ``build/newent_dmx``
+   * - ``make views``
+     - the base revision's hand-off views
+   * - ``make REVISION=ab gds``
+     - revision 2 in ``build/newent_dmx_ab``. It brings the base's final
+       database up to date first, then applies ECO A (``build/newent_dmx_a``)
+       and ECO B on top of it
+   * - ``make REVISION=ab views``
+     - revision 2's hand-off views
+   * - ``make signoff``
+     - the whole sign-off of the base and then of revision 2, each with the
+       read-back of its views, the latency of its final netlist and the
+       project's own checks
+   * - ``make REVISION=ab signoff-revision``
+     - the same for revision 2 alone
+   * - ``make units-picture``
+     - the colour picture of the final layout, for either revision with
+       ``REVISION``
+
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout in the build
-folder named by ``BUILD`` (``build/newent_dmx`` for the base) into its
-``views/`` folder, beside the GDS in ``final/``. The same target serves the
-second revision with that revision's ``BUILD``.
+``make views`` writes the hand-off views of the base's final layout into
+``build/newent_dmx/views``, beside the GDS in ``final/``, and
+``make REVISION=ab views`` writes those of revision 2 into
+``build/newent_dmx_ab/views``. ``BUILD`` can name another build folder.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +390,12 @@ second revision with that revision's ``BUILD``.
    * - ``newent_dmx.func.sdc``, ``newent_dmx.shift.sdc``
      - the constraints of each mode, flattened as the block reads them
 
-The LEF, the timing models and the SDC files of the base are also committed
-in ``views/base``. The GDS, netlist and SPEF are built by make only.
+The LEF, the timing models and the SDC files are also committed, in
+``views/base`` and ``views/revision2``. Each revision's sign-off
+configuration lists them as ``[[rebuilt]]`` entries, so sign-off fails when
+a fresh build differs from the committed files. ``make committed-views``
+copies them from a build (``make REVISION=ab committed-views`` for revision
+2). The GDS, netlist and SPEF are built by make only.
 
 Parasitics
 ~~~~~~~~~~
@@ -86,15 +410,35 @@ from its own corner's SPEF, in a session in which that corner alone is
 loaded.
 
 The extraction of the layout tool differs a little from the one of sign-off.
-On the base (route-6), the views give a worst setup of 0.6614 ns at the slow
-corner against 0.6912 ns signed off, and a worst hold of 0.0803 ns at the
-fast corner against 0.0751 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - Base, views
+     - Base, sign-off
+     - Revision 2, views
+     - Revision 2, sign-off
+   * - setup, slow corner
+     - 0.6614 ns
+     - 0.6912 ns
+     - 0.0996 ns
+     - see runs/revision2.rst
+   * - hold, fast corner
+     - 0.0803 ns
+     - 0.0751 ns
+     - 0.0803 ns
+     - see runs/revision2.rst
+
+The views of the base are those of route-6, and the views of revision 2 were
+written by ``make REVISION=ab views`` on commit a95c9fb.
 
 A nominal extraction, which the views carried before, puts the models off
 by the amounts below (base, route-6, nominal minus the corner's own). At the
 slow corner a nominal model understates clock-to-output and overstates the
 setup time at the inputs, because the clock tree inside the block is slowed
 by the same capacitance, and at the fast corner it errs the other way.
+Revision 2 was not measured this way.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +499,17 @@ clock pin, chosen at the slow corner as the register nearest the mean clock
 arrival. Sign-off chooses that register at each corner afresh. At the slow
 corner the SDC view gives the block's own timing exactly. At the fast corner
 its worst setup reads 10 ps higher, and at the typical corner the difference
-is under 1 ps (base, route-6).
+is under 1 ps (base, route-6). The SDC files of the two revisions give the
+same budgets and differ only in the reference registers
+(``u_e3.u_idft.diff02_q[2]`` and ``u_regport.req_wdata[7]`` in revision 2,
+``u_e3.u_idft.sum02_i[14]`` and ``u_regport.req_wdata[11]`` in the base).
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
-``make check-views`` reads every view back. It runs after the sign-off
-command in ``make signoff``, and takes ``BUILD`` like ``make views``.
+``make check-views`` reads every view back, and takes ``REVISION`` and
+``BUILD`` like ``make views``. It runs after the sign-off command in each
+revision's part of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +532,8 @@ command in ``make signoff``, and takes ``BUILD`` like ``make views``.
        with the same constraints
      - 1 ps
    * - SPEF and netlist
-     - the sign-off record of the base (setup at slow, hold at fast)
+     - the sign-off record of the base (setup at slow, hold at fast), for
+       the base only
      - 50 ps
    * - SDC (functional)
      - as the SPEF, at the slow corner
@@ -195,45 +544,21 @@ command in ``make signoff``, and takes ``BUILD`` like ``make views``.
        cell, its master and each pin's net
      - exact
 
-On the base (route-6) the largest difference of a model from the block is
-1.5 ps, and the SPEF and netlist give the database's worst slack to within
-0.1 ps at every corner.
+.. list-table::
+   :header-rows: 1
 
-For the second revision, ``make views check-views BUILD=build/REVISION``
-builds and checks its views, with ``VIEW_SIGNOFF_RUN`` naming its sign-off
-run, and ``make committed-views BUILD=build/REVISION VIEW_RELEASE=revision2``
-copies the small views into ``views/revision2`` for its own ``[[rebuilt]]``
-entries.
+   * - Result
+     - Base (route-6)
+     - Revision 2
+   * - largest difference of a model from the block
+     - 1.5 ps
+     - 1.5 ps (``bist_rdata[6]``, typical corner)
+   * - SPEF and netlist against the database, every corner
+     - within 0.1 ps
+     - within 0.1 ps
 
-Bring-up
---------
-
-After both resets the block zeroes its histories (256 cycles of
-``clk_core``) and then waits for an aligning frame marker (STATUS
-``ready``). Before the sample stream starts, load both coefficient sets, both
-scale registers and both plans through the register port; all of them may be
-written while the schedule is stopped. The first sample with ``smp_frame``
-then aligns the schedule, and carrier samples follow after the latencies of
-the interface specification.
-
-To change the plan or the coefficients in service, write the standby set,
-check its DENSITY (at most 18), write the arm command and wait for
-``swap_pending`` to clear. The swap takes effect at the next in-phase frame
-marker, and no vector or carrier sample mixes the two sets.
-
-BIST is a mode: raise ``bist_en``, test the macros through the BIST port and
-lower ``bist_en``. The block then stays halted (STATUS ``halted``) and
-ignores frame markers until both coefficient sets are loaded again and the
-restart command is written, after which the next frame marker aligns it.
-
-Frames are expected to be a whole number of 12-sample rounds. A marker
-elsewhere is ignored and flagged (``frame_slip``), so a swap waits for the
-next marker on a round boundary.
-
-Power
------
-
-The block's supply pins are the TopMetal1 straps of VDD and VSS, running
-north to south. TopMetal2 is left to the chip for its own grid. The SRAM
-supplies (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside the
-block.
+The results of revision 2 come from ``make REVISION=ab check-views`` (commit
+f9ca2a7) on the views written at a95c9fb, with ``VIEW_SIGNOFF_RUN`` naming
+the revision's sign-off run, whose final netlist matched the view in all
+43,494 cells compared. No sign-off record of revision 2 was compared with
+its views.
