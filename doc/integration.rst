@@ -50,23 +50,25 @@ the base's, line for line. The timing models differ a little, as given under
 Port timing.
 
 Each revision has its own whole sign-off run, in both modes at every
-corner.
+corner. The base gave SIGNOFF PASS in route-6 on commit 4523ed6. The run of
+revision 2, with its own configuration (``newent_dmx-ab``) on commit a95c9fb,
+passed every check from the testbench to DRC and LVS, 30 in all. Its verdict
+was nevertheless SIGNOFF FAIL, because the record check found no row of
+revision 2 in the project's table of sign-off figures. Revision 2 is
+therefore not signed off until a run with ``--record`` is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base revision
-     - Revision 2
-   * - sign-off run
-     - route-6, commit 4523ed6
-     - see runs/revision2.rst
+     - Base revision (route-6)
+     - Revision 2 (commit a95c9fb)
    * - setup WNS, slow corner, both modes
      - +0.691 ns
-     - see runs/revision2.rst
+     - +0.129 ns (into ``u_e2.saturated``)
    * - hold WNS, every corner
      - +0.075 ns
-     - see runs/revision2.rst
+     - +0.075 ns
 
 Clocks and resets
 -----------------
@@ -225,22 +227,23 @@ it, and must stay within what is left of the specification's 3 % per rail.
      - Revision 2
    * - power at the workload, typical corner
      - 58.2 mW
-     - see runs/revision2.rst
+     - 58.6 mW
    * - IR drop on VDD, block
      - 0.06 %
-     - see runs/revision2.rst
+     - 0.057 % (0.687 mV)
    * - IR drop on VSS, block
      - 0.08 %
-     - see runs/revision2.rst
+     - 0.078 % (0.935 mV)
    * - left for the chip's grid, VDD
      - 2.94 %
-     - see runs/revision2.rst
+     - 2.94 %
    * - left for the chip's grid, VSS
      - 2.92 %
-     - see runs/revision2.rst
+     - 2.92 %
 
-The activity for power comes from a run without cell delays, so glitch power
-is not included. No figure here was measured with the chip's own grid.
+The figures come from the sign-off runs named under Revisions. The activity
+for power comes from a run without cell delays, so glitch power is not
+included. No figure here was measured with the chip's own grid.
 
 Bring-up
 --------
@@ -393,9 +396,11 @@ Views
 The LEF, the timing models and the SDC files are also committed, in
 ``views/base`` and ``views/revision2``. Each revision's sign-off
 configuration lists them as ``[[rebuilt]]`` entries, so sign-off fails when
-a fresh build differs from the committed files. ``make committed-views``
-copies them from a build (``make REVISION=ab committed-views`` for revision
-2). The GDS, netlist and SPEF are built by make only.
+a fresh build differs from the committed files. The entries of revision 2
+came after its sign-off run, and passed when that check was run alone
+(``signoff run --only rebuilt`` on commit 0a20018). ``make committed-views``
+copies the files from a build (``make REVISION=ab committed-views`` for
+revision 2). The GDS, netlist and SPEF are built by make only.
 
 Parasitics
 ~~~~~~~~~~
@@ -423,12 +428,12 @@ The extraction of the layout tool differs a little from the one of sign-off.
      - 0.6614 ns
      - 0.6912 ns
      - 0.0996 ns
-     - see runs/revision2.rst
+     - 0.1293 ns
    * - hold, fast corner
      - 0.0803 ns
      - 0.0751 ns
      - 0.0803 ns
-     - see runs/revision2.rst
+     - 0.0751 ns
 
 The views of the base are those of route-6, and the views of revision 2 were
 written by ``make REVISION=ab views`` on commit a95c9fb.
