@@ -185,10 +185,10 @@ The two largest changes come from the hold repair of the ECO stages, which
 resized the delay cell behind ``smp_q[0]`` and the one behind ``scan_in[4]``
 from ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd2_1``. The smaller
 changes were not traced to their cells. At the typical and fast corners the
-same ports change by less: at the fast corner
-``smp_q[0]`` by +44 and -40 ps, ``scan_in[4]`` by +46 and -41 ps, and
-``bist_rdata`` by at most +17 ps. The chip must therefore be timed with the
-models of the revision that it carries.
+same ports change by less. At the fast corner ``smp_q[0]`` moves by +44 and
+-40 ps, ``scan_in[4]`` by +46 and -41 ps, and ``bist_rdata`` by at most
++17 ps. The chip must therefore be timed with the models of the revision
+that it carries.
 
 The minimum period of ``clk_core`` in the slow model is 6.611 ns in the base
 and 7.173 ns in revision 2, against the period of 7.2727 ns. This arc is the
