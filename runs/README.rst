@@ -135,6 +135,16 @@ runs that decided something are beside this table.
      - 0
      - 32,606
      - 2583.84 x 1288.98
+   * - revision2-1
+     - a95c9fb and the ECO stages of 0aaf87b (revision 2, both ECOs on route-6)
+     - GDS, whole sign-off (all design checks passed, record not yet written)
+     - +0.129
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 32,905
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -155,3 +165,9 @@ Records:
   the output registers is 1.554, 1.427 and 1.561 ns (E1, E2, E3, plan
   1.5 ns), density within 50 um is 50.3, 53.8 and 51.7 % (plan under 50 %),
   and the largest clock leaf has 7 sinks (plan at most 7).
+* ``revision2.rst``: the ECO stages of revision 2 (how each finds and proves
+  its change, places, clock leaves, scan chains, timing), the equivalence of
+  each step, and revision 2's sign-off against the base's figures
+  (``signoff-revision2-1.txt``).
+* ``latency-base.txt``, ``latency-revision2.txt``: every channel's latency on
+  each revision's final netlist with the slow corner's delays.
