@@ -7,76 +7,101 @@ satellite payload: one block for each uplink beam, in IHP SG13G2 at
 with twelve SRAM macros for the filter histories and two coefficient sets,
 and hands out carrier samples at three per symbol with a carrier index.
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`.
+`doc/interface.rst`, and the hand-off to chip integration is described in
+`doc/integration.rst`.
 
-![Routed layout, cells and macros, run route-6](runs/route-6.png)
+The block comes in two revisions with the same outline, pins and latency.
+The base revision rounds half up at its three rescale units. Revision 2 is
+the base layout changed by two scripted ECOs: ECO A rounds half to even and
+saturates to +-127, and ECO B adds a sticky saturation flag per stage at
+register 0x004 (ID 0x4E440002).
+
+![Revision 2, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, other cells grey, SRAM macros dark (make REVISION=ab units-picture, layout of revision2-1)](runs/revision2.png)
 
 ## Status
 
 The base revision is signed off: the whole sign-off run route-6, on commit
-4523ed6 (the frozen RTL of 5b09f88 and the layout flow of that commit), gave
-SIGNOFF PASS, and the project's own scripts (floorplan and scan targets, the
-scan shift through every chain, the four-state run and the macro pin check)
-passed on the same build. Later commits add the script and target of the
-hand-off views (`make views`) and change documents and run records; the
-layout they start from is unchanged. The views are written from the
-signed-off layout with each corner's own parasitics, `make check-views`
-reads them back, and the abstract, timing models and SDC of the base are
-committed in `views/base`. Figures below are from route-6 unless named otherwise; the sign-off
-excerpt is `runs/signoff-route-6.txt` and its figures are in
-`runs/signoff.csv`. The two functional revisions are not started.
+4523ed6 (the frozen RTL of 5b09f88), gave SIGNOFF PASS, and the project's
+own scripts passed on the same build. Later commits add the hand-off views,
+their read-back and the revision machinery; the base layout they build is
+the same, DEF for DEF.
 
-| Target | Specification | Measured | Source |
+Revision 2 is not yet signed off. Its whole sign-off run revision2-1 (commit
+a95c9fb, `runs/signoff-revision2-1.txt`) passed all 30 checks that judge the
+design, DRC and LVS included, and failed the record check only, because
+`runs/signoff.csv` had no row for it. Each ECO step's final netlist is
+proved equivalent to its own RTL, the scan shift passed through every chain
+of revision 2, and every channel's latency on its final netlist equals the
+base's. The record and the release runs of both revisions follow
+(`doc/release.rst` once they land).
+
+| Target | Specification | Base (route-6, 4523ed6) | Revision 2 (revision2-1, a95c9fb) |
 |---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns, both modes | sign-off, route-6 |
-| hold, slow, typical and fast corners | no negative slack | worst +0.075 ns (fast corner) | sign-off, route-6 |
-| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | testbench, workload run |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, fixed for each channel | testbench, every run |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | synthesis of the frozen RTL |
-| outline | 2:1, 46 % starting utilization | die 2604.145 x 1312.155 um (3.4170 mm2), core 2583.84 x 1288.98 um, 46.1 % | floorplan |
-| static IR drop | under 3 % per rail | 0.06 % on VDD, 0.08 % on VSS, fed from every strap | sign-off, route-6 |
-| power at the workload | | 58.2 mW (typical corner) | sign-off, route-6 |
-| DRC, LVS, antennas | clean | clean | sign-off, route-6 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and sign-off | route-6 |
-| scan | full scan, chains apart by clock | 8 chains: 7 on `clk_core` (759 or 760 flops), 1 on `clk_reg` (93); shift checked through every chain | scan shift simulation |
-| testbench, coverage, mutants | pass, 90 %, bars | 12 runs pass, 100 % lines and branches, 28 of 30 and 19 of 20 mutants | sign-off, route-6 |
-| macro pins under an asynchronous reset | change only at clock edges | every bench run passes the pin checker | `make sim-pins` |
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | setup WNS +0.129 ns |
+| hold, all corners | no negative slack | +0.075 ns (fast corner) | +0.075 ns (fast corner) |
+| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 (workload run) | 4.0 (workload run) |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels (`runs/latency-revision2.txt`) |
+| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops (resynthesized RTL) |
+| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins (frozen check passed) |
+| late change | move at most 1 % of placed cells | | 964 cells added, 221 removed, 3 resized, 2 moved (0.005 %) |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS, fed from every strap | 0.057 % VDD, 0.078 % VSS, fed from every strap |
+| power at the workload (typical corner) | | 58.2 mW | 58.6 mW |
+| DRC, LVS, antennas | clean | clean | clean |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chains 2 and 5 grow to 761 and 762, shift checked |
+| testbench, coverage, mutants | pass, 90 %, bars | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT (`tools/logs/`) |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | every run passes the pin checker |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
-freeze, at commit 1b26b29 (with assertion guards at 5b09f88), for the review
-findings DR-27 to DR-29 in `doc/design_review.rst`: flops at the SRAM pins
-without asynchronous reset, a halt after BIST until a restart, and a core
-reset status that waits for the register request. The outline, pins and
-latency did not change (die 2604.145 x 1312.155 um, 3,417,042 um2; core
-2583.84 x 1288.98 um, 3,330,518 um2). The outline is held by a goal on
-`die_area_um2` in the sign-off configuration.
+freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
+findings DR-27 to DR-29. Revision 2's RTL and test changes are the patches
+in `eco/`, which make applies to a copy; the base's RTL and scripts are
+unchanged.
 
-Open: the two functional revisions (rounding and saturation flags) are not
-started. The lane count is four; three lanes would come about as near the
-planned size and were not built (`runs/first-synthesis.rst`). Three mutants
-survive that no port can show (`tb/README.rst`). The hierarchy has one
-level, so flat timing across levels has nothing to join. The macro pin
-checker reaches inside the block, so it runs beside the bench
-(`make sim-pins`, in CI and `make signoff`) rather than in the sign-off
-command's bench. The IR figure is fed from every TopMetal1 strap, and the
-chip's own drop comes on top. Density rules are not checked by the sign-off
-decks.
+Open and weaknesses:
+
+- Revision 2 has no sign-off record yet, so it is not signed off.
+- Revision 2's setup margin is +0.129 ns, on the E2 flag path through ECO
+  A's rounding, against +0.691 ns in the base.
+- ECO B is larger than the plan's estimate (271 cells against about 30
+  gates), because resynthesis rebuilds the read multiplexer of bits 0 to 2
+  and little of the old one can be reused (`runs/revision2.rst`).
+- The E2 and E3 flags are set by channels under wide carriers in legal
+  plans, and the frequency shift's clip sets no flag (design review DR-30
+  and DR-31); both are stated in the interface specification.
+- Revision 2's bench leaves out the base's second random run to stay within
+  twelve runs; three base mutants survive that no port can show, and the
+  second mutant draw leaves three more (`tb/README.rst`).
+- The macro pin checker reaches inside the block, so it runs beside the
+  sign-off bench (`make sim-pins`). The IR figure is fed from every
+  TopMetal1 strap, and the chip's own drop comes on top. Density rules are
+  not checked by the sign-off decks. The latency simulation uses the slow
+  corner's delays with nominal extraction.
 
 ## Use
 
 The project needs the sign-off command `signoff` (the project's sign-off;
-only its SIGNOFF PASS signs the block off), the open layout tools named in
-`tools/README.rst`, and the four design tools described there. `tools/`
-holds everything that names those tools.
+only its SIGNOFF PASS signs the block off), the four design tools and the
+open tools named in `tools/README.rst`, the SMT solver z3, which the ECO
+stage uses to prove each reused net, and KLayout's Python module for the
+colour picture. `tools/` holds everything that names the design tools.
+
+`REVISION` names the revision: `base` (the default), `a` (ECO A alone, a
+step that is proved but not delivered) or `ab` (revision 2). A revision
+builds in its own folder, `build/newent_dmx_REVISION`, from the previous
+revision's final layout.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every stage from synthesis to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views, the floorplan and scan targets, the scan shift through every chain, the four-state check and the macro pin check |
+| `make signoff` | both revisions: every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views, the floorplan targets (base) or the equivalence of each ECO step (revision 2), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
+| `make signoff-revision REVISION=ab` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
+| `make REVISION=ab gds` | revision 2: the base's final layout if needed, the patches in `eco/`, synthesis of each revision and the ECO stage of each |
 | `make synth`, `make place`, `make gds` | synthesis, placement with scan, and the layout through routing and the GDS |
 | `make views` | the hand-off views of the final layout in `BUILD`: abstract LEF, a timing model and SPEF for each corner, netlist, and the SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | the views read back against the final layout and its timing at each corner |
-| `make picture PICTURE_STAGE=route` | the layout picture of a stage |
+| `make picture PICTURE_STAGE=route`, `make units-picture` | the layout picture of a stage, and the colour picture of the final layout |
+| `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
@@ -87,13 +112,15 @@ runs and excerpts of the sign-off reports are in `runs/`.
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog, one module per file; `design.json` lists them |
+| `rtl/` | SystemVerilog of the base, one module per file; `design.json` lists them |
+| `eco/` | the RTL and test change of each ECO as a patch, and the registers each ECO changes |
 | `tb/` | the top-level testbench and the scan shift testbench |
 | `model/` | the reference model, prototypes and case generator |
-| `tests/cases/` | generated test inputs and expected outputs |
+| `tests/cases/` | generated test inputs and expected outputs, with those of revision 2 in `revision2/` |
 | `constraints/` | constraints for the functional and shift modes |
-| `flow/` | layout scripts |
-| `scripts/` | the floorplan check, the leaf-slot report and the CI script |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | layout scripts, the ECO stage, the views and the pictures |
+| `scripts/` | the floorplan check, the leaf-slot report, the ECO cone extraction, the view and latency checks, the readiness report and the CI script |
+| `signoff/` | sign-off configuration of each revision and the specification's limits |
+| `views/` | the committed abstract, timing models and SDC of each revision |
 | `tools/` | synthesis script, tool invocations, log excerpts |
 | `runs/` | run table, run records, layout pictures, sign-off excerpts |
