@@ -14,3 +14,18 @@ newent_dmx,setup_slack_ns,0.691195
 newent_dmx,synth_cells,33418
 newent_dmx,timed_endpoints,28388
 newent_dmx,wire_length_um,3.07936e+06
+newent_dmx-ab,bench_cycles_per_carrier_sample,4
+newent_dmx-ab,bench_latency_cycles,66
+newent_dmx-ab,cell_area_um2,716630
+newent_dmx-ab,core_area_um2,3.33052e+06
+newent_dmx-ab,die_area_um2,3.41704e+06
+newent_dmx-ab,excepted_endpoints,5374
+newent_dmx-ab,exceptions,8
+newent_dmx-ab,hold_slack_ns,0.075138
+newent_dmx-ab,max_delays_ns,47.2727
+newent_dmx-ab,period_ns,7.2727
+newent_dmx-ab,power_mw,58.6056
+newent_dmx-ab,setup_slack_ns,0.129317
+newent_dmx-ab,synth_cells,33703
+newent_dmx-ab,timed_endpoints,28406
+newent_dmx-ab,wire_length_um,3.138e+06
