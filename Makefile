@@ -54,6 +54,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)
 SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
 ifneq ($(REVISION),base)
 SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 endif
 
 include tools/*.mk
@@ -193,6 +194,7 @@ VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 
 committed-views: $(VIEW_COMMITTED)
+	test $(REVISION) != a || { echo "revision a is a proved step, not a delivered revision"; exit 1; }
 	mkdir -p views/$(VIEW_RELEASE)
 	cp $(VIEW_COMMITTED) views/$(VIEW_RELEASE)/
 
