@@ -311,8 +311,9 @@ Records under ``runs/`` are layout and synthesis runs.
        flops.
      - minor
      - Each flag flop joins the ``clk_core`` chain of the nearest scan
-       flop, ahead of it (in the layout, chain 2 grows to 761 flops and
-       chain 5 to 762). The ECO stage traces the revision's chain lists
+       flop, ahead of it. In the layout the E1 flag joins chain 2, which
+       grows to 761 flops, and the E2 and E3 flags join chain 5, which grows
+       to 762. The ECO stage traces the revision's chain lists
        into ``eco/newent_dmx.chains`` of its build folder, and the scan
        shift simulation flushes them.
      - scan shift simulation of revision 2 on the ECO stage's chain lists

@@ -317,7 +317,9 @@ inserted in an existing chain, so two chains are longer:
      - 760
      - 93
 
-The E2 flag is placed in chain 2, and the E1 and E3 flags in chain 5. Test
+The E1 flag is placed in chain 2, ahead of ``u_e1.u_seq.term_first``. The
+E2 and E3 flags are placed in chain 5, ahead of
+``u_e2.g_lane[3].u_lane.low_i[4]`` and ``u_e3.serial_i[10]``. Test
 patterns and chain orders must therefore be taken from the netlist of the
 revision that the chip carries. The scan shift simulation passed through
 every chain of each revision's final netlist, which gave the lengths above

@@ -676,7 +676,7 @@ keep their values and can be read and cleared while the schedule is stopped
 
 Each flag flop is a scan flop. It joins the existing ``clk_core`` chain of
 the nearest scan flop and is placed ahead of that flop in the chain. In the
-layout of revision 2 the E2 flag joins chain 2 (761 flops) and the E1 and E3
+layout of revision 2 the E1 flag joins chain 2 (761 flops) and the E2 and E3
 flags join chain 5 (762 flops). The chain lists of a revision are those of
 its own layout. The ECO stage traces them into ``eco/newent_dmx.chains`` in
 the revision's build folder, and the scan shift simulation of the revision

@@ -91,12 +91,12 @@ they share, and their paths missed setup by 1.04 ns at the slow corner.
      - Chain length
    * - ``u_e1.saturated``
      - ``clkbuf_leaf_23_clk_core``
-     - chain 5, ``u_e1.u_seq.term_first``
-     - 760 to 762 (with the E3 flag)
+     - chain 2, ``u_e1.u_seq.term_first``
+     - 760 to 761
    * - ``u_e2.saturated``
      - ``clkbuf_leaf_162_clk_core``
-     - chain 2, ``u_e2.g_lane[3].u_lane.low_i[4]``
-     - 760 to 761
+     - chain 5, ``u_e2.g_lane[3].u_lane.low_i[4]``
+     - 760 to 762 (with the E3 flag)
    * - ``u_e3.saturated``
      - ``clkbuf_leaf_284_clk_core``
      - chain 5, ``u_e3.serial_i[10]``

@@ -47,7 +47,7 @@ base's. The record and the release runs of both revisions follow
 | static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS, fed from every strap | 0.057 % VDD, 0.078 % VSS, fed from every strap |
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW |
 | DRC, LVS, antennas | clean | clean | clean |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chains 2 and 5 grow to 761 and 762, shift checked |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chain 2 grows to 761 (E1 flag) and chain 5 to 762 (E2 and E3 flags), shift checked |
 | testbench, coverage, mutants | pass, 90 %, bars | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT (`tools/logs/`) |
 | macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | every run passes the pin checker |
