@@ -321,10 +321,46 @@ The E1 flag is placed in chain 2, ahead of ``u_e1.u_seq.term_first``. The
 E2 and E3 flags are placed in chain 5, ahead of
 ``u_e2.g_lane[3].u_lane.low_i[4]`` and ``u_e3.serial_i[10]``. Test
 patterns and chain orders must therefore be taken from the netlist of the
-revision that the chip carries. The scan shift simulation passed through
-every chain of each revision's final netlist, which gave the lengths above
-(``make scan-shift`` on route-6, and ``make REVISION=ab scan-shift`` with
-the revision's final netlist and its traced chains on commit a95c9fb).
+revision that the chip carries.
+
+Test-mode rules
+~~~~~~~~~~~~~~~
+
+``scan_en`` and ``scan_mode`` are static in each mode: both low in the
+functional mode and both high while shifting. They have no timing arcs in
+the models, so the chip sets them by case analysis in each mode.
+
+``scan_mode`` bypasses the reset synchronizers, which connects
+``rst_core_n`` and ``rst_reg_n`` straight to the asynchronous resets of the
+flops. Both resets must be held released for the whole of a shift, because
+a reset in that time clears every flop that has one and corrupts the
+shifted data.
+
+A capture cycle has ``scan_en`` low. Chains 0 to 6 capture on ``clk_core``
+and chain 7 on ``clk_reg``, as in the functional mode. The capture paths are
+the functional paths and are timed by the functional constraints. No
+separate capture mode is signed off.
+
+The timing models are written in the functional mode, but they carry the
+``scan_in`` and ``scan_out`` arcs of every chain (``clk_core``, and
+``clk_reg`` for chain 7). The chip times its shift mode with these arcs and
+the block's shift-mode constraints (``newent_dmx.shift.sdc``), which keep
+the port budgets of the functional mode with both clocks at 40 ns.
+
+Scan shift runs
+~~~~~~~~~~~~~~~
+
+The scan shift simulation passed through every chain of each revision's
+final netlist, which gave the lengths above. The base ran as part of its
+sign-off on route-6, and revision 2 with the chain lists that its ECO stage
+traced, on commit a95c9fb. The commands are::
+
+    make scan-shift SCAN_NETLIST=build/newent_dmx/final/newent_dmx.v
+    make REVISION=ab scan-shift
+
+The base's shift takes the placed netlist unless ``SCAN_NETLIST`` names the
+final one. A revision's shift takes its final netlist and the chain lists
+of its ECO stage (``eco/newent_dmx.chains`` in its build folder) by default.
 
 Building the revisions
 ----------------------

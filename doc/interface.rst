@@ -2,9 +2,13 @@ Newent-DMX interface
 ====================
 
 Newent-DMX has five port groups, one on each edge of the block and the scan
-and BIST group on the south edge. Every port is registered at the edge,
-except the clocks and the asynchronous reset inputs. Inputs are sampled at
-the rising edge of the clock named below, and outputs change only after it.
+and BIST group on the south edge. The functional ports are registered at the
+edge. The exceptions are the clocks, the asynchronous resets and the test
+ports: ``scan_en`` and ``scan_mode`` are static controls that reach every
+scan flop and the reset bypass, and ``scan_in`` and ``scan_out`` connect to
+the first and last flop of a chain wherever the layout placed them. Inputs
+are sampled at the rising edge of the clock named below, and outputs change
+only after it.
 
 Ports
 -----
@@ -101,7 +105,7 @@ Ports
      - 32
      - ``clk_reg``
      - north
-     - write data
+     - write data (bits 31:12 are not read)
    * - ``reg_ack``
      - out
      - 1
@@ -153,23 +157,24 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - 
+     - static
      - south
      - scan shift enable
    * - ``scan_mode``
      - in
      - 1
-     - 
+     - static
      - south
-     - test mode: bypasses the reset synchronizers
+     - test mode, bypasses the reset synchronizers
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
-     - 
+     - ``clk_core`` (chain 7 on ``clk_reg``)
      - south
-     - scan chains; chain 7 is on ``clk_reg``, the others on ``clk_core``
+     - scan chain input and output
 
-In the functional mode ``scan_en`` and ``scan_mode`` are held low.
+``scan_en`` and ``scan_mode`` are held low in the functional mode and high
+while shifting. They have no timing arcs.
 
 Samples
 -------
@@ -727,5 +732,8 @@ Scan
 In the ``shift`` mode both clocks run at 25 MHz from the tester, with
 ``scan_en`` and ``scan_mode`` high. Chains 0 to 6 shift on ``clk_core`` and
 chain 7 on ``clk_reg``. Scan data enters at ``scan_in[i]`` and leaves at
-``scan_out[i]`` after the chain's length in cycles. In the functional mode
-``scan_out`` follows the last flop of each chain and carries no function.
+``scan_out[i]`` after the chain's length in cycles. Both resets must be held
+released while shifting, because ``scan_mode`` bypasses the reset
+synchronizers. A capture cycle (``scan_en`` low) is clocked by ``clk_core``,
+and by ``clk_reg`` for chain 7. In the functional mode ``scan_out`` follows
+the last flop of each chain and carries no function.
