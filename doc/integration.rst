@@ -76,7 +76,9 @@ Clocks and resets
 ``clk_core`` (137.5 MHz) and ``clk_reg`` (25 MHz) are asynchronous, and the
 block holds the only crossing between them. ``clk_core`` must be faster than
 ``clk_reg``. Both resets are active low, asserted asynchronously and released
-inside the block through synchronizers, so they can come from any source.
+inside the block through synchronizers. Either reset can therefore come from
+any source, synchronous to its clock or not, provided that its release
+reaches the pin within the chip's budget given under Resets.
 A reset of one cycle of its clock is enough, and a core reset keeps the
 coefficient memories. In revision 2 the saturation flags belong to the core
 domain, so a core reset clears them and a register reset does not.
@@ -513,26 +515,77 @@ of 5 % applies to the block instance as to any cell, and no check derate
 (``-cell_check``) may be added on it.
 
 The models hold only the paths that start or end at a port, each within its
-own clock. The two bounds between ``clk_reg`` and ``clk_core`` and the bounds
-on the resets constrain paths that lie wholly inside the block. They are met
-in the block's own sign-off and have no arc in the model, so a chip-level run
-on the models needs nothing for them. A flat chip-level run on the netlist
-and SPEF must carry them. With ``REG`` and ``CORE`` the chip's clocks at the
-block's ``clk_reg`` and ``clk_core``, it sets::
+own clock. The bounds between ``clk_reg`` and ``clk_core`` and the bounds on
+the resets constrain paths that lie wholly inside the block. They are met in
+the block's own sign-off and have no arc in the model, so a chip-level run on
+the Liberty models needs none of the commands below.
 
-    set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks REG] -to [get_clocks CORE]
-    set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks CORE] -to [get_clocks REG]
-    set_false_path -hold -from [get_clocks REG] -to [get_clocks CORE]
-    set_false_path -hold -from [get_clocks CORE] -to [get_clocks REG]
+A flat chip-level run on the netlist and SPEF must carry the crossing bounds
+itself. The block's own constraints bound them from clock to clock, which on
+a chip would also cover every other path between the two clocks and all
+eight copies. The chip therefore scopes them to the registers that launch
+the crossing (the synchronized levels and reset status, and the request
+bundle and response that those levels qualify). With ``REG`` and ``CORE``
+the chip's clocks at the block's ``clk_reg`` and ``clk_core``, and
+``dmx_copies`` the hierarchical names of the eight instances, it sets::
 
-in place of ``set_clock_groups -asynchronous`` between the two clocks, which
-would remove the bound.
+    foreach dmx $dmx_copies {
+        set reg_launch [get_pins [list $dmx/u_regport.req_level*/CLK $dmx/u_regport.reg_alive*/CLK \
+            $dmx/u_regport.req_we*/CLK $dmx/u_regport.req_addr*/CLK $dmx/u_regport.req_wdata*/CLK]]
+        set core_launch [get_pins [list $dmx/u_regs.ack_level*/CLK $dmx/u_regs.core_alive*/CLK \
+            $dmx/u_regs.resp_data*/CLK]]
+        set_max_delay -ignore_clock_latency 7.2727 -from $reg_launch -to [get_clocks CORE]
+        set_max_delay -ignore_clock_latency 7.2727 -from $core_launch -to [get_clocks REG]
+        set_false_path -hold -from $reg_launch -to [get_clocks CORE]
+        set_false_path -hold -from $core_launch -to [get_clocks REG]
+    }
 
-Each reset input appears in the model with a setup arc to its own clock and
-no hold arc, in place of the block's bound of one period from the port. A
-chip that drives a reset from an asynchronous source bounds it as the block
-does, with ``set_max_delay -ignore_clock_latency`` of 7.2727 ns to
-``rst_core_n`` and 40 ns to ``rst_reg_n``, and ``set_false_path -hold``.
+Each copy gives 27 launching pins on ``clk_reg`` and 34 on ``clk_core``. The
+bound is one period of ``clk_core`` (7.2727 ns in the functional mode and
+40 ns in the shift mode, where both clocks run at 40 ns). It holds only if
+the chip declares no ``set_clock_groups -asynchronous`` or clock-to-clock
+false path between ``REG`` and ``CORE``, which would take precedence over
+it. Other paths of the chip between the two clocks need their own
+exceptions.
+
+Resets
+~~~~~~
+
+Each reset pin appears in the model with a setup arc to its own clock and
+no hold arc. Inside the block each reset is bounded by one period of its
+clock from the port to its synchronizer, with ``set_max_delay
+-ignore_clock_latency`` and no hold check. The block's part of that period
+is its delay from the pin to the synchronizer plus the synchronizer's
+recovery time. The chip's delay from its reset source to the pin adds to
+the block's part, so the chip's own budget is the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period, functional mode
+     - Block's part, slow corner
+     - Chip's budget to the pin
+   * - ``rst_core_n``
+     - 7.2727 ns
+     - 1.10 ns
+     - 6.17 ns
+   * - ``rst_reg_n``
+     - 40 ns
+     - 0.40 ns
+     - 39.60 ns
+
+The block's parts were measured on the final database of each revision with
+the slow corner's SPEF of its views, in a clean build whose views equal the
+committed ones. The two revisions agree within 0.2 ps.
+
+A chip whose reset source is not synchronous to the pin's clock bounds its
+own path to the pin by the budget above, with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``. A flat run can instead
+bound the whole path by the period, from the chip's reset source to the
+synchronizers' reset pins (``$dmx/u_core_reset.stage*/RESET_B`` and
+``$dmx/u_reg_reset.stage*/RESET_B``). The shift constraints bound both
+resets by 40 ns, but in that mode both are held released (see Scan).
 
 Constraints
 ~~~~~~~~~~~
