@@ -101,35 +101,46 @@ Port timing
 -----------
 
 The budgets below are counted from the mean clock arrival at the block's
-port registers, and are the same in both revisions. Every input sees a
-driver equal to ``sg13g2_buf_4`` and every output drives 20 fF in the
-block's own timing.
+port registers, and are the same in both revisions. The minimum delays are
+the SDC's minimum input and output delays, against which the block's own
+hold is checked. Every input sees a driver equal to ``sg13g2_buf_4`` and
+every output drives 20 fF in the block's own timing.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
+     - Maximum delay outside the block
+     - Minimum delay outside the block
    * - ``smp_*``
      - ``clk_core``
-     - input delay up to 2.9 ns
+     - 2.9 ns input
+     - 0 ns
    * - ``car_*``
      - ``clk_core``
-     - output delay up to 3.6 ns
+     - 3.6 ns output
+     - 0 ns
    * - ``reg_*``
      - ``clk_reg``
      - 18 ns each way
+     - 0 ns
    * - ``bist_*``, ``scan_*``
      - ``clk_core`` (scan chain 7 on ``clk_reg``)
      - 3.3 ns each way
+     - 0 ns
+
+``reg_wdata[31:12]`` are not read by the register map and have no arcs in
+the models. They may be tied off, and chip timing will report them as
+unconstrained inputs.
 
 The two revisions' timing models have the same pins and the same arcs, but
 their values differ on the ports below. The figures compare the models of
 revision 2 (``make REVISION=ab views`` on commit a95c9fb) with those of the
 base in ``views/base``, at the slow corner, as the largest change anywhere in
-an arc's table (revision 2 minus base). Every other arc changes by at most
-1.3 ps, apart from the minimum period of ``clk_core`` below.
+an arc's table (revision 2 minus base). The table lists every port with an
+arc that changes by more than 1.0 ps. The minimum period of ``clk_core`` is
+given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +193,10 @@ an arc's table (revision 2 minus base). Every other arc changes by at most
      - latest clock tree path, minimum pulse width
      - +13 ps
      - 1
+   * - ``clk_reg``
+     - minimum period
+     - +2.3 ps
+     - 1
 
 The two largest changes come from the hold repair of the ECO stages, which
 resized the delay cell behind ``smp_q[0]`` and the one behind ``scan_in[4]``
@@ -230,6 +245,9 @@ it, and must stay within what is left of the specification's 3 % per rail.
    * - power at the workload, typical corner
      - 58.2 mW
      - 58.6 mW
+   * - leakage, typical corner
+     - not recorded
+     - 0.0112 mW
    * - IR drop on VDD, block
      - 0.06 %
      - 0.057 % (0.687 mV)
@@ -243,9 +261,14 @@ it, and must stay within what is left of the specification's 3 % per rail.
      - 2.92 %
      - 2.92 %
 
-The figures come from the sign-off runs named under Revisions. The activity
-for power comes from a run without cell delays, so glitch power is not
-included. No figure here was measured with the chip's own grid.
+The figures come from the sign-off runs route-6 (base) and revision2-1
+(revision 2). The leakage of revision 2 is among the power figures of the
+report of revision2-1. The base's leakage was not recorded for route-6.
+The activity for power comes from a run without cell delays, so glitch power
+is not included. No figure here was measured with the chip's own grid.
+
+The timing models carry no power data, neither leakage nor internal power,
+so a chip-level power analysis must add the block's figures above.
 
 Bring-up
 --------
@@ -424,7 +447,9 @@ Views
        TopMetal1, and the VDD and VSS straps on TopMetal1 as supply pins
    * - ``newent_dmx_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the functional mode at each corner (1.08 V 125 C,
-       1.20 V 25 C, 1.32 V -40 C)
+       1.20 V 25 C, 1.32 V -40 C). The fast model times the SRAMs with their
+       fast Liberty at 1.32 V -55 C, the only fast view that the kit gives
+       the macros, and the standard cells at -40 C
    * - ``newent_dmx_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of each corner
    * - ``newent_dmx.v``
@@ -434,7 +459,9 @@ Views
      - the constraints of each mode, flattened as the block reads them
 
 The LEF, the timing models and the SDC files are also committed, in
-``views/base`` and ``views/revision2``. Each revision's sign-off
+``views/base`` and ``views/revision2``. The base's views were committed at
+fb57470, built from the layout of route-6 (the same DEF), and those of
+revision 2 at ddcc27c, as written at a95c9fb. Each revision's sign-off
 configuration lists them as ``[[rebuilt]]`` entries, so sign-off fails when
 a fresh build differs from the committed files. The entries of revision 2
 came after its sign-off run, and passed when that check was run alone
@@ -442,15 +469,30 @@ came after its sign-off run, and passed when that check was run alone
 copies the files from a build (``make REVISION=ab committed-views`` for
 revision 2). The GDS, netlist and SPEF are built by make only.
 
+The three Liberty libraries are named ``newent_dmx_slow``, ``newent_dmx_typ``
+and ``newent_dmx_fast`` in both revisions, and their cell is ``newent_dmx``
+in both. Only one revision's models can therefore be loaded in a session.
+
+The area in the models (3,125,580.666 um2 in the base and 3,125,584.105 um2
+in revision 2) is the cell area that the layout tool writes into the model.
+It equals the sum of the Liberty areas of every instance in the final
+layout, the twelve macros and the fill cells included. It is not the die
+area, which is 3,417,041.9 um2 (2604.145 by 1312.155 um), and the LEF gives
+the outline.
+
+In the LEF the clock pins ``clk_core`` and ``clk_reg`` are ``USE SIGNAL``,
+like every other signal pin.
+
 Parasitics
 ~~~~~~~~~~
 
 Each corner's SPEF is extracted from the routed database with the PDK's
-nominal rules and carries that corner's capacitance scale in its
-``*C_UNIT`` line: 1.12 pF at the slow corner, 1 pF at the typical one and
-0.88 pF at the fast one. Resistance is not scaled. This is the scaling that
-the sign-off command applies to its own extraction, so a reader that honours
-``*C_UNIT`` times each corner as sign-off does. Every timing model is written
+nominal rules and carries that corner's capacitance scale in a non-unit
+``*C_UNIT`` line: ``1.12 PF`` at the slow corner, ``1 PF`` at the typical
+one and ``0.88 PF`` at the fast one. Resistance is not scaled. This is the
+scaling that the sign-off command applies to its own extraction, so a reader
+that honours ``*C_UNIT`` times each corner as sign-off does, and one that
+ignores it times the slow and fast corners with the nominal capacitance. Every timing model is written
 from its own corner's SPEF, in a session in which that corner alone is
 loaded.
 
@@ -475,8 +517,9 @@ The extraction of the layout tool differs a little from the one of sign-off.
      - 0.0803 ns
      - 0.0751 ns
 
-The views of the base are those of route-6, and the views of revision 2 were
-written by ``make REVISION=ab views`` on commit a95c9fb.
+The views of the base are those of route-6 (committed at fb57470), and the
+views of revision 2 were written by ``make REVISION=ab views`` on commit
+a95c9fb.
 
 A nominal extraction, which the views carried before, puts the models off
 by the amounts below (base, route-6, nominal minus the corner's own). At the
