@@ -48,7 +48,7 @@ base's. The record and the release runs of both revisions follow
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW |
 | DRC, LVS, antennas | clean | clean | clean |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chain 2 grows to 761 (E1 flag) and chain 5 to 762 (E2 and E3 flags), shift checked |
-| testbench, coverage, mutants | pass, 90 %, bars | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic (the sign-off bars, which the specification's limits keep) | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT (`tools/logs/`) |
 | macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | every run passes the pin checker |
 
