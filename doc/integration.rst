@@ -49,13 +49,12 @@ two longer chains (see Scan). The abstract of revision 2 is identical to
 the base's, line for line. The timing models differ a little, as given under
 Port timing.
 
-Each revision has its own whole sign-off run, in both modes at every
-corner. The base gave SIGNOFF PASS in route-6 on commit 4523ed6. The run of
-revision 2, with its own configuration (``newent_dmx-ab``) on commit a95c9fb,
-passed every check from the testbench to DRC and LVS, 30 in all. Its verdict
-was nevertheless SIGNOFF FAIL, because the record check found no row of
-revision 2 in the project's table of sign-off figures. Revision 2 is
-therefore not signed off until a run with ``--record`` is committed.
+Each revision has its own sign-off configuration and its own whole
+sign-off run, in both modes at every corner. Both gave SIGNOFF PASS with the
+release bars on a clean checkout of commit b4221f3 (release 1.0): the base
+with 31 checks passed (run release-base) and revision 2 with 32 (run
+release-ab), the project's own checks passing after each. The release is
+described in the release note.
 
 .. list-table::
    :header-rows: 1

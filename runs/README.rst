@@ -145,6 +145,26 @@ runs that decided something are beside this table.
      - 0
      - 32,905
      - 2583.84 x 1288.98
+   * - release-base
+     - b4221f3, clean checkout (release 1.0)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.691
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 32,606
+     - 2583.84 x 1288.98
+   * - release-ab
+     - b4221f3, clean checkout (release 1.0)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.129
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 32,905
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -171,3 +191,6 @@ Records:
   (``signoff-revision2-1.txt``).
 * ``latency-base.txt``, ``latency-revision2.txt``: every channel's latency on
   each revision's final netlist with the slow corner's delays.
+* ``signoff-release-base.txt``, ``signoff-release-ab.txt``: the release runs
+  of both revisions (``doc/release.rst``), SIGNOFF PASS with the release
+  bars, and the project checks that followed.

@@ -1,0 +1,139 @@
+Release 1.0
+===========
+
+Release 1.0 of Newent-DMX delivers two revisions of the block, built from
+one checkout. The base revision rounds half up at the three rescale units.
+Revision 2 is the base layout changed by ECO A (round half to even,
+saturation to +-127) and then ECO B (three sticky saturation flags at
+0x004, ID 0x4E440002). Both have the same outline, pins, pin order, port
+budgets and latency.
+
+Release runs
+------------
+
+The release runs were made on a clean checkout of commit b4221f3,
+whose layout stages build the same databases as the earlier runs route-6 and
+revision2-1, DEF for DEF:
+
+::
+
+    make REVISION=ab gds
+    make signoff-revision REVISION=base SIGNOFF_FLAGS=--release
+    make signoff-revision REVISION=ab SIGNOFF_FLAGS=--release
+
+Each ``signoff-revision`` builds the revision's hand-off views and runs the
+whole sign-off of its configuration with the release bars, then the
+project's own checks: the read-back of the views, the floorplan targets
+(base) or the equivalence of each ECO step with its own RTL (revision 2),
+the scan shift through every chain of the final netlist, the four-state run,
+the macro pin check and the latency of every channel on the final netlist
+with the slow corner's delays. The figures of ``runs/signoff.csv`` were
+written beforehand by a run with ``--record`` of the checks that give them
+(commit b4221f3), and each release run compared its figures with them.
+
+Both release runs gave SIGNOFF PASS with the release bars, and every
+project check after them passed (``runs/signoff-release-base.txt`` and
+``runs/signoff-release-ab.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Base (release-base)
+     - Revision 2 (release-ab)
+   * - sign-off verdict
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed (with frozen)
+   * - setup WNS, slow corner (ns)
+     - +0.691
+     - +0.129
+   * - hold WNS, all corners (ns)
+     - +0.075
+     - +0.075
+   * - power at the workload, typical corner (mW)
+     - 58.2
+     - 58.6
+   * - static IR drop, VDD and VSS
+     - 0.06 %, 0.08 %
+     - 0.057 %, 0.078 %
+   * - cells added, removed, resized, moved against the base
+     - 
+     - 964, 221, 3, 2
+   * - views read back (LEF, netlist, SPEF and Liberty at each corner)
+     - pass
+     - pass
+   * - floorplan targets, or equivalence of each ECO step
+     - pass
+     - ECO A and ECO B: EQUIVALENT
+   * - scan shift through every chain of the final netlist
+     - SCAN PASS (759, 760, 760, 759, 760, 760, 760, 93)
+     - SCAN PASS (759, 760, 761, 759, 760, 762, 760, 93)
+   * - four-state run, macro pin check
+     - pass, 12 runs
+     - pass, 12 runs
+   * - latency of every channel, final netlist, slow-corner delays
+     - LATENCY PASS, 42 channels
+     - LATENCY PASS, 42 channels
+
+Both revisions have the die 2604.145 by 1312.155 um, the same pins and pin
+order (revision 2's frozen check against the base's layout) and the same
+latency table.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base
+     - Revision 2
+   * - abstract LEF, timing models (slow, typical, fast), SDC of each mode
+     - ``views/base/`` (committed, compared with a rebuild by sign-off)
+     - ``views/revision2/`` (committed, compared with a rebuild by sign-off)
+   * - GDS
+     - ``make gds``: ``build/newent_dmx/final/newent_dmx.gds``
+     - ``make REVISION=ab gds``: ``build/newent_dmx_ab/final/newent_dmx.gds``
+   * - netlist, SPEF of each corner
+     - ``make views``: ``build/newent_dmx/views/``
+     - ``make REVISION=ab views``: ``build/newent_dmx_ab/views/``
+   * - latency of every channel on the final netlist
+     - ``runs/latency-base.txt``
+     - ``runs/latency-revision2.txt``
+
+How the integrator uses the views, the port timing of each revision, the
+bounds between the clocks, the IR-drop share and the rebuild of each
+revision are in the integration notes.
+
+Listed misses and weaknesses
+----------------------------
+
+- Revision 2's setup margin is +0.129 ns at the slow corner, on the E2 flag
+  path that runs through ECO A's rounding, against +0.691 ns in the base.
+- ECO B added 271 cells and ECO A 462, against the plan's estimates of about
+  30 and 120 gates, because the read multiplexer of bits 0 to 2 and the
+  rounding are resynthesized and only the nets that a proof shows equal are
+  reused.
+- The E2 and E3 flags are set by channels under wide carriers in legal plans
+  at the default scale, and the frequency shift's clip sets no flag (design
+  review DR-30 and DR-31). Both limits are stated in the interface
+  specification.
+- Revision 2's bench leaves out the base's second random run to stay within
+  twelve runs. Three mutants survive in each revision that no port can show
+  (``tb/README.rst``).
+- The release runs' DRC left out the kit's extra rules, as the sign-off
+  command does for a release over 10,000 cells, and checked no density. The
+  whole runs route-6 and revision2-1 ran the extra rules on the same layouts
+  and passed.
+- The RTL check rests 645 to 648 of about 19,500 compare points on random
+  cycles (the lane accumulators), as its note says. The equivalence of the
+  final netlist with the synthesized one is a full proof.
+- The macro pin checker reaches inside the block, so it runs beside the
+  sign-off bench (``make sim-pins``).
+- The IR drop is fed from every TopMetal1 strap, so it is the block's own
+  share only. The latency simulation uses the slow corner's delays with
+  nominal extraction. The timing models carry no power data.
+
+Commits after b4221f3 change documents, run records and two make defaults
+(a revision's scan shift takes its final netlist, and the proved step
+``a`` writes no committed views); no built result differs.

@@ -16,26 +16,24 @@ the base layout changed by two scripted ECOs: ECO A rounds half to even and
 saturates to +-127, and ECO B adds a sticky saturation flag per stage at
 register 0x004 (ID 0x4E440002).
 
-![Revision 2, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, other cells grey, SRAM macros dark (make REVISION=ab units-picture, layout of revision2-1)](runs/revision2.png)
+![Revision 2, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, other cells grey, SRAM macros dark (make REVISION=ab units-picture, layout of release-ab)](runs/revision2.png)
 
 ## Status
 
-The base revision is signed off: the whole sign-off run route-6, on commit
-4523ed6 (the frozen RTL of 5b09f88), gave SIGNOFF PASS, and the project's
-own scripts passed on the same build. Later commits add the hand-off views,
-their read-back and the revision machinery; the base layout they build is
-the same, DEF for DEF.
+Both revisions are signed off (release 1.0, `doc/release.rst`). On a clean
+checkout of commit b4221f3, `make signoff-revision` with the release bars
+gave SIGNOFF PASS for the base (run release-base, 31 checks) and for
+revision 2 (run release-ab, 32 checks, with the frozen check against the
+base's layout), and every project check after them passed: the read-back of
+the views, the floorplan targets or the equivalence of each ECO step, the
+scan shift through every chain, the four-state run, the macro pin check and
+the latency of every channel (`runs/signoff-release-base.txt`,
+`runs/signoff-release-ab.txt`, figures in `runs/signoff.csv`). The base's
+layout is that of route-6 (4523ed6) and revision 2's that of revision2-1
+(a95c9fb), DEF for DEF. Later commits change documents, run records and two
+make defaults, and no built result.
 
-Revision 2 is not yet signed off. Its whole sign-off run revision2-1 (commit
-a95c9fb, `runs/signoff-revision2-1.txt`) passed all 30 checks that judge the
-design, DRC and LVS included, and failed the record check only, because
-`runs/signoff.csv` had no row for it. Each ECO step's final netlist is
-proved equivalent to its own RTL, the scan shift passed through every chain
-of revision 2, and every channel's latency on its final netlist equals the
-base's. The record and the release runs of both revisions follow
-(`doc/release.rst` once they land).
-
-| Target | Specification | Base (route-6, 4523ed6) | Revision 2 (revision2-1, a95c9fb) |
+| Target | Specification | Base (release-base, b4221f3) | Revision 2 (release-ab, b4221f3) |
 |---|---|---|---|
 | core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | setup WNS +0.129 ns |
 | hold, all corners | no negative slack | +0.075 ns (fast corner) | +0.075 ns (fast corner) |
@@ -46,7 +44,7 @@ base's. The record and the release runs of both revisions follow
 | late change | move at most 1 % of placed cells | | 964 cells added, 221 removed, 3 resized, 2 moved (0.005 %) |
 | static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS, fed from every strap | 0.057 % VDD, 0.078 % VSS, fed from every strap |
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW |
-| DRC, LVS, antennas | clean | clean | clean |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 ran them, clean) | clean (likewise; revision2-1 ran them, clean) |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chain 2 grows to 761 (E1 flag) and chain 5 to 762 (E2 and E3 flags), shift checked |
 | testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic (the sign-off bars, which the specification's limits keep) | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT (`tools/logs/`) |
@@ -60,7 +58,6 @@ unchanged.
 
 Open and weaknesses:
 
-- Revision 2 has no sign-off record yet, so it is not signed off.
 - Revision 2's setup margin is +0.129 ns, on the E2 flag path through ECO
   A's rounding, against +0.691 ns in the base.
 - ECO B is larger than the plan's estimate (271 cells against about 30
