@@ -226,6 +226,11 @@ clock tree, with the three flags listed as new sinks.
      - 759, 760, 760, 759, 760, 760, 760, 93
      - 759, 760, 761, 759, 760, 762, 760, 93
 
+Letting the ECO B stage resize ECO A's cells on that path as well (a trial
+after the release, not kept) gave +0.383 ns in the stage's own timing
+against +0.394 ns, and moved 28 routed cells instead of none, because the
+resized cells had to be legalized among locked ones.
+
 The setup margin of revision 2 is the flag path of E2 above. It passes, but
 it is 0.56 ns less than the base's, and a later change on that path would
 start from +0.129 ns at sign-off (+0.394 ns in the stage's own nominal
