@@ -131,8 +131,10 @@ Listed misses and weaknesses
 - The macro pin checker reaches inside the block, so it runs beside the
   sign-off bench (``make sim-pins``).
 - The IR drop is fed from every TopMetal1 strap, so it is the block's own
-  share only. The latency simulation uses the slow corner's delays with
-  nominal extraction. The timing models carry no power data.
+  share only. The latency simulation of the release runs uses the slow
+  corner's delays, and a later run the fast corner's (both passed,
+  ``runs/latency-*.txt``), with nominal extraction; the typical corner was
+  not simulated. The timing models carry no power data.
 
 Commits after b4221f3 change documents, run records and two make defaults
 (a revision's scan shift takes its final netlist, and the proved step

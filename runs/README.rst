@@ -190,7 +190,7 @@ Records:
   each step, and revision 2's sign-off against the base's figures
   (``signoff-revision2-1.txt``).
 * ``latency-base.txt``, ``latency-revision2.txt``: every channel's latency on
-  each revision's final netlist with the slow corner's delays.
+  each revision's final netlist with the slow and the fast corner's delays.
 * ``signoff-release-base.txt``, ``signoff-release-ab.txt``: the release runs
   of both revisions (``doc/release.rst``), SIGNOFF PASS with the release
   bars, and the project checks that followed.

@@ -72,8 +72,8 @@ Open and weaknesses:
 - The macro pin checker reaches inside the block, so it runs beside the
   sign-off bench (`make sim-pins`). The IR figure is fed from every
   TopMetal1 strap, and the chip's own drop comes on top. Density rules are
-  not checked by the sign-off decks. The latency simulation uses the slow
-  corner's delays with nominal extraction.
+  not checked by the sign-off decks. The latency simulation ran with the slow
+  and fast corners' delays (nominal extraction), not the typical corner's.
 
 ## Use
 
@@ -98,7 +98,7 @@ revision's final layout.
 | `make views` | the hand-off views of the final layout in `BUILD`: abstract LEF, a timing model and SPEF for each corner, netlist, and the SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | the views read back against the final layout and its timing at each corner |
 | `make picture PICTURE_STAGE=route`, `make units-picture` | the layout picture of a stage, and the colour picture of the final layout |
-| `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays |
+| `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's) |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
