@@ -31,7 +31,9 @@ the latency of every channel (`runs/signoff-release-base.txt`,
 `runs/signoff-release-ab.txt`, figures in `runs/signoff.csv`). The base's
 layout is that of route-6 (4523ed6) and revision 2's that of revision2-1
 (a95c9fb), DEF for DEF. Later commits change documents, run records and two
-make defaults, and no built result.
+make defaults, and no built result. CI (`.ci/run`, `make ci`, with the
+revision's bench, coverage, mutants and macro pin check) passed on 0476a8f
+from a fresh clone with an empty HOME in 12.5 minutes.
 
 | Target | Specification | Base (release-base, b4221f3) | Revision 2 (release-ab, b4221f3) |
 |---|---|---|---|
