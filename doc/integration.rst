@@ -229,6 +229,13 @@ abstract obstructs Metal1 to TopMetal1 over the whole die and nothing on
 TopMetal2, which is left to the chip for its own grid. The SRAM supplies (VDD!, VDDARRAY! and
 VSS!) are joined to VDD and VSS inside the block.
 
+The block carries no metal fill. The kit's density rules, run on revision
+2's GDS after the release, found the block's own densities under every
+minimum but GatPoly's (Activ 32.2 %, Metal1 25.1 %, Metal2 to Metal5 14.6 to
+18.6 %, TopMetal1 10.3 %, TopMetal2 none, against 35 % and 25 %). The
+chip's fill step must therefore cover the block's area, on every layer from
+Activ to TopMetal2, and leave the block's wiring as it is.
+
 Power is given at the workload (the densest legal plan, sustained), at the
 typical corner. The static IR drop is the worst over the block, with the grid
 fed from every TopMetal1 strap at once. The figure is therefore the block's

@@ -128,6 +128,9 @@ Listed misses and weaknesses
 - The RTL check rests 645 to 648 of about 19,500 compare points on random
   cycles (the lane accumulators), as its note says. The equivalence of the
   final netlist with the synthesized one is a full proof.
+- The block carries no metal fill, and the kit's density rules, run on
+  revision 2's GDS after the release, fail on every layer's minimum but
+  GatPoly's (``runs/density-revision2.txt``). Fill is left to the chip.
 - The macro pin checker reaches inside the block, so it runs beside the
   sign-off bench (``make sim-pins``).
 - The IR drop is fed from every TopMetal1 strap, so it is the block's own

@@ -73,8 +73,9 @@ Open and weaknesses:
   second mutant draw leaves three more (`tb/README.rst`).
 - The macro pin checker reaches inside the block, so it runs beside the
   sign-off bench (`make sim-pins`). The IR figure is fed from every
-  TopMetal1 strap, and the chip's own drop comes on top. Density rules are
-  not checked by the sign-off decks. The latency simulation ran with the slow
+  TopMetal1 strap, and the chip's own drop comes on top. The block carries
+  no metal fill, so the kit's density rules, which the sign-off decks do not
+  check, fail on it (`runs/density-revision2.txt`); fill is the chip's. The latency simulation ran with the slow
   and fast corners' delays (nominal extraction), not the typical corner's.
 
 ## Use
