@@ -62,9 +62,10 @@ Open and weaknesses:
 
 - Revision 2's setup margin is +0.129 ns, on the E2 flag path through ECO
   A's rounding, against +0.691 ns in the base.
-- ECO B is larger than the plan's estimate (271 cells against about 30
-  gates), because resynthesis rebuilds the read multiplexer of bits 0 to 2
-  and little of the old one can be reused (`runs/revision2.rst`).
+- Both ECOs are larger than the plan's estimates: ECO A copied 462 cells
+  (about 120 gates planned) and ECO B 271 (about 30), because resynthesis
+  rebuilds the rounding and the read multiplexer of bits 0 to 2, and only
+  nets proved equal are reused (`runs/revision2.rst`).
 - The E2 and E3 flags are set by channels under wide carriers in legal
   plans, and the frequency shift's clip sets no flag (design review DR-30
   and DR-31); both are stated in the interface specification.
@@ -75,8 +76,9 @@ Open and weaknesses:
   sign-off bench (`make sim-pins`). The IR figure is fed from every
   TopMetal1 strap, and the chip's own drop comes on top. The block carries
   no metal fill, so the kit's density rules, which the sign-off decks do not
-  check, fail on it (`runs/density-revision2.txt`); fill is the chip's. The latency simulation ran with the slow
-  and fast corners' delays (nominal extraction), not the typical corner's.
+  check, fail on it (`runs/density-revision2.txt`); fill is the chip's.
+  The latency simulation ran with the slow and fast corners' delays
+  (nominal extraction), not the typical corner's.
 
 ## Use
 
