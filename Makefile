@@ -160,23 +160,28 @@ $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sd
 
 # read-back of the views
 # The netlist is compared with the one that sign-off writes of the same layout, or else with the layout
-# tool's own. The record of the base's sign-off run serves only the base's build folder.
+# tool's own. The slow corner's setup and the fast corner's hold are compared with the record of the
+# revision's own sign-off run, which is set here from REVISION alone, so that no other revision's make
+# and no environment variable can give it; a revision without a record fails the check.
 VIEW_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 VIEW_REFERENCE = $(firstword $(wildcard $(VIEW_SIGNOFF_RUN)/layout/final.v) $(BUILD)/final/$(DESIGN).v)
-VIEW_SIGNOFF_RECORD ?= $(if $(filter build/$(DESIGN),$(BUILD)),runs/signoff-route-6.txt)
-export VIEW_SIGNOFF_RECORD
+VIEW_SIGNOFF_RECORD_base := runs/signoff-route-6.txt
+VIEW_SIGNOFF_RECORD_ab := runs/signoff-revision2-1.txt
+VIEW_SIGNOFF_RECORD := $(VIEW_SIGNOFF_RECORD_$(REVISION))
+unexport VIEW_SIGNOFF_RECORD
 
 check-views: $(VIEW_FILES)
 	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final/$(DESIGN).def
 	python3 scripts/check_netlist.py --view $(VIEWS)/$(DESIGN).v --reference $(VIEW_REFERENCE)
 	@for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEWS)/logs/check_spef_$$corner.log; \
-	  VIEW_CORNER=$$corner $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	  VIEW_SIGNOFF_RECORD=$(VIEW_SIGNOFF_RECORD) VIEW_CORNER=$$corner $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
 	  status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
 	  [ $$status -eq 0 ] && grep -qx "SPEF $$corner PASS" $$log || exit 1; \
 	done
 	@log=$(VIEWS)/logs/check_sdc_slow.log; \
-	VIEW_SDC=$(VIEWS)/$(DESIGN).func.sdc VIEW_CORNER=slow $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
+	VIEW_SIGNOFF_RECORD=$(VIEW_SIGNOFF_RECORD) VIEW_SDC=$(VIEWS)/$(DESIGN).func.sdc VIEW_CORNER=slow \
+	  $(PNR) scripts/check_spef.tcl > $$log 2>&1; \
 	status=$$?; grep -E '^(spef|SPEF|Error)' $$log; \
 	[ $$status -eq 0 ] && grep -qx "SPEF slow PASS" $$log
 	@for corner in $(VIEW_CORNERS); do \

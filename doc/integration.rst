@@ -677,8 +677,10 @@ revision's part of ``make signoff``.
        with the same constraints
      - 1 ps
    * - SPEF and netlist
-     - the sign-off record of the base (setup at slow, hold at fast), for
-       the base only
+     - the record of the revision's own sign-off run (setup at slow, hold
+       at fast): route-6 for the base, revision2-1 for revision 2. The
+       record follows ``REVISION`` alone; a revision without one fails the
+       check
      - 50 ps
    * - SDC (functional)
      - as the SPEF, at the slow corner

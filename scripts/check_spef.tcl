@@ -62,29 +62,34 @@ foreach {check delay} {setup max hold min} {
   dict set read $check $read_back
 }
 
-# worst slack against the sign-off record, at the corners that its figures name
+# worst slack against the sign-off record of this revision, at the corners that its figures name
 # The record gives the worst setup of every corner, which is the slow one, and the worst hold, which is
-# the fast one. The extraction differs from the one of sign-off, so the tolerance here is wider.
+# the fast one. The extraction differs from the one of sign-off, so the tolerance here is wider. A
+# revision without a record fails: the comparison is never left out.
 set record [expr {[info exists ::env(VIEW_SIGNOFF_RECORD)] ? $::env(VIEW_SIGNOFF_RECORD) : ""}]
-if {$record ne ""} {
-  set record_in [open $record]
-  set record_text [read $record_in]
-  close $record_in
-  foreach {check record_corner} {setup slow hold fast} {
-    if {$record_corner ne $corner} {
-      continue
-    }
-    if {![regexp "\\m${check}_slack_ns=(\[-0-9.e+\]+)" $record_text -> signed_off]} {
-      error "no ${check}_slack_ns in $record"
-    }
-    set difference [expr {[dict get $read $check] - $signed_off}]
-    set verdict [expr {abs($difference) <= $signoff_tolerance ? "pass" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-      set failed 1
-    }
-    puts [format "spef %s %s: %.4f ns against %.4f ns signed off, difference %+.4f ns, %s" \
-      $corner $check [dict get $read $check] $signed_off $difference $verdict]
+if {$record eq ""} {
+  error "no sign-off record is named for this revision (VIEW_SIGNOFF_RECORD)"
+}
+if {![file readable $record]} {
+  error "the sign-off record $record cannot be read"
+}
+set record_in [open $record]
+set record_text [read $record_in]
+close $record_in
+foreach {check record_corner} {setup slow hold fast} {
+  if {$record_corner ne $corner} {
+    continue
   }
+  if {![regexp "\\m${check}_slack_ns=(\[-0-9.e+\]+)" $record_text -> signed_off]} {
+    error "no ${check}_slack_ns in $record"
+  }
+  set difference [expr {[dict get $read $check] - $signed_off}]
+  set verdict [expr {abs($difference) <= $signoff_tolerance ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts [format "spef %s %s: %.4f ns against %.4f ns signed off in %s, difference %+.4f ns, %s" \
+    $corner $check [dict get $read $check] $signed_off $record $difference $verdict]
 }
 if {$failed} {
   error "the $corner parasitics do not reproduce the timing"
