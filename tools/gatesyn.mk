@@ -42,3 +42,6 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	sed -e 's|@PLATFORM@|$(SYNTH_PLATFORM)|g' -e 's|@SRAMS@|$(SYNTH_SRAMS)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/in/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config in/job.yaml > out/eqcheck.txt 2>&1; \
 	  status=$$?; grep -E 'Verdict|diagnosis' out/eqcheck.txt; exit $$status
+
+# maps an ECO's new logic onto the masters of the spare gates, output path last
+ECO_REMAP := gatesyn --top eco_residual --lib $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib -o
