@@ -385,10 +385,16 @@ Register map
 Addresses are word addresses. Unmapped addresses read zero and ignore
 writes, as do read-only registers. Reserved bits read zero.
 
-The map holds for both revisions of the block. Revision 2 differs from the
+The map holds for every revision of the block. Revision 2 differs from the
 base revision in the rounding rule of the three rescale units (the
-specification, Rescale) and in the SATURATION register. Software tells the
-two apart by the ID register.
+specification, Rescale) and in the SATURATION register. Revision 3 is
+revision 2 with spare cells added in the layout, and its function is that of
+revision 2. Revision 4 differs from revision 3 in two places only: bits 1
+and 2 of SATURATION also record clips of the frequency shift (see Saturation
+flags), and the ID register reads a new value. The ID register tells the
+functions apart, not the layouts, and revisions 2 and 3 read the same ID.
+The scan chain lengths of each revision are those of its own layout, and
+revision 3 adds spare scan flops to the chains.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +409,7 @@ two apart by the ID register.
      - R
      - see content
      - block identifier and revision: 0x4E440001 in the base revision,
-       0x4E440002 in revision 2
+       0x4E440002 in revisions 2 and 3, 0x4E440003 in revision 4
    * - 0x001
      - STATUS
      - R
@@ -425,8 +431,9 @@ two apart by the ID register.
      - SATURATION
      - R, write 1 to clear
      - 0
-     - revision 2: bit 0 ``e1_saturated``, bit 1 ``e2_saturated``, bit 2
-       ``e3_saturated``. The base revision reads zero and ignores writes.
+     - revision 2 and later: bit 0 ``e1_saturated``, bit 1
+       ``e2_saturated``, bit 2 ``e3_saturated``. The base revision reads
+       zero and ignores writes.
    * - 0x008 + s
      - SCALE of set s
      - R/W
@@ -500,12 +507,14 @@ are ignored.
 Saturation flags
 ~~~~~~~~~~~~~~~~
 
-In revision 2 each engine has a sticky flag in SATURATION that records a
-saturated rescale. A stage's flag is set when its rescale unit, in a cycle in
-which it loads an output sample, rounds the I or the Q value to a number
-outside -127 to 127 and therefore saturates it. The rounded value is that of
-the revision 2 rule before saturation (the specification, Rescale), which is
-Z itself when the shift is 0. The samples that count are:
+From revision 2 on each engine has a sticky flag in SATURATION that records
+a saturated rescale. In revision 4 the flags of E2 and E3 also record a clip
+of the frequency shift ahead of their engine. A stage's flag is set when its
+rescale unit, in a cycle in which it loads an output sample, rounds the I or
+the Q value to a number outside -127 to 127 and therefore saturates it. The
+rounded value is that of the revision 2 rule before saturation (the
+specification, Rescale), which is Z itself when the shift is 0. The samples
+that count are:
 
 * E1 (bit 0): the six bins of every vector, channels 0 to 5;
 * E2 (bit 1): bins 0 and 1 of every context, channels 6 to 17;
@@ -513,23 +522,47 @@ Z itself when the shift is 0. The samples that count are:
 
 Every channel counts, whether or not a plan marks it as a carrier, so a set
 flag means that a channel sample of the stage saturated, not that a carrier
-sample was clipped. An E2 channel whose E1 parent is marked (a 4Rs carrier),
-and an E3 channel whose E2 parent or E1 grandparent is marked (a 2Rs or 4Rs
-carrier), sees that carrier across its whole band and can saturate often at
-a scale that suits the carrier. Bit 1 therefore carries information only in
-plans that mark no E1 channel, and bit 2 only in plans that mark no E1 or E2
-channel. The specification (Implementation loss) gives the counts of a legal
-plan with two 4Rs carriers at the default scale.
+sample was clipped. In revision 4 this holds for bit 0, while bits 1 and 2
+have a second cause (see below). An E2 channel whose E1 parent is marked (a
+4Rs carrier), and an E3 channel whose E2 parent or E1 grandparent is marked
+(a 2Rs or 4Rs carrier), sees that carrier across its whole band and can
+saturate often at a scale that suits the carrier. Bit 1 therefore carries
+information only in plans that mark no E1 channel, and bit 2 only in plans
+that mark no E1 or E2 channel. The specification (Implementation loss) gives
+the counts of a legal plan with two 4Rs carriers at the default scale.
 
-The frequency shift ahead of E2 and E3 sets no flag, although it can clip.
-Ahead of E2 it clips E1 outputs, whose level f1 sets, and ahead of E3 it
-clips E2 outputs, whose level f2 sets. An E1 or E2 output (I, Q) is clipped
-at some phases of the shift when I - Q or I + Q is 181 or more in magnitude,
-and at every odd phase (m mod 8 odd) when either is 182 or more. For example,
-an E1 output of (100, 100) at m mod 8 = 1 leaves the shift as (0, 141) and
-enters E2 as (0, 127), with all three flags clear. A carrier can therefore be
-clipped while SATURATION reads 0. To avoid it, f1 and f2 must keep I - Q and
-I + Q of every E1 and E2 output within 180 in magnitude.
+In revisions 2 and 3 the frequency shift ahead of E2 and E3 sets no flag,
+although it can clip. Ahead of E2 it clips E1 outputs, whose level f1 sets,
+and ahead of E3 it clips E2 outputs, whose level f2 sets. An E1 or E2 output
+(I, Q) is clipped at some phases of the shift when I - Q or I + Q is 181 or
+more in magnitude, and at every odd phase (m mod 8 odd) when either is 182
+or more. For example, an E1 output of (100, 100) at m mod 8 = 1 leaves the
+shift as (0, 141) and enters E2 as (0, 127), with all three flags clear. In
+these revisions a carrier can therefore be clipped while SATURATION reads 0.
+To avoid it, f1 and f2 must keep I - Q and I + Q of every E1 and E2 output
+within 180 in magnitude.
+
+In revision 4 a shift clip sets the flag of the engine that contains the
+shift. A shift clips a sample when it limits the I or the Q value to -128 to
+127 (the specification, Frequency shift), at any phase. With the rescales of
+revision 2 only the odd phases can clip, by the bounds above. The samples
+that count are those that the engine writes to its history while running:
+
+* E2 (bit 1): every output of E1 channels 0 to 5, at the shift ahead of E2;
+* E3 (bit 2): every output of E2 channels 6 to 17, at the shift ahead of E3.
+
+Every channel counts here too, carrier or not. The example above sets bit 1
+and leaves bit 0 clear. A clip ahead of E2 is charged to E2, not to E1,
+because the E1 sample itself leaves ``car_*`` unclipped. In revision 4 a set
+bit 1 therefore means that an E2 rescale saturated or that an input of E2 was
+clipped at the shift, so f2 or f1 may be the cause. A set bit 2 means that an
+E3 rescale saturated or that an input of E3 was clipped at the shift, so f3
+or f2 may be the cause. Software cannot tell the two causes apart. In a
+plan that marks E1 channel 1 as a 4Rs carrier, bit 0 stays clear as long as
+no E1 sample saturates, and the clipped value reaches only the E2 and E3
+channels below that carrier, which a legal plan does not mark (the hardware
+does not check overlap). Bits 1 and 2 thus carry information in the same
+plans as in revision 2, and bit 0 keeps its meaning.
 
 A rescale unit loads a channel sample two cycles before the cycle in which
 the sample is at ``car_*``, or would be if its channel were a carrier. A
@@ -541,6 +574,26 @@ cycle that can set a flag is the last one in which ``running`` is high: the
 cycle after the take of a restart, or cycle t0 + 1 for BIST entered with
 ``bist_en`` first high at the port in cycle t0.
 
+In revision 4 the shift of the next engine takes the same sample in cycle c,
+and that engine writes the shifted sample to its history in cycle c + 1. A
+shift clip sets its flag at the end of cycle c + 1, provided ``running`` is
+high in that cycle, and a read taken in cycle c + 2 or later returns the flag
+set. An E1 sample at ``car_*`` in cycle c thus sets bit 0 at the end of
+cycle c - 2 if its rescale saturated, and bit 1 at the end of cycle c + 1 if
+the shift clipped it. The last shift clip that counts is that of a sample at
+``car_*`` in the take cycle of a restart, or in cycle t0 for BIST. Samples
+presented after it do not count at the shift. No shift clip counts while
+``running`` is low: the sweep that zeroes the histories passes zeros through
+the shift, and nothing is written to a history while halted.
+
+E1, E2 and E3 samples are at ``car_*`` in cycles congruent to 1, 2 and 0
+modulo 3, counted from cycle 0 of the alignment (see Samples). In revision 4
+bit 1 is therefore set by an E2 rescale at the end of a cycle congruent to 0
+and by a shift clip at the end of a cycle congruent to 2. Bit 2 is set by an
+E3 rescale at the end of a cycle congruent to 1 and by a shift clip at the
+end of a cycle congruent to 0. The two causes of one flag never fall in one
+cycle.
+
 A flag stays set until a write to SATURATION with its bit at 1, or a core
 reset, clears it. A 0 bit leaves its flag as it is, and bits 31:3 of the
 write data are ignored. Writes to SATURATION are never refused, since the set
@@ -549,28 +602,31 @@ rules of SCALE, PLAN and COEF do not apply to it, and they never set
 value read back, which clears exactly the flags it has seen. A flag that was
 clear in the read and is set before the write then stays set.
 
+In the table below a set is a rescale saturation, or in revision 4 a shift
+clip, that sets a flag at the end of the cycle given above.
+
 .. list-table:: Where requests meet on SATURATION
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - a saturation in the take cycle of a read
+   * - a set in the take cycle of a read
      - the read returns the flag as it was before that cycle, and the next
        read returns it set
    * - a clear and a read
      - the port carries one request at a time, so they never meet in one
        cycle. A read taken after the clear's take returns the cleared bits
-       at 0 unless a saturation has set them again since.
+       at 0 unless a set has occurred since.
    * - a core reset alone, in mid-traffic
-     - all three flags read 0 from the reset on, and a saturation in the
-       cycle in which ``rst_core_n`` falls is lost. The port takes no request
-       until the core's reset status is up again.
+     - all three flags read 0 from the reset on, and a set due at the end of
+       the cycle in which ``rst_core_n`` falls is lost. The port takes no
+       request until the core's reset status is up again.
    * - an access in the first cycle after a core reset ends
      - it is carried out once the core's reset status is up. A read returns 0
-       in bits 2:0, because no sample is loaded before the histories are
-       zeroed and a marker aligns the schedule. A clear cut by the reset and
-       carried out again after it therefore finds the flags at 0 and has no
-       effect.
+       in bits 2:0, because no sample is loaded or written to a history
+       before the histories are zeroed and a marker aligns the schedule. A
+       clear cut by the reset and carried out again after it therefore finds
+       the flags at 0 and has no effect.
    * - a register reset alone, in mid-traffic
      - the flags keep their values and go on being set, because they belong
        to the core domain. A clear cut by the reset is carried out once or
@@ -583,12 +639,12 @@ clear in the read and is set before the write then stays set.
        their values, and reads and clears are carried out as usual, since
        BIST does not reach the register.
    * - the halt after BIST, and the restart command
-     - the flags keep their values and no flag is set while halted. The
-       restart does not clear them. Flags are set again only after a marker
-       has aligned the schedule.
+     - the flags keep their values and no flag is set while halted or while
+       the histories are zeroed. The restart does not clear them. Flags are
+       set again only after a marker has aligned the schedule.
    * - a swap of sets
      - the flags belong to no set. A sample counts under the scale of its
-       own set.
+       own set, and the shift is the same in both sets.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -614,7 +670,9 @@ Where requests meet
        ``swap_pending`` clears
    * - a flag of FLAGS or SATURATION set by the hardware in the take cycle
        of a write that clears it
-     - the flag stays set
+     - the flag stays set. In revision 4 this holds for a shift clip too,
+       which sets its flag in the cycle of the history write (see Saturation
+       flags).
    * - register writes during BIST
      - SCALE and PLAN of either set are written, COEF is refused
    * - COEF write and an aligning marker

@@ -179,7 +179,8 @@ j^(q div 2), which is exact (a 9-bit range):
 
 ``sat`` limits to -128 to 127. Here ``m`` is the stream's own index from
 alignment: the E1 vector number for E2 inputs, the E2 context's vector number
-for E3 inputs. The shift is the same in both revisions (see Rescale).
+for E3 inputs. The shifted values are the same in every revision (see
+Rescale), and revision 4 adds an output that marks a clip.
 
 Rescale
 ~~~~~~~
@@ -187,9 +188,9 @@ Rescale
 Each engine's rescale unit returns a bin to 8-bit I and Q by dividing Z by
 2^S, rounding and saturating, on I and Q separately. S is ``10 + f1`` for E1
 and ``f2`` or ``f3`` for E2 and E3, where f is a 4-bit field of the scale
-register of the vector's set. For S = 0 nothing is rounded. The rule differs
-between the two revisions, which the ID register tells apart (the interface
-specification, Register map):
+register of the vector's set. For S = 0 nothing is rounded. The rule changed
+in revision 2 and is kept in revisions 3 and 4. The ID register gives the
+rule (the interface specification, Register map):
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,14 @@ specification, Register map):
      - round half to even: the nearest integer to Z / 2^S, and of two
        equally near the even one, for negative Z too
      - -127 to 127
+   * - 3
+     - 0x4E440002
+     - as in revision 2
+     - -127 to 127
+   * - 4
+     - 0x4E440003
+     - as in revision 2
+     - -127 to 127
 
 In revision 2, for example, 2.5 rounds to 2, 3.5 to 4, -2.5 to -2 and -1.5
 to -2, and -127.5 rounds to -128 and saturates to -127. The same rule holds
@@ -215,17 +224,19 @@ the symmetric range keeps negation exact, so a carrier's constellation has
 no preferred direction. Revision 2 also records every saturated rescale in a
 sticky flag per stage (the interface specification, Saturation flags).
 
-The frequency shift ahead of E2 and E3 keeps its own rounding in revision 2
-(181/256 for 1/sqrt(2), round half up, saturation to -128 to 127). It is not
-a rescale, and the change is limited to the three rescales, so the shift's
-logic is unchanged. With E1 and E2 outputs in -127 to 127 the quarter turns
+The frequency shift ahead of E2 and E3 keeps its own rounding in every
+revision (181/256 for 1/sqrt(2), round half up, saturation to -128 to 127).
+It is not a rescale, and the change of revision 2 is limited to the three
+rescales, so revision 2 leaves the shift's logic unchanged. Revision 4 adds
+a clip output to the shift for the saturation flags, and the shifted values
+stay as they were. With E1 and E2 outputs in -127 to 127 the quarter turns
 are exact and never clip. An eighth turn still clips when a - b or a + b is
 181 or more, or -182 or less, and gives -128 whenever it is -181 or less. E2
 and E3 can therefore still see clipped values and -128 at their inputs in
-revision 2. Ahead of E2 they come from large E1 outputs, whose level f1 sets,
-and ahead of E3 from large E2 outputs, whose level f2 sets. The model checks
-these bounds over every pair of values in -127 to 127, which covers the
-outputs of both stages.
+revision 2 and later. Ahead of E2 they come from large E1 outputs, whose
+level f1 sets, and ahead of E3 from large E2 outputs, whose level f2 sets.
+The model checks these bounds over every pair of values in -127 to 127,
+which covers the outputs of both stages.
 
 Implementation loss
 ^^^^^^^^^^^^^^^^^^^

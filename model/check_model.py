@@ -161,9 +161,65 @@ def check_flags():
     return failures
 
 
+def single_tap_set(h1_tap, h2_tap, fields):
+    """Coefficients that make each engine a plain gain of 1 / 2^f on one tap."""
+    taps = {"h1": np.zeros(model.E1_TAPS, dtype=np.int64), "h2": np.zeros(model.E2_TAPS, dtype=np.int64),
+            "h3": np.zeros(model.E3_TAPS, dtype=np.int64), "scale": model.scale_register(*fields)}
+    taps["h1"][h1_tap], taps["h2"][h2_tap], taps["h3"][0] = 1, 1, 1
+    return taps
+
+
+def check_shift_flags():
+    # One input sample of (100, 100) reaches every E1 bin unrotated as output m, since h1 tap 3 is in phase
+    # with vector m = 1 and m = 8. At m = 1 the shift ahead of E2 turns it into (0, 141) and clips it to
+    # (0, 127), which is the 4Rs case of a carrier at E1 channel 1. At m = 8 it passes unclipped, E2's tap 2
+    # brings it out of E2 contexts 0, 2 and 4 as output 5, and the shift ahead of E3 clips it to (0, -128). E3
+    # halves that, so that no rescale saturates anywhere.
+    cases = [
+        ("E1 output 1 at an odd phase", 2, 0, (0, 0, 1), ("shift", 1), 1, (0, 141),
+         [False, False, False], [False, True, False]),
+        ("E2 output 5 at an odd phase", 23, 2, (0, 0, 1), ("shift", 6), 5, (0, -141),
+         [False, False, False], [False, False, True]),
+        ("no input", None, 0, (0, 0, 1), ("shift", 1), 1, (0, 0),
+         [False, False, False], [False, False, False]),
+    ]
+    samples = 240
+    tags = np.zeros(samples, dtype=np.int64)
+    failures = 0
+    for name, at, h2_tap, fields, node, index, raw, expected2, expected4 in cases:
+        x_re = np.zeros(samples, dtype=np.int64)
+        x_im = np.zeros(samples, dtype=np.int64)
+        if at is not None:
+            x_re[at], x_im[at] = 100, 100
+        taps = single_tap_set(3, h2_tap, fields)
+        probe = {}
+        out = model.run_tree(x_re, x_im, tags, [taps, taps], "half_even", probe)
+        seen = (int(probe[node][0][index]), int(probe[node][1][index]))
+        flags2 = model.saturation_flags(out)
+        flags4 = model.saturation_flags(out, revision=4)
+        if seen != raw or flags2 != expected2 or flags4 != expected4:
+            print(f"{name}: shift gives {seen}, expected {raw}; revision 2 flags {flags2}, expected {expected2};"
+                  f" revision 4 flags {flags4}, expected {expected4}")
+            failures += 1
+
+    # a window that leaves out the clipped output leaves its flag clear
+    x_re = np.zeros(samples, dtype=np.int64)
+    x_im = np.zeros(samples, dtype=np.int64)
+    x_re[2], x_im[2] = 100, 100
+    taps = single_tap_set(3, 0, (0, 0, 1))
+    out = model.run_tree(x_re, x_im, tags, [taps, taps], "half_even")
+    after = [2] * model.CHANNELS
+    if model.saturation_flags(out, revision=4, written_first=after) != [False, False, False]:
+        print("a window after the clipped output still sets a flag")
+        failures += 1
+    print(f"shift clips in the flags of revision 4: {failures} of {len(cases) + 1} cases differ")
+    return failures
+
+
 def main():
     rng = np.random.default_rng(7)
     failures = compare_engines(rng) + check_tones() + check_rounding() + check_shift() + check_flags()
+    failures += check_shift_flags()
     if failures:
         print("FAIL")
         return 1

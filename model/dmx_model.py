@@ -198,6 +198,7 @@ class Outputs:
         self.im = [None] * CHANNELS
         self.tag = [None] * CHANNELS
         self.saturated = [None] * CHANNELS
+        self.shift_clipped = [None] * CHANNELS
 
     def count(self, ch):
         return len(self.re[ch])
@@ -208,7 +209,9 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
 
     A missing sample is given as zero. Each of the two sets holds h1, h2, h3
     and the SCALE register value. saturated[ch][i] is true where output i of
-    channel ch saturated at its rescale, I or Q, under the given rule. A
+    channel ch saturated at its rescale, I or Q, under the given rule.
+    shift_clipped[ch][i] is true where the shift ahead of the next engine
+    clipped output i of E1 or E2 channel ch, I or Q (None for E3 channels). A
     probe dict collects the values ahead of saturation at each rescale and
     shift.
     """
@@ -241,6 +244,7 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
         y_re, y_im, parent_set = out.re[parent], out.im[parent], out.tag[parent]
         index = np.arange(len(y_re))
         raw_re, raw_im, u_re, u_im = rotate(y_re, y_im, index)
+        out.shift_clipped[parent] = (raw_re != u_re) | (raw_im != u_im)
         if probe is not None:
             probe[("shift", parent)] = (raw_re, raw_im)
         p0 = context % 2
@@ -264,21 +268,35 @@ def run_tree(x_re, x_im, tags, sets, rounding="half_up", probe=None):
 
 STAGE_CHANNELS = (range(0, 6), range(6, 18), range(18, 42))
 
+# channels whose outputs the shift ahead of E2 and E3 takes, by the flag bit that a clip sets in revision 4
+SHIFT_CHANNELS = (range(0, 0), range(0, 6), range(6, 18))
 
-def saturation_flags(out, first=None, last=None):
-    """SATURATION bits 0 to 2 of revision 2 for a run with rounding="half_even".
+
+def _any_in(values, ch, first, last):
+    start = None if first is None else first[ch]
+    stop = None if last is None else last[ch]
+    return bool(np.any(values[ch][start:stop]))
+
+
+def saturation_flags(out, first=None, last=None, revision=2, written_first=None, written_last=None):
+    """SATURATION bits 0 to 2 of revision 2, 3 or 4 for a run with rounding="half_even".
 
     Every channel counts, carrier or not. first[ch] and last[ch], if given,
     bound the outputs of channel ch that the rescale loaded in a window (from
-    a clear to a read, say), as in a Python slice. The shift sets no flag.
+    a clear to a read, say), as in a Python slice. In revisions 2 and 3 the
+    shift sets no flag. In revision 4 a shift clip of an E1 output sets bit 1
+    and one of an E2 output bit 2. written_first[ch] and written_last[ch]
+    then bound the outputs of E1 or E2 channel ch that the next engine wrote
+    to its history in the window, three cycles after their rescale loaded
+    them.
     """
+    if revision not in (2, 3, 4):
+        raise ValueError(f"no SATURATION register in revision {revision}")
     flags = []
-    for channels in STAGE_CHANNELS:
-        hit = False
-        for ch in channels:
-            start = None if first is None else first[ch]
-            stop = None if last is None else last[ch]
-            hit = hit or bool(np.any(out.saturated[ch][start:stop]))
+    for channels, shifted in zip(STAGE_CHANNELS, SHIFT_CHANNELS):
+        hit = any(_any_in(out.saturated, ch, first, last) for ch in channels)
+        if revision == 4:
+            hit = hit or any(_any_in(out.shift_clipped, ch, written_first, written_last) for ch in shifted)
         flags.append(hit)
     return flags
 

@@ -13,7 +13,7 @@ SWAP_AT = 600
 FRAMING_SAMPLES = 3072
 NO_SWAP = 0xFFFFFFFF
 
-# revision 2 cases, with round half to even at every rescale
+# revision 2 cases, with round half to even at every rescale, which revision 4 shares
 REVISION2 = "revision2"
 
 # densest plans, each 18 channel samples a round
@@ -101,6 +101,16 @@ def uniform_input(rng, n):
     return rng.integers(-128, 128, n), rng.integers(-128, 128, n)
 
 
+# shift clip cases of revision 4: h1 tap 3 meets an input sample x[3V - 1] on the branch that odd vectors V
+# give every E1 bin unturned, and E3 halves, so that no rescale saturates
+SHIFT_FIELDS = (0, 0, 1)
+SHIFT_PAIR = (100, 100)
+
+# pairs whose eighth turn lands on 127 without a clip at the E2 shift (V = 1 mod 16), and on 127 or -128 at the
+# E3 shift (V = 8 mod 16)
+BOUND_PAIRS = ((90, -90), (90, 90), (-90, 90), (91, -90))
+
+
 # hex files
 
 def write_hex(path, words, digits):
@@ -180,6 +190,12 @@ def write_saturated(folder, name, out, sets, tags, x_re, x_im):
         assert np.array_equal(longer.saturated[ch][:out.count(ch)], out.saturated[ch]), name
         masks[:longer.count(ch)] |= longer.saturated[ch].astype(np.int64) << ch
     write_hex(os.path.join(folder, "saturated.hex"), masks, 11)
+
+    # clipped.hex: the same for a clip of an E1 or E2 output at the shift ahead of the next engine
+    clips = np.zeros(count, dtype=np.int64)
+    for ch in range(18):
+        clips[:longer.count(ch)] |= longer.shift_clipped[ch].astype(np.int64) << ch
+    write_hex(os.path.join(folder, "clipped.hex"), clips, 5)
     return longer
 
 
@@ -378,6 +394,39 @@ def flags_case(stage):
           f"{sum(int(np.sum(out.saturated[ch])) for ch in model.STAGE_CHANNELS[stage - 1])}")
 
 
+def shift_taps(h2_tap):
+    taps = {"h1": np.zeros(model.E1_TAPS, dtype=np.int64), "h2": np.zeros(model.E2_TAPS, dtype=np.int64),
+            "h3": np.zeros(model.E3_TAPS, dtype=np.int64), "scale": model.scale_register(*SHIFT_FIELDS)}
+    taps["h1"][3], taps["h2"][h2_tap], taps["h3"][0] = 1, 1, 1
+    return taps
+
+
+def shift_case(name, h2_tap, streams, clipped_stages):
+    """Bursts of one sample every FLAG_BURST samples, one stream of them for each first sample and pairs given."""
+    taps = shift_taps(h2_tap)
+    x_re = np.zeros(FLAG_SAMPLES, dtype=np.int64)
+    x_im = np.zeros(FLAG_SAMPLES, dtype=np.int64)
+    for first, pairs in streams:
+        bursts = np.arange(first, FLAG_SAMPLES - FLAG_BURST, FLAG_BURST)
+        for k, at in enumerate(bursts):
+            x_re[at], x_im[at] = pairs[k % len(pairs)]
+    plan = plan_indices(WORKLOAD_PLAN)
+    write_case(name, [taps, taps], [plan, plan], x_re, x_im, np.zeros(FLAG_SAMPLES, bool), NO_SWAP, (REVISION2,))
+
+    # no rescale saturates, and only the given shifts clip
+    probe = {}
+    out = model.run_tree(x_re, x_im, np.zeros(FLAG_SAMPLES, dtype=np.int64), [taps, taps], "half_even", probe)
+    assert not any(np.any(out.saturated[ch]) for ch in range(model.CHANNELS)), name
+    raw = []
+    for stage, channels in ((1, range(0, 6)), (2, range(6, 18))):
+        clips = sum(int(np.sum(out.shift_clipped[ch])) for ch in channels)
+        assert (clips > 0) == (stage in clipped_stages), f"{name}: {clips} clips ahead of E{stage + 1}"
+        values = np.concatenate([np.concatenate(probe[("shift", ch)]) for ch in channels])
+        raw.append((int(values.min()), int(values.max())))
+    print(f"{name}  shift output ahead of E2 from {raw[0][0]} to {raw[0][1]}, ahead of E3 from {raw[1][0]} to {raw[1][1]}")
+    return raw
+
+
 def main():
     workload_case("workload", SAMPLES, 1)
     swap_case()
@@ -389,6 +438,23 @@ def main():
     rounding_case()
     for stage in (1, 2, 3):
         flags_case(stage)
+
+    # E1 output 1 mod 8 of (100, 100) is the 4Rs case that the plan's carrier at E1 channel 1 shows unclipped,
+    # and E1 output 8 mod 16 comes out of E2 contexts 0, 2 and 4 as output 5 mod 8
+    shift_case("shift_e2", 0, [(26, [SHIFT_PAIR])], (1,))
+    shift_case("shift_e3", 2, [(23, [SHIFT_PAIR])], (2,))
+
+    # -128 ahead of E2 would saturate E2's rescale in the bins that negate it, so that bound is met ahead of E3
+    bound = shift_case("shift_bound", 2, [(2, BOUND_PAIRS[:2]), (23, BOUND_PAIRS[2:])], ())
+    assert bound[0][1] == 127 and bound[1] == (-128, 127), bound
+
+    # every odd E1 output clips ahead of E2, and the even ones ahead of E3, in every cycle of the run
+    taps = shift_taps(0)
+    plan = plan_indices(WORKLOAD_PLAN)
+    x_re = np.full(FLAG_SAMPLES, SHIFT_PAIR[0], dtype=np.int64)
+    x_im = np.full(FLAG_SAMPLES, SHIFT_PAIR[1], dtype=np.int64)
+    write_case("shift_hold", [taps, taps], [plan, plan], x_re, x_im, np.zeros(FLAG_SAMPLES, bool), NO_SWAP,
+               (REVISION2,))
 
 
 if __name__ == "__main__":
