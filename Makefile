@@ -8,11 +8,17 @@ SHELL := bash
 # The base is the frozen design. A later revision is a copy of the base's RTL,
 # testbench and design description with its ECO patches applied in order, and
 # its layout is the previous revision's, changed by the last ECO's stage.
+# Revision 3 (abs) adds spare cells to revision 2's layout with its RTL, and
+# revision 4 (absc) makes ECO C from those spares in the metal layers alone.
 REVISION ?= base
 ECOS_a := a_rounding
 ECOS_ab := a_rounding b_saturation_flags
+ECOS_abs := a_rounding b_saturation_flags
+ECOS_absc := a_rounding b_saturation_flags c_shift_clip
 PREVIOUS_a := base
 PREVIOUS_ab := a
+PREVIOUS_abs := ab
+PREVIOUS_absc := abs
 ifeq ($(REVISION),base)
 BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
@@ -20,7 +26,7 @@ else ifneq ($(ECOS_$(REVISION)),)
 BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
-$(error REVISION is base, a or ab, not $(REVISION))
+$(error REVISION is base, a, ab, abs or absc, not $(REVISION))
 endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := $(BUILD)/synth/$(DESIGN).sdc
@@ -106,9 +112,32 @@ ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-$(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v: FORCE
+$(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(PREVIOUS_BUILD)/final/$(DESIGN).def \
+    $(PREVIOUS_BUILD)/eco/spares.txt: FORCE
 	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$(PREVIOUS) final
 
+ifeq ($(REVISION),abs)
+# spare cells in free sites, and margin on the paths into the flags
+$(BUILD)/eco/$(DESIGN).odb: $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(NETLIST) $(SDC) \
+    flow/setup.tcl flow/scan.tcl flow/extract.tcl flow/spares.tcl
+	mkdir -p $(BUILD)/start $(@D)
+	cp $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(BUILD)/start/
+	$(PNR) flow/spares.tcl 2>&1 | tee $(@D)/spares.log
+else ifeq ($(REVISION),absc)
+# the change from spare and tie cells, in the metal and via layers alone
+$(BUILD)/eco/$(DESIGN).odb: $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(NETLIST) $(SDC) \
+    $(PREVIOUS_BUILD)/final/$(DESIGN).def $(PREVIOUS_BUILD)/eco/spares.txt eco/$(ECO).registers \
+    scripts/eco_cones.py scripts/eco_spares.py constraints/eco_remap.sdc flow/setup.tcl flow/extract.tcl flow/eco_metal.tcl
+	mkdir -p $(BUILD)/start $(@D)
+	cp $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(BUILD)/start/
+	cp $(PREVIOUS_BUILD)/eco/$(DESIGN).chains $(@D)/
+	python3 scripts/eco_spares.py --netlist $(NETLIST) --start $(PREVIOUS_BUILD)/final/$(DESIGN).v \
+	  --def $(PREVIOUS_BUILD)/final/$(DESIGN).def --spares $(PREVIOUS_BUILD)/eco/spares.txt \
+	  --liberty $(ECO_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --lef ,$(ECO_LEFS)) \
+	  --registers eco/$(ECO).registers --remap "$(ECO_REMAP)" --remap-sdc constraints/eco_remap.sdc --prefix eco_c --folder $(@D)/remap \
+	  --output $(@D)/patch.tcl
+	$(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/eco.log
+else
 $(BUILD)/eco/$(DESIGN).odb: $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(NETLIST) \
     eco/$(ECO).registers scripts/eco_cones.py flow/setup.tcl flow/scan.tcl flow/eco_change.tcl
 	mkdir -p $(BUILD)/start $(@D)
@@ -117,6 +146,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUI
 	  --liberty $(ECO_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --lef ,$(ECO_LEFS)) \
 	  --registers eco/$(ECO).registers --prefix eco_$(firstword $(subst _, ,$(ECO))) --output $(@D)/patch.tcl
 	$(PNR) flow/eco_change.tcl 2>&1 | tee $(@D)/eco.log
+endif
 endif
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/final.tcl scripts/leaf_slots.tcl
@@ -161,12 +191,14 @@ $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(FINAL_DB) flow/views_sd
 # read-back of the views
 # The netlist is compared with the one that sign-off writes of the same layout, or else with the layout
 # tool's own. The slow corner's setup and the fast corner's hold are compared with the record of the
-# revision's own sign-off run, which is set here from REVISION alone, so that no other revision's make
+# revision's own sign-off run (runs/), which is set here from REVISION alone, so that no other revision's make
 # and no environment variable can give it; a revision without a record fails the check.
 VIEW_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 VIEW_REFERENCE = $(firstword $(wildcard $(VIEW_SIGNOFF_RUN)/layout/final.v) $(BUILD)/final/$(DESIGN).v)
 VIEW_SIGNOFF_RECORD_base := runs/signoff-route-6.txt
 VIEW_SIGNOFF_RECORD_ab := runs/signoff-revision2-1.txt
+VIEW_SIGNOFF_RECORD_abs := runs/signoff-revision3-1.txt
+VIEW_SIGNOFF_RECORD_absc := runs/signoff-revision4-1.txt
 VIEW_SIGNOFF_RECORD := $(VIEW_SIGNOFF_RECORD_$(REVISION))
 unexport VIEW_SIGNOFF_RECORD
 
@@ -194,12 +226,16 @@ check-views: $(VIEW_FILES)
 
 # the small views of a revision, committed beside the project and compared with a fresh build by
 # sign-off's rebuilt check (VIEW_RELEASE=revision2 with that revision's BUILD)
-VIEW_RELEASE ?= $(if $(filter base,$(REVISION)),base,revision2)
+VIEW_RELEASE_base := base
+VIEW_RELEASE_ab := revision2
+VIEW_RELEASE_abs := revision3
+VIEW_RELEASE_absc := revision4
+VIEW_RELEASE ?= $(VIEW_RELEASE_$(REVISION))
 VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 
 committed-views: $(VIEW_COMMITTED)
-	test $(REVISION) != a || { echo "revision a is a proved step, not a delivered revision"; exit 1; }
+	test -n "$(VIEW_RELEASE)" || { echo "revision $(REVISION) is a proved step, not a delivered revision"; exit 1; }
 	mkdir -p views/$(VIEW_RELEASE)
 	cp $(VIEW_COMMITTED) views/$(VIEW_RELEASE)/
 
@@ -233,6 +269,8 @@ $(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
 # testbench, the macro pins, and the latency of every channel in the final
 # netlist with its layout's delays
 ECO_STEPS_ab := a ab
+ECO_STEPS_abs := abs
+ECO_STEPS_absc := absc
 
 # SIGNOFF_FLAGS may add --release and --record
 SIGNOFF_FLAGS ?=
@@ -253,10 +291,12 @@ endif
 	$(MAKE) sim-pins
 	$(MAKE) sim-latency
 
-# both delivered revisions: the base, and the revision with both ECOs
+# every delivered revision, or those that REVISIONS names
+REVISIONS ?= base ab abs absc
 signoff:
-	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=base signoff-revision
-	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=ab signoff-revision
+	for revision in $(REVISIONS); do \
+	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision signoff-revision || exit 1; \
+	done
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
