@@ -7,7 +7,10 @@ with a concrete failing case (DR-1 to DR-12). The specification and interface
 specification that turned the plan into exact rules were reviewed the same
 way once written (DR-13 to DR-26), and again after the first full layout
 (DR-27 to DR-29). The review of revision 2, with its rounding change and
-saturation flags, found DR-30 to DR-37. The table keeps each finding, the fix
+saturation flags, found DR-30 to DR-37. The plan of revisions 3 and 4 (spare
+cells, then the shift's clip in SATURATION as a metal-only change) was
+reviewed before its work began (DR-38 to DR-42), and the interface
+specification of revision 4 once written (DR-43 to DR-50). The table keeps each finding, the fix
 that the plan and the specifications carry, and the testbench run or layout
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench, and runs of the revision 2 testbench are named by what they check.
@@ -317,3 +320,122 @@ Records under ``runs/`` are layout and synthesis runs.
        into ``eco/newent_dmx.chains`` of its build folder, and the scan
        shift simulation flushes them.
      - scan shift simulation of revision 2 on the ECO stage's chain lists
+   * - DR-38
+     - A flag set from the shift's plain clip would be set on the partial
+       sums between strobes, while halted against the rule that no flag is
+       set while halted, and would read X after a core reset in the
+       four-state run, because the shift's output register loads every
+       cycle and is never reset.
+     - serious
+     - A shift clip counts only in the cycle in which the engine writes that
+       sample to its history while running, never in the sweep, through a
+       new register with an asynchronous reset (the interface specification,
+       Saturation flags).
+     - ``test=rounding`` of revision 4 (clipping pairs held through a
+       restart and through BIST, reads in the sweep), ``test=saturate``
+       (clips around a clear), ``test=workload`` in four states (SATURATION
+       read right after the core reset)
+   * - DR-39
+     - In the second scenario a channel 1 sample of (100, 100) at m mod 8 =
+       1 leaves ``car_*`` unclipped and enters E2 as (0, 127). Charged to
+       bit 0, the clip would set the E1 flag though no carrier was clipped.
+     - serious
+     - A shift clip sets the flag of the engine that contains the shift: bit
+       1 ahead of E2, bit 2 ahead of E3.
+     - ``test=saturate`` of revision 4 (case ``shift_e2``, bit 1 alone),
+       ``test=rounding`` (case ``shift_e3``, bit 2 alone), the model's own
+       check
+   * - DR-40
+     - Revision 2's worst path ends at ``u_e2.saturated`` at +0.129 ns. A
+       metal-only change cannot resize the flag's input gate, and a spare
+       OR2 in series with its detour turns the slack negative.
+     - serious
+     - Revision 3 brings every path into the three flags to at least
+       +0.30 ns, and ECO C enters each flag through the inputs of its hold
+       gate, off the critical input.
+     - sign-off timing of revisions 3 and 4 (``runs/revision3.rst``,
+       ``runs/revision4.rst``)
+   * - DR-41
+     - A spare scan flop with its clock, data and scan pins tied is on no
+       chain, against full scan, and clocking it later adds a sink that the
+       frozen clock tree counts, on leaves already at the kit's fanout
+       limit.
+     - serious
+     - Each spare flop sits on an ungated ``clk_core`` leaf with a free
+       slot, in the chain of its nearest scan flop, with scan enable from
+       ``scan_en``, the flags' core reset and its data tied low, and is
+       listed under revision 3's frozen exceptions.
+     - scan shift simulation of revision 3 through every chain, revision
+       3's frozen and electrical checks
+   * - DR-42
+     - A spare input allows about 180 um of wire on one layer under the
+       kit's cumulative antenna ratio, and a metal-only change cannot add the
+       diodes that the router's repair inserts.
+     - serious
+     - Spare diodes in every cluster, no cell farther than 150 um from a
+       cluster, and the antenna check inside the change's stage, which ties
+       a free spare diode to a net that breaks the rule.
+     - revision 4's antenna check and its frozen ``base_layers`` check
+   * - DR-43
+     - The revision 4 RTL came without a testbench change: the bench still
+       expected ID 0x4E440002, and no case made a shift clip.
+     - serious
+     - The ECO's patch carries the testbench hunks, and the case writer
+       gives each case's shift clips and six cases for them.
+     - the twelve runs of revision 4
+   * - DR-44
+     - The specification named two revisions only: its table of rounding
+       rules by ID had no row for 0x4E440003, and no section placed the new
+       flops or spare cells.
+     - serious
+     - Rows for revisions 3 and 4 in the Rescale table, and the Revision 3
+       and Revision 4 sections of the specification.
+     - specification, Rescale, Revision 3 and Revision 4
+   * - DR-45
+     - In revision 4 an E2 output of (0, -141) clips ahead of E3 and sets
+       bit 2 with no E3 sample saturated, while the text said that a set flag
+       means a saturated sample of the stage.
+     - minor
+     - The text gives both causes of bits 1 and 2 and the fields behind
+       them, and that software cannot tell them apart.
+     - interface specification, Saturation flags; ``test=rounding`` of
+       revision 4 (case ``shift_e3``)
+   * - DR-46
+     - A table row covered a rescale saturation and a shift clip of one
+       engine in one cycle, which cannot happen: the two set bit 1 at the
+       end of cycles congruent to 0 and 2 modulo 3, and bit 2 at 1 and 0.
+     - minor
+     - The row is replaced by that statement.
+     - interface specification, Saturation flags
+   * - DR-47
+     - The rule for a set in the take cycle of a clearing write was stated
+       twice again, which DR-36 had merged, and the core reset row suggested
+       that a clip whose write the reset does not cut might survive.
+     - minor
+     - One general row, with the shift clip named in it, and the extra
+       sentence removed.
+     - ``test=saturate`` and ``test=rounding`` of revision 4 (clears taken
+       -1, 0 and +1 cycles from the last clip)
+   * - DR-48
+     - "Software tells the revisions apart by the ID register" is false for
+       revisions 2 and 3, and their scan chains differ in length.
+     - minor
+     - The ID tells the functions apart; each revision's chains are those of
+       its own layout.
+     - ``test=registers`` of revision 4 (ID), scan shift simulations of
+       revisions 3 and 4 on their own chain lists
+   * - DR-49
+     - The text said that the plan cannot mark the channels below a 4Rs
+       carrier, but the hardware does not check overlap.
+     - minor
+     - "which a legal plan does not mark (the hardware does not check
+       overlap)".
+     - interface specification, Saturation flags
+   * - DR-50
+     - The requirements ask for two functional ECOs and the release of the
+       base and the revision with both, while revisions 3 and 4 add a third
+       change.
+     - minor
+     - The base and revision 2 stay as released, rebuilt and signed off on
+       their own; revisions 3 and 4 are a later release beside them.
+     - ``make signoff``, one run per revision

@@ -110,6 +110,14 @@ SHIFT_PAIR = (100, 100)
 # E3 shift (V = 8 mod 16)
 BOUND_PAIRS = ((90, -90), (90, 90), (-90, 90), (91, -90))
 
+# pairs whose turned I - Q is 181 or -182 at the same phases, so that they leave the shift as 128 and -129, the
+# least values that clip, in two bursts of each by turns
+EDGE_PAIRS_E2 = ((91, -90), (91, -90), (-91, 91), (-91, 91))
+EDGE_PAIRS_E3 = ((-91, 90), (-91, 90), (91, -91), (91, -91))
+
+# E2 halves for the pairs ahead of E2, since the clipped -128 would saturate E2's rescale at unit gain
+EDGE_FIELDS_E2 = (0, 1, 1)
+
 
 # hex files
 
@@ -394,16 +402,16 @@ def flags_case(stage):
           f"{sum(int(np.sum(out.saturated[ch])) for ch in model.STAGE_CHANNELS[stage - 1])}")
 
 
-def shift_taps(h2_tap):
+def shift_taps(h2_tap, fields=SHIFT_FIELDS):
     taps = {"h1": np.zeros(model.E1_TAPS, dtype=np.int64), "h2": np.zeros(model.E2_TAPS, dtype=np.int64),
-            "h3": np.zeros(model.E3_TAPS, dtype=np.int64), "scale": model.scale_register(*SHIFT_FIELDS)}
+            "h3": np.zeros(model.E3_TAPS, dtype=np.int64), "scale": model.scale_register(*fields)}
     taps["h1"][3], taps["h2"][h2_tap], taps["h3"][0] = 1, 1, 1
     return taps
 
 
-def shift_case(name, h2_tap, streams, clipped_stages):
+def shift_case(name, h2_tap, streams, clipped_stages, fields=SHIFT_FIELDS):
     """Bursts of one sample every FLAG_BURST samples, one stream of them for each first sample and pairs given."""
-    taps = shift_taps(h2_tap)
+    taps = shift_taps(h2_tap, fields)
     x_re = np.zeros(FLAG_SAMPLES, dtype=np.int64)
     x_im = np.zeros(FLAG_SAMPLES, dtype=np.int64)
     for first, pairs in streams:
@@ -447,6 +455,12 @@ def main():
     # -128 ahead of E2 would saturate E2's rescale in the bins that negate it, so that bound is met ahead of E3
     bound = shift_case("shift_bound", 2, [(2, BOUND_PAIRS[:2]), (23, BOUND_PAIRS[2:])], ())
     assert bound[0][1] == 127 and bound[1] == (-128, 127), bound
+
+    # clips by one step beyond each bound alone
+    edge = shift_case("shift_edge_e2", 0, [(26, EDGE_PAIRS_E2)], (1,), EDGE_FIELDS_E2)
+    assert edge[0] == (-129, 128), edge
+    edge = shift_case("shift_edge_e3", 2, [(23, EDGE_PAIRS_E3)], (2,))
+    assert edge[1] == (-129, 128), edge
 
     # every odd E1 output clips ahead of E2, and the even ones ahead of E3, in every cycle of the run
     taps = shift_taps(0)
