@@ -44,4 +44,4 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	  status=$$?; grep -E 'Verdict|diagnosis' out/eqcheck.txt; exit $$status
 
 # maps an ECO's new logic onto the masters of the spare gates, output path last
-ECO_REMAP := gatesyn --top eco_residual --lib $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib -o
+ECO_REMAP := gatesyn --top eco_residual --lib $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --sdc @SDC@ -o
