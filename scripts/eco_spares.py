@@ -315,7 +315,58 @@ def main():
         else:
             fail(f"unknown rule {words[1]}")
 
-    # places: flops first, then the gates in the order of the plan
+    # taps
+    # A database net that the change would load past the fanout limit of 8
+    # gives the new gates to a proved copy of itself with room, or else feeds
+    # them through a spare buffer, which also takes over existing loads where
+    # the net is full.
+    existing = {}
+    load_pins = {}
+    for name, (master, pins) in sorted(netlists.start_cells.items()):
+        for pin, net in pins.items():
+            if pin not in netlists.outputs[master]:
+                existing[net] = existing.get(net, 0) + 1
+                load_pins.setdefault(net, []).append((name, pin))
+    added = {}
+    for master, pins in gates:
+        for pin, (side, net) in pins.items():
+            if side == "start" and pin not in netlists.outputs[master]:
+                added[net] = added.get(net, 0) + 1
+    alike = {}
+    for net in netlists.start.driver:
+        if "clk" not in net.lower():
+            alike.setdefault(netlists.start.value(net), []).append(net)
+    same = cones.Prover(netlists.start, netlists.start, netlists.functions)
+    for net, count in sorted(added.items()):
+        if existing.get(net, 0) + count <= 8:
+            continue
+        references = [(pins, pin) for master, pins in gates for pin, where in pins.items()
+                      if where == ("start", net) and pin not in netlists.outputs[master]]
+        for copy in alike.get(netlists.start.value(net), []):
+            room = 8 - existing.get(copy, 0) - added.get(copy, 0)
+            if copy == net or room <= 0 or not same.equal(net, copy):
+                continue
+            for pins, pin in references[:room]:
+                pins[pin] = ("start", copy)
+            moved = min(room, len(references))
+            added[copy] = added.get(copy, 0) + moved
+            added[net] -= moved
+            references = references[moved:]
+            print(f"eco_spares: {net} gives {moved} new gates to its copy {copy}")
+            if not references:
+                break
+        if not references:
+            continue
+        tap = ("new", f"{net}_tap")
+        for pins, pin in references:
+            pins[pin] = tap
+        gates.append(("sg13g2_buf_2", {"A": ("start", net), "X": tap}))
+        surplus = existing.get(net, 0) + 1 - 8
+        for owner, pin in load_pins.get(net, [])[:max(surplus, 0)]:
+            rewires.append((owner, pin, tap))
+        print(f"eco_spares: {net} ({existing.get(net, 0)} loads) feeds {len(references)} new gates through a "
+              f"spare buffer, which takes {max(surplus, 0)} of its loads")
+
     start_loads = {}
     for name, (master, pins) in netlists.start_cells.items():
         for pin, net in pins.items():
