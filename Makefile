@@ -67,7 +67,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision early picture units-picture check-floorplan ci clean
+.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision spares early picture units-picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -260,7 +260,7 @@ PYTHON_EXE ?= python3
 units-picture: $(BUILD)/final/$(DESIGN)-units.png
 
 $(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
-	DEF=$< PNG=$@ $(PYTHON_EXE) flow/picture.py
+	DEF=$< PNG=$@ $(if $(filter absc,$(REVISION)),USED=$(BUILD)/eco/patch.tcl) $(PYTHON_EXE) flow/picture.py
 
 # the whole sign-off of one revision, both modes at every corner, then the
 # checks that it does not make: the read-back of the views, the floorplan and
@@ -286,6 +286,9 @@ else
 	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
 	done
 endif
+ifneq ($(filter abs absc,$(REVISION)),)
+	$(MAKE) spares
+endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
@@ -297,6 +300,12 @@ signoff:
 	for revision in $(REVISIONS); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision signoff-revision || exit 1; \
 	done
+
+# spare cells of the final layout by kind and place, and the farthest cell from a cluster
+SPARE_DISTANCE_UM := 150
+spares: $(BUILD)/final/$(DESIGN).def scripts/spare_report.py
+	python3 scripts/spare_report.py --def $< $(addprefix --lef ,$(ECO_LEFS)) --max-distance $(SPARE_DISTANCE_UM) \
+	  --output $(BUILD)/final/spares.rpt | tail -1
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early

@@ -693,6 +693,108 @@ its own layout. The ECO stage traces them into ``eco/newent_dmx.chains`` in
 the revision's build folder, and the scan shift simulation of the revision
 flushes every chain in that list.
 
+Revision 3: spare cells
+-----------------------
+
+Revision 3 is revision 2's layout with spare cells added, so that a later
+change can be made in the metal and via layers alone. Its RTL, function and
+ID are those of revision 2. Spare cells serve such a change and are no logic
+of the design: every input is tied low and no output is read.
+
+The mix follows the late changes that this block has had and those it is
+likely to have. ECO A changed rounding and compare logic in the rescale units,
+ECO B added a sticky flag flop with OR and AND terms into its hold and clear
+and a leg of the register read multiplexer, and the shift's clip (DR-31)
+stands open as a flag of compare logic on the shift's sums. Repairs after such
+a change need buffers for long wires and delay cells for hold, and long new
+nets need antenna diodes (DR-42).
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - Use
+     - Cells
+   * - rounding and compare logic
+     - XOR2, 2 NAND2, 2 NOR2, A21OI, O21AI
+   * - OR and AND terms into a flag's hold and clear
+     - 2 OR2, AND2, NAND2B
+   * - sticky flag (scan flop with asynchronous reset)
+     - SDFRBPQ
+   * - a leg of the read multiplexer
+     - MUX2
+   * - inversion, long wires, hold
+     - 2 INV, BUF_2, DLYGATE4SD3
+   * - antenna
+     - 2 ANTENNANP
+   * - ties
+     - TIELO for every 8 spare inputs (4), one TIEHI as a constant for a
+       changed register value
+
+No standard cell may lie farther than 150 um from the centre of a cluster.
+A spare input wired to a cell at that distance runs at most about 150 um on
+each of Metal2 and Metal3, within the 180 um that one layer allows a spare
+input under the kit's cumulative antenna ratio, and 150 um of wire adds about
+0.1 ns at the slow corner. The clusters stand on a grid in each logic band:
+two rows of 11 at a 234.9 um pitch in the lower band (278 um deep, farthest
+point 136.5 um) and two rows of 17 at a 152.0 um pitch in the upper band
+(487 um deep, 143.5 um). The channels between the macro columns hold one
+cluster level with the lower coefficient macros and one level with the upper
+history macros, and two beside the middle stack's coefficient macros, a
+quarter of the way from either side, because the channel's centre and its
+part beside the history macro are full of the buffers of the north-south
+wiring. One more stands in the strip west of E1's middle stack. This gives 65
+clusters of 24 cells. The grid follows no engine column, because each engine
+spreads over both bands, but every rescale unit has a cluster within 66 um
+of its centre.
+
+The frequency shifts ahead of E2 and E3 each get a compare cluster at the
+centre of the shift's registers, with the standard mix and 65 more gates (16
+NAND2, 8 NOR2, 5 INV, 12 A21OI, 11 O21AI, 5 AND2, 3 OR2, 2 NAND2B, MUX2 and
+2 XOR2). A clip flag there compares the shift's diagonal sums with the
+saturation bounds, about 60 gates an engine, which the standard clusters 150
+um apart could give only over long wires. In all the layout holds 1,776
+spare cells in 67 clusters, 3.9 % of its standard cells and 2.6 % of their
+area.
+
+Each spare flop sits on the nearest ungated ``clk_core`` leaf with a free
+slot under the fanout limit of 8, takes the flags' core reset from the
+nearest reset net with a free slot, and joins the ``clk_core`` chain of the
+nearest scan flop whose scan enable net has a free slot, ahead of that flop
+and with its enable. Its data input is tied low. A later change that uses a
+spare flop therefore adds no clock sink and keeps full scan (DR-41).
+
+The spare stage places the clusters in free sites and moves no placed logic
+cell. It removes only the fill under the new cells and puts the rest back as
+it was. Before the spares, the cells on the paths into the three flags are
+sized and buffered to a setup target of 0.45 ns in the stage's timing, which
+uses the sign-off extraction, with every other cell held (DR-40). Resized
+cells that no longer fit their place move to the nearest free site, within
+the late-change rule of at most 1 % of the cells.
+
+Revision 4
+----------
+
+Revision 4 is revision 3 with ECO C: a clip of the frequency shift sets the
+SATURATION flag of the engine that contains the shift (the interface
+specification, Saturation flags), and the ID register reads 0x4E440003. The
+change is made from revision 3's spare and tie cells in the metal and via
+layers alone: no cell, fill cell or place differs from revision 3.
+
+The shift's clip is taken from the diagonal sums and the turned values
+rather than from the scaled ones: a scaled value leaves -128 to 127 exactly
+when its diagonal leaves -181 to 180, and the diagonal settles some 4 ns
+earlier in the cycle. Each engine's ``shift_clipped`` register is a spare flop
+of the compare cluster. Each flag takes ``shift_clipped & running`` through
+its hold gate, which computes the flag's hold term: the term is ORed into the
+gate's flag input and into one input of its clear term, so that the flag's
+critical input (the rescale's set term) keeps its path (DR-40). The ID bit
+that changes takes the ID decode of the read multiplexer, which bit 1 already
+uses, through an OR at its data input. A net of revision 3 that the change
+would load past 8 pins gives the new gates to a proved copy of itself with
+room, or feeds them through a spare buffer. The change is estimated at about
+130 spare cells: some 60 compare gates and a flop for each engine, three
+gates for each flag and one for the ID bit.
+
 Floorplan
 ---------
 

@@ -6,6 +6,7 @@ import klayout.lay as lay
 
 # groups, first match wins: name pattern and fill colour
 GROUPS = [
+    ("spare cells in use", r"^$", 0x00B8C8),
     ("ECO A cells", r"^eco_a_", 0xE8202A),
     ("ECO B cells and flags", r"^(eco_b_|u_e\d\.saturated)", 0xFF00FF),
     ("rescale units", r"^u_e\d\.u_rescale\.", 0xE8202A),
@@ -13,7 +14,15 @@ GROUPS = [
     ("E2 registers", r"^u_e2\.", 0x20A040),
     ("E3 registers", r"^u_e3\.", 0xF09020),
     ("other registers", r"\$_(DFF|DFFE|SDFF)", 0x909090),
+    ("spare cells", r"^spare_c\d+_", 0x000000),
 ]
+
+# spare cells that an ECO's plan connects, when USED names that plan
+used = set()
+if os.environ.get("USED"):
+    used = set(re.findall(r"^\s*\{(spare_c\d+_\d+) ", open(os.environ["USED"]).read(), re.M))
+    if not used:
+        raise SystemExit(f"picture: no spare cells in {os.environ['USED']}")
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
 srams = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram")
@@ -63,7 +72,8 @@ for match in placement.finditer(components):
     if master.startswith("RM_IHPSG13"):
         group = "macros"
     else:
-        group = next((g for g, pattern, _ in GROUPS if re.search(pattern, name)), "logic")
+        group = "spare cells in use" if name in used else \
+            next((g for g, pattern, _ in GROUPS if re.search(pattern, name)), "logic")
     top.shapes(layers[group]).insert(box)
     count += 1
 if count == 0:

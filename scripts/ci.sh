@@ -30,9 +30,11 @@ step cases regenerate_cases
 step sign-off-function signoff run signoff/newent_dmx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 step macro-pins make sim-pins
 step revision-sources make REVISION=ab source
-step revision-sign-off-function signoff run signoff/newent_dmx_ab.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff/ci-ab
-step revision-macro-pins make REVISION=ab sim-pins
+step revision-bench signoff run signoff/newent_dmx_ab.toml --only lock,design,bench -j 8 --out build/signoff/ci-ab
+step revision4-sources make REVISION=absc source
+step revision4-sign-off-function signoff run signoff/newent_dmx_absc.toml --only lock,design,bench,coverage,mutants \
+  -j 8 --out build/signoff/ci-absc
+step revision4-macro-pins make REVISION=absc sim-pins
 step placement make place
 step floorplan-targets make check-floorplan
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v
