@@ -29,3 +29,33 @@ newent_dmx-ab,setup_slack_ns,0.129317
 newent_dmx-ab,synth_cells,33703
 newent_dmx-ab,timed_endpoints,28406
 newent_dmx-ab,wire_length_um,3.138e+06
+newent_dmx-abs,bench_cycles_per_carrier_sample,4
+newent_dmx-abs,bench_latency_cycles,66
+newent_dmx-abs,cell_area_um2,736416
+newent_dmx-abs,core_area_um2,3.33052e+06
+newent_dmx-abs,die_area_um2,3.41704e+06
+newent_dmx-abs,excepted_endpoints,5508
+newent_dmx-abs,exceptions,8
+newent_dmx-abs,hold_slack_ns,0.075611
+newent_dmx-abs,max_delays_ns,47.2727
+newent_dmx-abs,period_ns,7.2727
+newent_dmx-abs,power_mw,59.1872
+newent_dmx-abs,setup_slack_ns,0.299343
+newent_dmx-abs,synth_cells,33703
+newent_dmx-abs,timed_endpoints,28674
+newent_dmx-abs,wire_length_um,3.18036e+06
+newent_dmx-absc,bench_cycles_per_carrier_sample,4
+newent_dmx-absc,bench_latency_cycles,66
+newent_dmx-absc,cell_area_um2,736416
+newent_dmx-absc,core_area_um2,3.33052e+06
+newent_dmx-absc,die_area_um2,3.41704e+06
+newent_dmx-absc,excepted_endpoints,5516
+newent_dmx-absc,exceptions,8
+newent_dmx-absc,hold_slack_ns,0.075611
+newent_dmx-absc,max_delays_ns,47.2727
+newent_dmx-absc,period_ns,7.2727
+newent_dmx-absc,power_mw,59.0638
+newent_dmx-absc,setup_slack_ns,0.296779
+newent_dmx-absc,synth_cells,33844
+newent_dmx-absc,timed_endpoints,28678
+newent_dmx-absc,wire_length_um,3.19226e+06
