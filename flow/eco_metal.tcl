@@ -33,10 +33,9 @@ proc net_of {side name} {
     }
     return $net
   }
-  set full "${::eco_prefix}_$name"
-  set net [$::block findNet $full]
+  set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $full]
+    set net [odb::dbNet_create $::block $name]
   }
   return $net
 }
