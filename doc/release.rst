@@ -1,5 +1,58 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes the make file alone and no built result: the views'
+read-back of each revision now compares with that revision's own sign-off
+record, and fails where a revision has none (commit 4e383ba). Before it,
+the base's make passed its record on to revision 2's inside ``make
+signoff``, so revision 2's read-back compared with the base's setup slack
+and failed, while ``make signoff-revision REVISION=ab`` run alone compared
+with no record at all. ``runs/check-views-record.txt`` shows the check
+failing on the base's record and on none.
+
+On a clean clone of 4e383ba, with ``build/`` a link to an empty folder and
+the lock copied in, ``make signoff`` exactly as the README gives it ran to
+its end for both revisions in 150 minutes (``runs/signoff-make-1.0.1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Base
+     - Revision 2
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed (with frozen)
+   * - setup WNS, slow corner (ns)
+     - +0.691
+     - +0.129
+   * - hold WNS, all corners (ns)
+     - +0.075
+     - +0.075
+   * - power at the workload, typical corner (mW)
+     - 58.19
+     - 58.61
+   * - views read back, against the revision's own record
+     - pass (route-6)
+     - pass (revision2-1)
+   * - floorplan targets, or equivalence of each ECO step
+     - pass
+     - ECO A and ECO B: EQUIVALENT
+   * - scan shift, four-state run, macro pin check, latency
+     - pass, LATENCY PASS for 42 channels
+     - pass, LATENCY PASS for 42 channels
+
+The lock check was not applicable in that run, because the clean clone had
+no shared lock beside it; the limits were the copied ones. The run was not
+made with the release bars, so its DRC also ran the kit's extra rules (862
+rules in all), which passed on both layouts; density was not checked. The views, the layouts and every figure of release
+1.0 are unchanged.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Newent-DMX delivers two revisions of the block, built from
 one checkout. The base revision rounds half up at the three rescale units.
@@ -9,7 +62,7 @@ saturation to +-127) and then ECO B (three sticky saturation flags at
 budgets and latency.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 The release runs were made on a clean checkout of commit b4221f3,
 whose layout stages build the same databases as the earlier runs route-6 and
@@ -80,7 +133,7 @@ order (revision 2's frozen check against the base's layout) and the same
 latency table.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +159,7 @@ bounds between the clocks, the IR-drop share and the rebuild of each
 revision are in the integration notes.
 
 Listed misses and weaknesses
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Revision 2's setup margin is +0.129 ns at the slow corner, on the E2 flag
   path that runs through ECO A's rounding, against +0.691 ns in the base.

@@ -166,6 +166,37 @@ runs that decided something are beside this table.
      - 32,905
      - 2583.84 x 1288.98
 
+   * - make-signoff-1.0.1
+     - 4e383ba, clean clone (release 1.0.1), ``make signoff`` for the base and revision 2
+     - GDS, views, whole sign-off of both revisions, project checks
+     - +0.691 and +0.129
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 32,606 and 32,905
+     - 2583.84 x 1288.98
+   * - revision3-1
+     - 0afa89e (revision 3, spare cells on revision 2's layout), partial sign-off and record run
+     - GDS, views, frozen, equivalence, structure, electrical, slack, placement, routing, antenna, and the record's checks
+     - +0.299 (functional +0.460)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 32,905
+     - 2583.84 x 1288.98
+   * - revision4-1
+     - 39a7eaa (revision 4, ECO C in metal on revision 3), partial sign-off and record run
+     - GDS, views, frozen with base layers, equivalence, structure, electrical, slack, placement, routing, antenna, and the record's checks
+     - +0.297 (functional +0.460)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 33,092
+     - 2583.84 x 1288.98
+
 Records:
 
 * ``first-synthesis.rst``: size at four lanes, and the lane count.
@@ -191,6 +222,16 @@ Records:
   (``signoff-revision2-1.txt``).
 * ``latency-base.txt``, ``latency-revision2.txt``: every channel's latency on
   each revision's final netlist with the slow and the fast corner's delays.
+* ``revision3.rst``: the spare stage of revision 3 (the flags' margin,
+  the clusters, the density at the rescale units) and its sign-off
+  (``signoff-revision3-1.txt``, ``spares-revision3.txt``).
+* ``revision4.rst``: ECO C from the spare cells in metal alone (the plan,
+  the spares used, the layout) and its sign-off
+  (``signoff-revision4-1.txt``).
+* ``signoff-make-1.0.1.txt``: ``make signoff`` on a clean clone of release
+  1.0.1, both revisions, with the project checks that followed.
+* ``check-views-record.txt``: the views' read-back failing on another
+  revision's sign-off record and on none.
 * ``signoff-release-base.txt``, ``signoff-release-ab.txt``: the release runs
   of both revisions (``doc/release.rst``), SIGNOFF PASS with the release
   bars, and the project checks that followed.
