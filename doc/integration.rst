@@ -6,9 +6,11 @@ payload processor, once for each uplink beam. Each copy takes its beam's
 samples on the west edge, delivers carrier samples on the east edge, and is
 configured from the north edge. The south edge carries BIST and scan.
 
-The block is handed over in two revisions. The base revision is the frozen
+The block is handed over in four revisions. The base revision is the frozen
 design, signed off in the run route-6. Revision 2 is the base layout changed
-by two scripted ECOs, so a chip can take either revision into the same place
+by two scripted ECOs. Revision 3 is revision 2 with spare cells for later
+metal-only changes, and revision 4 is revision 3 with ECO C made in the metal
+and via layers alone. A chip can take any revision into the same place
 without any change to its floorplan, wiring or clocks.
 
 Revisions
@@ -69,6 +71,67 @@ described in the release note.
      - +0.075 ns
      - +0.075 ns
 
+Revisions 3 and 4
+~~~~~~~~~~~~~~~~~
+
+Revision 3 has revision 2's function and ID. Revision 4 adds the shift's
+clip to bits 1 and 2 of SATURATION and reads ID 0x4E440003 (the interface
+specification, Register map and Saturation flags). Against revision 2 the
+chip sees the same outline, pins, pin order, port budgets, clocks, resets
+and latency table. What differs is inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 3
+     - Revision 4
+   * - ID (0x000)
+     - 0x4E440002
+     - 0x4E440003
+   * - SATURATION bits 1 and 2
+     - as revision 2
+     - also set by a clip of the frequency shift ahead of E2 and E3
+   * - spare cells
+     - 1,776 in 67 clusters
+     - the same cells, 131 of them in use by ECO C
+   * - scan chains
+     - the 67 spare flops join chains 0 to 6 (see Scan)
+     - as revision 3, two spare flops now hold ``shift_clipped``
+   * - layout against the previous revision
+     - 1,648 cells added, 57 resized and moved, no cell removed (fill aside)
+     - no cell added, removed, resized or moved; 312 nets routed again
+
+The two are signed off on their own configurations, revision 3 frozen from
+revision 2's layout and revision 4 from revision 3's with the base layers
+held (the release note and ``runs/revisions.rst`` give the figures). Their
+views are read back against their own layouts and sign-off records like
+those of the earlier revisions; their timing models were not compared port
+by port with revision 2's, as the tables under Port timing do for the base
+and revision 2.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 3's spare cells stand in 65 clusters of 24 cells on a grid over both
+logic bands and in the channels between the macro columns, so that no
+standard cell is more than 150 um from a cluster, and in two larger compare
+clusters at the frequency shifts ahead of E2 and E3 (the specification,
+Revision 3). Each cluster holds logic gates (NAND2, NOR2, XOR2, A21OI,
+O21AI, OR2, AND2, NAND2B, MUX2, INV), a buffer and a delay cell, two
+antenna diodes, a scan flop with an asynchronous reset, tie-low cells that
+hold every spare input, and a tie-high cell as a constant. The instances are
+named ``spare_cNN_K``, with NN the cluster.
+
+A later metal-only change uses them as ECO C does (``scripts/eco_spares.py``
+and ``flow/eco_metal.tcl``): it disconnects a spare's inputs from their
+tie-low net and connects them and its output to the nets of the change,
+routes the changed nets, and ties a free spare diode to a net that breaks the
+antenna rule. A spare flop is already clocked by an ungated ``clk_core``
+leaf, reset by the core reset and in a scan chain, so using it adds no clock
+sink and keeps full scan; only its data input is rewired. After ECO C,
+1,645 spare cells remain free, among them 65 flops and every diode.
+
 Clocks and resets
 -----------------
 
@@ -88,7 +151,7 @@ Latency
 -------
 
 The processing latency of each channel is fixed at 19 to 66 cycles of
-``clk_core`` in both revisions, and the interface specification (Processing
+``clk_core`` in every revision, and the interface specification (Processing
 latency by channel) gives it for every channel. The final netlist of each
 revision, simulated with the slow corner's delays of its own layout, showed
 every one of the 42 channels at its table latency (``make sim-latency`` on
@@ -100,7 +163,7 @@ Port timing
 -----------
 
 The budgets below are counted from the mean clock arrival at the block's
-port registers, and are the same in both revisions. The minimum delays are
+port registers, and are the same in every revision. The minimum delays are
 the SDC's minimum input and output delays, against which the block's own
 hold is checked. Every input sees a driver equal to ``sg13g2_buf_4`` and
 every output drives 20 fF in the block's own timing.
@@ -300,7 +363,7 @@ next marker on a round boundary.
 BIST
 ----
 
-BIST is used in the same way in both revisions. It is a mode: raise
+BIST is used in the same way in every revision. It is a mode: raise
 ``bist_en``, test the twelve macros through the BIST port one at a time
 (``bist_sel``) and lower ``bist_en``. The block then stays halted (STATUS
 ``halted``) and ignores frame markers until both coefficient sets are loaded
@@ -311,7 +374,7 @@ and the halt.
 Scan
 ----
 
-Both revisions have eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted
+Every revision has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted
 in the ``shift`` mode with both clocks at 25 MHz from the tester and
 ``scan_en`` and ``scan_mode`` high. Chains 0 to 6 are on ``clk_core`` and
 chain 7 on ``clk_reg``. Each saturation flag of revision 2 is a scan flop
@@ -346,6 +409,15 @@ inserted in an existing chain, so two chains are longer:
      - 760
      - 762
      - 760
+     - 93
+   * - revisions 3 and 4
+     - 770
+     - 767
+     - 772
+     - 767
+     - 766
+     - 774
+     - 772
      - 93
 
 The E1 flag is placed in chain 2, ahead of ``u_e1.u_seq.term_first``. The
@@ -396,7 +468,7 @@ of its ECO stage (``eco/newent_dmx.chains`` in its build folder) by default.
 Building the revisions
 ----------------------
 
-A clean checkout builds both revisions and their views with the installed
+A clean checkout builds every revision and its views with the installed
 tools. The project needs:
 
 * the sign-off command ``signoff``;
@@ -425,10 +497,14 @@ tools. The project needs:
        and ECO B on top of it
    * - ``make REVISION=ab views``
      - revision 2's hand-off views
+   * - ``make REVISION=abs gds``, ``make REVISION=absc gds``
+     - revision 3 in ``build/newent_dmx_abs`` (spare cells on revision 2's
+       final database) and revision 4 in ``build/newent_dmx_absc`` (ECO C on
+       revision 3's), each bringing the previous revisions up to date first
    * - ``make signoff``
-     - the whole sign-off of the base and then of revision 2, each with the
-       read-back of its views, the latency of its final netlist and the
-       project's own checks
+     - the whole sign-off of every revision in turn (``REVISIONS``, by
+       default ``base ab abs absc``), each with the read-back of its views,
+       the latency of its final netlist and the project's own checks
    * - ``make REVISION=ab signoff-revision``
      - the same for revision 2 alone
    * - ``make units-picture``
@@ -441,7 +517,9 @@ Views
 ``make views`` writes the hand-off views of the base's final layout into
 ``build/newent_dmx/views``, beside the GDS in ``final/``, and
 ``make REVISION=ab views`` writes those of revision 2 into
-``build/newent_dmx_ab/views``. ``BUILD`` can name another build folder.
+``build/newent_dmx_ab/views``, and likewise ``REVISION=abs`` and
+``REVISION=absc`` for revisions 3 and 4. ``BUILD`` can name another build
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +543,8 @@ Views
      - the constraints of each mode, flattened as the block reads them
 
 The LEF, the timing models and the SDC files are also committed, in
-``views/base`` and ``views/revision2``. The base's views were committed at
+``views/base``, ``views/revision2``, ``views/revision3`` and
+``views/revision4`` (the last two at 651e9dc). The base's views were committed at
 fb57470, built from the layout of route-6 (the same DEF), and those of
 revision 2 at ddcc27c, as written at a95c9fb. Each revision's sign-off
 configuration lists them as ``[[rebuilt]]`` entries, so sign-off fails when
@@ -476,7 +555,7 @@ copies the files from a build (``make REVISION=ab committed-views`` for
 revision 2). The GDS, netlist and SPEF are built by make only.
 
 The three Liberty libraries are named ``newent_dmx_slow``, ``newent_dmx_typ``
-and ``newent_dmx_fast`` in both revisions, and their cell is ``newent_dmx``
+and ``newent_dmx_fast`` in every revision, and their cell is ``newent_dmx``
 in both. Only one revision's models can therefore be loaded in a session.
 
 The area in the models (3,125,580.666 um2 in the base and 3,125,584.105 um2

@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds two revisions beside the two of release 1.0, which stay as
+released. Revision 3 is revision 2's layout with 1,776 spare cells in 67
+clusters and the paths into the three flags sized to +0.460 ns or more at
+sign-off, with revision 2's RTL and ID. Revision 4 is revision 3 with ECO C made from
+131 of those spare cells in the metal and via layers alone: a clip of the
+frequency shift ahead of E2 or E3 sets that engine's SATURATION flag, and
+the ID reads 0x4E440003. All four revisions have the same outline, pins,
+pin order, port budgets and latency table.
+
+Release runs
+~~~~~~~~~~~~
+
+The figures of ``runs/signoff.csv`` for both revisions were written by
+record runs (revision3-1 and revision4-1) of the checks that give them.
+Then, on a clean clone of commit b3a25e6 with ``build/`` a link to an empty
+folder:
+
+::
+
+    make signoff-revision REVISION=abs SIGNOFF_FLAGS=--release
+    make signoff-revision REVISION=absc SIGNOFF_FLAGS=--release
+
+Each builds every earlier revision from the committed files, its own
+layout and views, runs the whole sign-off of its configuration with the
+release bars, and then the project's checks: the read-back of the views
+against the revision's own record, the equivalence of the revision's final
+netlist with its RTL, the spare report, the scan shift through every chain,
+the four-state run, the macro pin check and the latency of every channel.
+Both gave SIGNOFF PASS and every project check passed
+(``runs/signoff-release-abs.txt``, ``runs/signoff-release-absc.txt``;
+figures side by side with revision 2's in ``runs/revisions.rst``). Revision
+4's frozen check held ``base_layers`` against revision 3's final layout: no
+cell or fill cell differs. The clone stood where no shared lock was beside
+it, so the lock check was not applicable there; it passed on the same commit
+beside the lock (``runs/lock-release-1.1.txt``). The clone rebuilt the base
+and revision 2 on the way, and their final DEFs are byte for byte those of
+the run of release 1.0.1 (SHA-256 beginning 0f5b68e8 and f9d3608d), so both
+still rebuild as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Revision 3 (release-abs)
+     - Revision 4 (release-absc)
+   * - sign-off verdict
+     - SIGNOFF PASS, 31 checks passed (frozen against revision 2)
+     - SIGNOFF PASS, 31 checks passed (frozen with base layers against revision 3)
+   * - setup WNS, slow corner (ns)
+     - +0.299 (functional +0.460)
+     - +0.297 (functional +0.460)
+   * - hold WNS, all corners (ns)
+     - +0.076
+     - +0.076
+   * - power at the workload, typical corner (mW)
+     - 59.2
+     - 59.1
+   * - static IR drop, VDD and VSS
+     - 0.057 %, 0.083 %
+     - 0.057 %, 0.083 %
+   * - views read back, equivalence with the RTL, spare report
+     - pass, EQUIVALENT, SPARES PASS (farthest cell 141.6 um)
+     - pass, EQUIVALENT, SPARES PASS (the same cells)
+   * - scan shift, four-state run, macro pin check, latency
+     - pass, LATENCY PASS for 42 channels
+     - pass, LATENCY PASS for 42 channels
+
+Views of revisions 3 and 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract, the timing models of each corner and the SDC of each mode are
+committed in ``views/revision3`` and ``views/revision4`` and compared with
+the rebuild by the sign-off's rebuilt check. ``make REVISION=abs views`` and
+``make REVISION=absc views`` write the netlist and the SPEF of each corner
+beside them, and ``make REVISION=abs gds`` and ``REVISION=absc`` the GDS.
+The integration notes describe the spare cells and how a later metal-only
+change uses them.
+
+Listed misses and weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The worst setup figure of revisions 3 and 4, +0.299 and +0.297 ns, is a
+  recovery check at the reset pin of a spare flop, whose reset net is the
+  nearest one with a free slot; the functional setup is +0.460 ns.
+- The spare stage removes the fill under the new cells and lists it in its
+  build folder, not under the frozen exceptions: sign-off's placement check
+  does not count fill and fails an exception that matches no change.
+- The repair buffers on the flags' paths and the nearest spare cluster
+  raised the density within 50 um of E2's rescale unit from 84.0 % to
+  89.7 % (E1 60.3 to 62.5 %, E3 73.2 to 74.8 %).
+- The two compare clusters were sized from the mapping of ECO C itself,
+  after two plans drawn from the standard grid alone missed timing by 1.8
+  and 2.2 ns. A later change of that size elsewhere would draw gates from
+  several standard clusters, 150 um or more apart.
+- No net of ECO C broke the antenna rule, so the stage's step that ties a
+  spare diode to such a net has not run on a real case.
+- Three hand mutants of the revision 4 RTL survive, none of which the ports
+  can show (``tb/README.rst``).
+- The misses of release 1.0 stand for revisions 3 and 4 where they apply:
+  the release DRC leaves out the kit's extra rules, the block has no fill,
+  the IR drop is fed from every strap, and the typical corner's latency was
+  not simulated.
+
 Release 1.0.1
 -------------
 

@@ -197,6 +197,27 @@ runs that decided something are beside this table.
      - 33,092
      - 2583.84 x 1288.98
 
+   * - release-abs
+     - b3a25e6, clean clone (release 1.1)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.299 (functional +0.460)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 32,905
+     - 2583.84 x 1288.98
+   * - release-absc
+     - b3a25e6, clean clone (release 1.1)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.297 (functional +0.460)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 33,092
+     - 2583.84 x 1288.98
+
 Records:
 
 * ``first-synthesis.rst``: size at four lanes, and the lane count.
@@ -232,6 +253,11 @@ Records:
   1.0.1, both revisions, with the project checks that followed.
 * ``check-views-record.txt``: the views' read-back failing on another
   revision's sign-off record and on none.
+* ``signoff-release-abs.txt``, ``signoff-release-absc.txt``: the release runs
+  of revisions 3 and 4 (release 1.1), SIGNOFF PASS with the release bars,
+  and the project checks that followed; ``lock-release-1.1.txt``: the lock
+  check of both configurations on the same commit; ``revisions.rst``: the
+  figures of revisions 2, 3 and 4 side by side.
 * ``signoff-release-base.txt``, ``signoff-release-ab.txt``: the release runs
   of both revisions (``doc/release.rst``), SIGNOFF PASS with the release
   bars, and the project checks that followed.

@@ -10,47 +10,63 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the hand-off to chip integration is described in
 `doc/integration.rst`.
 
-The block comes in two revisions with the same outline, pins and latency.
+The block comes in four revisions with the same outline, pins and latency.
 The base revision rounds half up at its three rescale units. Revision 2 is
 the base layout changed by two scripted ECOs: ECO A rounds half to even and
 saturates to +-127, and ECO B adds a sticky saturation flag per stage at
-register 0x004 (ID 0x4E440002).
+register 0x004 (ID 0x4E440002). Revision 3 is revision 2 with 1,776 spare
+cells in 67 clusters for later metal-only changes. Revision 4 is revision 3
+with ECO C, made from those spare cells in the metal and via layers alone: a
+clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
+(ID 0x4E440003).
 
-![Revision 2, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, other cells grey, SRAM macros dark (make REVISION=ab units-picture, layout of release-ab)](runs/revision2.png)
+![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture)](runs/revision4.png)
 
 ## Status
 
-Both revisions are signed off (release 1.0, `doc/release.rst`). On a clean
-checkout of commit b4221f3, `make signoff-revision` with the release bars
-gave SIGNOFF PASS for the base (run release-base, 31 checks) and for
-revision 2 (run release-ab, 32 checks, with the frozen check against the
-base's layout), and every project check after them passed: the read-back of
-the views, the floorplan targets or the equivalence of each ECO step, the
-scan shift through every chain, the four-state run, the macro pin check and
-the latency of every channel (`runs/signoff-release-base.txt`,
-`runs/signoff-release-ab.txt`, figures in `runs/signoff.csv`). The base's
-layout is that of route-6 (4523ed6) and revision 2's that of revision2-1
-(a95c9fb), DEF for DEF. Later commits change documents, run records and two
-make defaults, and no built result. CI (`.ci/run`, `make ci`, with the
-revision's bench, coverage, mutants and macro pin check) passed on 0476a8f
-from a fresh clone with an empty HOME in 12.5 minutes.
+All four revisions are signed off (`doc/release.rst`).
 
-| Target | Specification | Base (release-base, b4221f3) | Revision 2 (release-ab, b4221f3) |
-|---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | setup WNS +0.129 ns |
-| hold, all corners | no negative slack | +0.075 ns (fast corner) | +0.075 ns (fast corner) |
-| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 (workload run) | 4.0 (workload run) |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels (`runs/latency-revision2.txt`) |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops (resynthesized RTL) |
-| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins (frozen check passed) |
-| late change | move at most 1 % of placed cells | | 964 cells added, 221 removed, 3 resized, 2 moved (0.005 %) |
-| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS, fed from every strap | 0.057 % VDD, 0.078 % VSS, fed from every strap |
-| power at the workload (typical corner) | | 58.2 mW | 58.6 mW |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 ran them, clean) | clean (likewise; revision2-1 ran them, clean) |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`), shift checked | chain 2 grows to 761 (E1 flag) and chain 5 to 762 (E2 and E3 flags), shift checked |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic (the sign-off bars, which the specification's limits keep) | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 | 12 runs, 100 % lines and branches, 28 of 30 and 19 of 20 |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT (`tools/logs/`) |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | every run passes the pin checker |
+- Release 1.1 (revisions 3 and 4): on a clean clone of commit b3a25e6,
+  `make signoff-revision` with the release bars gave SIGNOFF PASS for
+  revision 3 (run release-abs, 31 checks, frozen against revision 2's
+  layout) and for revision 4 (run release-absc, 31 checks, frozen against
+  revision 3's layout with its base layers held), and every project check
+  after each passed: the read-back of the views against the revision's own
+  record, the equivalence with its RTL, the spare report, the scan shift
+  through every chain, the four-state run, the macro pin check and the
+  latency of every channel (`runs/signoff-release-abs.txt`,
+  `runs/signoff-release-absc.txt`, figures side by side with revision 2's
+  in `runs/revisions.rst`). The lock check, not applicable in the clone,
+  passed on that commit beside the lock (`runs/lock-release-1.1.txt`).
+- Release 1.0.1 (commit 4e383ba) changes the make file alone: each
+  revision's views are read back against that revision's own sign-off
+  record. On a clean clone of 4e383ba, `make signoff` ran to its end for the
+  base and revision 2 (SIGNOFF PASS with 30 and 31 checks, every project
+  check passed, `runs/signoff-make-1.0.1.txt`).
+- Release 1.0 (the base and revision 2): SIGNOFF PASS with the release bars
+  on a clean checkout of b4221f3 (runs release-base and release-ab); the
+  base's layout is that of route-6 and revision 2's that of revision2-1, DEF
+  for DEF, and later commits leave both unchanged.
+
+Later commits than b3a25e6 change documents and run records only. CI
+(`.ci/run`, `make ci`) passed on ee52394 from a fresh clone with an empty HOME in 13.9 minutes (13 steps, run beside two release runs).
+
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) |
+|---|---|---|---|---|---|
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) |
+| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns |
+| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same |
+| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells |
+| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same |
+| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % |
+| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (extra rules left out) | clean (extra rules left out) |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20 |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
 freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
@@ -60,45 +76,56 @@ unchanged.
 
 Open and weaknesses:
 
-- Revision 2's setup margin is +0.129 ns, on the E2 flag path through ECO
-  A's rounding, against +0.691 ns in the base.
-- Both ECOs are larger than the plan's estimates: ECO A copied 462 cells
-  (about 120 gates planned) and ECO B 271 (about 30), because resynthesis
-  rebuilds the rounding and the read multiplexer of bits 0 to 2, and only
-  nets proved equal are reused (`runs/revision2.rst`).
+- Revision 2, as released, has +0.129 ns of setup margin on the E2 flag
+  path; revisions 3 and 4 bring every path into the flags to +0.460 ns or
+  more. Their worst setup figure (+0.299 and +0.297 ns) is a recovery check
+  at the reset pin of a spare flop.
+- ECO A and B copied 462 and 271 cells against the plan's estimates of
+  about 120 and 30 gates (`runs/revision2.rst`). ECO C used 131 spare cells
+  against about 130, but the compare clusters at the shifts were sized from
+  its own mapping after two plans from the standard grid missed timing
+  (`runs/revision4.rst`).
 - The E2 and E3 flags are set by channels under wide carriers in legal
-  plans, and the frequency shift's clip sets no flag (design review DR-30
-  and DR-31); both are stated in the interface specification.
-- Revision 2's bench leaves out the base's second random run to stay within
-  twelve runs; three base mutants survive that no port can show, and the
-  second mutant draw leaves three more (`tb/README.rst`).
+  plans (DR-30). In revisions 2 and 3 the frequency shift's clip sets no
+  flag (DR-31); revision 4 charges it to the engine that contains the shift,
+  so its bits 1 and 2 have two causes that software cannot tell apart.
+- The spare stage's fill removal is listed in its build folder, not under
+  the frozen exceptions, which cannot name a change that the placement
+  check does not count. Density within 50 um of E2's rescale unit rose from
+  84.0 % to 89.7 % in revision 3. The spare diode step of a metal-only
+  change has not met an antenna violation yet.
+- Three mutants survive in each revision that no port shows, and three hand
+  mutants of ECO C's RTL likewise (`tb/README.rst`). Revision 2's bench
+  leaves out the base's second random run to stay within twelve runs.
 - The macro pin checker reaches inside the block, so it runs beside the
   sign-off bench (`make sim-pins`). The IR figure is fed from every
   TopMetal1 strap, and the chip's own drop comes on top. The block carries
   no metal fill, so the kit's density rules, which the sign-off decks do not
-  check, fail on it (`runs/density-revision2.txt`); fill is the chip's.
-  The latency simulation ran with the slow and fast corners' delays
-  (nominal extraction), not the typical corner's.
+  check, fail on it (`runs/density-revision2.txt`); fill is the chip's. The
+  latency simulation ran with the slow and fast corners' delays (nominal
+  extraction), not the typical corner's.
 
 ## Use
 
 The project needs the sign-off command `signoff` (the project's sign-off;
 only its SIGNOFF PASS signs the block off), the four design tools and the
 open tools named in `tools/README.rst`, the SMT solver z3, which the ECO
-stage uses to prove each reused net, and KLayout's Python module for the
-colour picture. `tools/` holds everything that names the design tools.
+stages use to prove each reused net and each metal-only plan, and KLayout's
+Python module for the colour picture. `tools/` holds everything that names
+the design tools.
 
 `REVISION` names the revision: `base` (the default), `a` (ECO A alone, a
-step that is proved but not delivered) or `ab` (revision 2). A revision
-builds in its own folder, `build/newent_dmx_REVISION`, from the previous
-revision's final layout.
+step that is proved but not delivered), `ab` (revision 2), `abs` (revision
+3) or `absc` (revision 4). A revision builds in its own folder,
+`build/newent_dmx_REVISION`, from the previous revision's final layout.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | both revisions: every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views, the floorplan targets (base) or the equivalence of each ECO step (revision 2), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
-| `make signoff-revision REVISION=ab` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
-| `make REVISION=ab gds` | revision 2: the base's final layout if needed, the patches in `eco/`, synthesis of each revision and the ECO stage of each |
+| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
+| `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
+| `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
+| `make REVISION=abs spares` | the spare cells of the final layout by kind and cluster, and the farthest standard cell from a cluster (bound 150 um) |
 | `make synth`, `make place`, `make gds` | synthesis, placement with scan, and the layout through routing and the GDS |
 | `make views` | the hand-off views of the final layout in `BUILD`: abstract LEF, a timing model and SPEF for each corner, netlist, and the SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | the views read back against the final layout and its timing at each corner |
@@ -115,13 +142,13 @@ runs and excerpts of the sign-off reports are in `runs/`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of the base, one module per file; `design.json` lists them |
-| `eco/` | the RTL and test change of each ECO as a patch, and the registers each ECO changes |
+| `eco/` | the RTL and test change of each ECO as a patch, and the registers each ECO changes (for ECO C with the rule of each) |
 | `tb/` | the top-level testbench and the scan shift testbench |
 | `model/` | the reference model, prototypes and case generator |
-| `tests/cases/` | generated test inputs and expected outputs, with those of revision 2 in `revision2/` |
+| `tests/cases/` | generated test inputs and expected outputs, with those of revisions 2 to 4 in `revision2/` |
 | `constraints/` | constraints for the functional and shift modes |
-| `flow/` | layout scripts, the ECO stage, the views and the pictures |
-| `scripts/` | the floorplan check, the leaf-slot report, the ECO cone extraction, the view and latency checks, the readiness report and the CI script |
+| `flow/` | layout scripts, the ECO stages (cones, spare cells, metal-only change), the sign-off extraction for the stages' timing, the views and the pictures |
+| `scripts/` | the floorplan check, the leaf-slot report, the ECO cone extraction, the metal-only ECO plan, the spare report, the view and latency checks, the readiness report and the CI script |
 | `signoff/` | sign-off configuration of each revision and the specification's limits |
 | `views/` | the committed abstract, timing models and SDC of each revision |
 | `tools/` | synthesis script, tool invocations, log excerpts |
