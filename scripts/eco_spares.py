@@ -244,7 +244,6 @@ def main():
     register_gates = {}
     gates = []
     rewires = []
-    alias = {}
     for words in rules:
         if words[1] == "cone":
             name = netlists.register(netlists.cells, words[0])
@@ -396,10 +395,7 @@ def main():
     new_net_names = {}
     connections = []
     register_spares = {}
-    flop_of = {}
-    for name in new_registers:
-        q = netlists.cells[name][1]["Q"]
-        flop_of[q] = name
+
     def resolve(side, net):
         if side == "new" and net in new_net_names:
             return new_net_names[net]

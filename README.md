@@ -20,7 +20,7 @@ with ECO C, made from those spare cells in the metal and via layers alone: a
 clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
 (ID 0x4E440003).
 
-![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture)](runs/revision4.png)
+![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture, on the layout of release-absc, the same DEF)](runs/revision4.png)
 
 ## Status
 
@@ -48,8 +48,13 @@ All four revisions are signed off (`doc/release.rst`).
   base's layout is that of route-6 and revision 2's that of revision2-1, DEF
   for DEF, and later commits leave both unchanged.
 
-Later commits than b3a25e6 change documents and run records only. CI
-(`.ci/run`, `make ci`) passed on ee52394 from a fresh clone with an empty HOME in 13.9 minutes (13 steps, run beside two release runs).
+Later commits than b3a25e6 change documents and run records, and take two
+unused names out of `scripts/eco_spares.py`, whose plan for revision 4 is
+byte for byte the same as before. CI (`.ci/run`, `make ci`) passed on
+ee52394 from a fresh clone with an empty HOME in 13.9 minutes (13 steps, run
+beside two release runs). `make signoff` over all four revisions in one
+command was not run end to end; its part for each revision
+(`signoff-revision`) was, in the runs above.
 
 | Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) |
 |---|---|---|---|---|---|
