@@ -353,8 +353,8 @@ Records under ``runs/`` are layout and synthesis runs.
      - Revision 3 brings every path into the three flags to at least
        +0.30 ns, and ECO C enters each flag through the inputs of its hold
        gate, off the critical input.
-     - sign-off timing of revisions 3 and 4 (``runs/revision3.rst``,
-       ``runs/revision4.rst``)
+     - sign-off timing of revisions 3 and 4 (runs revision3-1,
+       revision4-1, release-abs and release-absc)
    * - DR-41
      - A spare scan flop with its clock, data and scan pins tied is on no
        chain, against full scan, and clocking it later adds a sink that the
