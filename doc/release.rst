@@ -71,6 +71,22 @@ still rebuild as released.
      - pass, LATENCY PASS for 42 channels
      - pass, LATENCY PASS for 42 channels
 
+All four revisions in one command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean clone of commit 6f0c272 (later than b3a25e6 by documents, run
+records and two unused names taken out of the ECO C plan's script), with
+``build/`` a link to an empty folder, ``make signoff`` exactly as the README
+gives it, without the release bars, ran to its end for all four revisions
+in 257 minutes, make's exit 0 (``runs/signoff-make-1.1.txt``). Each gave
+SIGNOFF PASS (30, 31, 31 and 31 checks) with the sign-off figures of its
+record to the last digit, and every project check after it passed. This
+run's DRC took the kit's extra rules above 10,000 cells, which the release
+runs leave out, and found revisions 3 and 4 clean under them too. The final
+DEFs of the base and revision 2 were again byte for byte those of release
+1.0.1; those of revisions 3 and 4 have SHA-256 beginning 1436693e and
+b4673595.
+
 Views of revisions 3 and 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -103,7 +119,8 @@ Listed misses and weaknesses of release 1.1
 - Three hand mutants of the revision 4 RTL survive, none of which the ports
   can show (``tb/README.rst``).
 - The misses of release 1.0 stand for revisions 3 and 4 where they apply:
-  the release DRC leaves out the kit's extra rules, the block has no fill,
+  the release DRC leaves out the kit's extra rules (the run of all four
+  revisions above ran them, clean), the block has no fill,
   the IR drop is fed from every strap, and the typical corner's latency was
   not simulated.
 

@@ -217,6 +217,16 @@ runs that decided something are beside this table.
      - 0
      - 33,092
      - 2583.84 x 1288.98
+   * - make-signoff-1.1
+     - 6f0c272, clean clone, ``make signoff`` for all four revisions
+     - GDS, views, whole sign-off of each revision, project checks
+     - +0.691, +0.129, +0.299 and +0.297
+     - 0
+     - +0.075, +0.075, +0.076 and +0.076
+     - 0
+     - 0
+     - 32,606, 32,905, 32,905 and 33,092
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -251,6 +261,9 @@ Records:
   (``signoff-revision4-1.txt``).
 * ``signoff-make-1.0.1.txt``: ``make signoff`` on a clean clone of release
   1.0.1, both revisions, with the project checks that followed.
+* ``signoff-make-1.1.txt``: ``make signoff`` on a clean clone of 6f0c272,
+  all four revisions in one command, with the project checks that followed
+  each.
 * ``check-views-record.txt``: the views' read-back failing on another
   revision's sign-off record and on none.
 * ``signoff-release-abs.txt``, ``signoff-release-absc.txt``: the release runs

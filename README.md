@@ -50,11 +50,14 @@ All four revisions are signed off (`doc/release.rst`).
 
 Later commits than b3a25e6 change documents and run records, and take two
 unused names out of `scripts/eco_spares.py`, whose plan for revision 4 is
-byte for byte the same as before. CI (`.ci/run`, `make ci`) passed on
-ee52394 from a fresh clone with an empty HOME in 13.9 minutes (13 steps, run
-beside two release runs). `make signoff` over all four revisions in one
-command was not run end to end; its part for each revision
-(`signoff-revision`) was, in the runs above.
+byte for byte the same as before. On a clean clone of 6f0c272, `make
+signoff` exactly as given below ran to its end for all four revisions in one
+command (257 minutes, make's exit 0): SIGNOFF PASS for each, with the
+figures of the table to the last digit, and every project check after each
+passed; its DRC took the kit's extra rules, which the release runs leave
+out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
+(`.ci/run`, `make ci`) passed on 6f0c272 from a fresh clone with an empty
+HOME in 17.2 minutes (13 steps, run beside that run).
 
 | Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) |
 |---|---|---|---|---|---|
@@ -67,7 +70,7 @@ command was not run end to end; its part for each revision
 | late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used |
 | static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % |
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (extra rules left out) | clean (extra rules left out) |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 |
 | testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20 |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) |
