@@ -56,8 +56,9 @@ command (257 minutes, make's exit 0): SIGNOFF PASS for each, with the
 figures of the table to the last digit, and every project check after each
 passed; its DRC took the kit's extra rules, which the release runs leave
 out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
-(`.ci/run`, `make ci`) passed on 6f0c272 from a fresh clone with an empty
-HOME in 17.2 minutes (13 steps, run beside that run).
+(`.ci/run`, `make ci`, 13 steps) passed from a fresh clone with an empty
+HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
+adds the run's record, in 12.5 minutes.
 
 | Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) |
 |---|---|---|---|---|---|
