@@ -36,9 +36,9 @@ Both gave SIGNOFF PASS and every project check passed
 (``runs/signoff-release-abs.txt``, ``runs/signoff-release-absc.txt``;
 figures side by side with revision 2's in ``runs/revisions.rst``). Revision
 4's frozen check held ``base_layers`` against revision 3's final layout: no
-cell or fill cell differs. The clone stood where no shared lock was beside
-it, so the lock check was not applicable there; it passed on the same commit
-beside the lock (``runs/lock-release-1.1.txt``). The clone rebuilt the base
+cell or fill cell differs. The clone had no copy of the locked limits to
+compare with, so the lock check was not applicable there. It passed on the
+same commit in a checkout that had one (``runs/lock-release-1.1.txt``). The clone rebuilt the base
 and revision 2 on the way, and their final DEFs are byte for byte those of
 the run of release 1.0.1 (SHA-256 beginning 0f5b68e8 and f9d3608d), so both
 still rebuild as released.
@@ -169,7 +169,8 @@ its end for both revisions in 150 minutes (``runs/signoff-make-1.0.1.txt``):
      - pass, LATENCY PASS for 42 channels
 
 The lock check was not applicable in that run, because the clean clone had
-no shared lock beside it; the limits were the copied ones. The run was not
+no copy of the locked limits to compare with. The limits were the ones
+committed with the configuration. The run was not
 made with the release bars, so its DRC also ran the kit's extra rules (862
 rules in all), which passed on both layouts; density was not checked. The views, the layouts and every figure of release
 1.0 are unchanged.

@@ -81,7 +81,6 @@ built = "build/newent_dmx_absc/views/newent_dmx.func.sdc"
 committed = "views/revision4/newent_dmx.shift.sdc"
 built = "build/newent_dmx_absc/views/newent_dmx.shift.sdc"
 
-# revision 2's routed layout, to which the stage adds spare cells
 # revision 3's routed layout, which ECO C changes in the metal and via layers alone
 [frozen]
 start = "build/newent_dmx_abs/final/newent_dmx.def"
