@@ -83,6 +83,15 @@ def main():
         if len(kept) > 10:
             failures.append(f"{report}: {len(kept) - 10} more violations")
 
+    # clock to car_* of a run with delays, from the port's rising edge of clk_core
+    for log in args.logs if args.timing_checks else []:
+        text = open(log).read()
+        figures = dict(re.findall(r"^FIGURE (clock_to_car_(?:min_)?ns) (\S+)$", text, re.M))
+        if set(figures) != {"clock_to_car_ns", "clock_to_car_min_ns"}:
+            failures.append(f"{log}: no clock-to-car_* figures")
+            continue
+        print(f"{log}: clock to car_* {figures['clock_to_car_min_ns']} to {figures['clock_to_car_ns']} ns")
+
     for failure in failures:
         print(f"ERROR {failure}")
     print("LATENCY FAIL" if failures else f"LATENCY PASS, {CHANNELS} channels")
