@@ -5,6 +5,7 @@ LATENCY_RUNS ?= $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "
 LATENCY_SPEC ?= doc/interface.rst
 LATENCY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 LATENCY_SDF = $(LATENCY_DIR)/$(DESIGN)_$(LATENCY_CORNER).sdf
+LATENCY_CLOCK = $(LATENCY_DIR)/$(DESIGN)_$(LATENCY_CORNER).clock
 LATENCY_SIM = poppy sim -f $(LATENCY_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
   --threads 2
 
@@ -12,7 +13,7 @@ LATENCY_SIM = poppy sim -f $(LATENCY_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1
 # unknown. The report of each run is checked instead.
 LATENCY_DELAYS = $(if $(LATENCY_CORNER), \
   -sdf max:$(SIM_TOP).dut=$(LATENCY_SDF) -sdf_macro $(shell python3 -c 'import json; print(",".join(json.load(open("$(DESIGN_JSON)"))["macros"]))') \
-  +no_notifier -tchk_report $(LATENCY_DIR)/runs/$$name.tchk.txt, -nospecify)
+  +no_notifier -tchk_report $(LATENCY_DIR)/runs/$$name.tchk.txt +clock_arrival_ns=$$(cat $(LATENCY_CLOCK)), -nospecify)
 
 .PHONY: sim-latency
 
@@ -25,6 +26,7 @@ sim-latency:
 	printf '%s\n' $(SCAN_MODELS) $(LATENCY_NETLIST) $(LATENCY_BENCH) > $(LATENCY_DIR)/files.f
 	$(if $(LATENCY_CORNER),DB=$(basename $(LATENCY_NETLIST)).odb SDF_CORNER=$(LATENCY_CORNER) SDF=$(LATENCY_SDF) \
 	  $(PNR) flow/sdf.tcl > $(LATENCY_DIR)/sdf.log 2>&1 || { tail -20 $(LATENCY_DIR)/sdf.log; exit 1; })
+	$(if $(LATENCY_CORNER),test -s $(LATENCY_CLOCK) && grep '^clock arrival' $(LATENCY_DIR)/sdf.log)
 	@for run in $(LATENCY_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr '=,/' '-__'); \
 	  while [ $$(jobs -r | wc -l) -ge 2 ]; do wait -n; done; \
