@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 changes the testbench alone, so that it judges the block at
+any core clock period from 5.5 to 8 ns and not only at 7.2727 ns. The RTL,
+constraints, layout scripts and layouts of all four revisions are those of
+release 1.1. The files that changed are the bench (``tb/newent_dmx_tb.sv``),
+its manual, and the bench hunks of the three ECO patches, whose RTL and
+design description hunks are byte for byte as before. The latency target
+also gives a timed run the clock arrival at the port registers, which the
+SDF step of the latency simulation now reports.
+
+The bench of release 1.1 placed register accesses by the ratio of the two
+clocks at 7.2727 ns. Run on revision 4's RTL at 6.25 ns it failed two runs
+on reads and clears placed up to 12 cycles off, at 5.5 ns six runs failed
+or hung, and at 8.0 ns nine hung to the watchdog
+(``runs/bench-periods-1.1.rst``). The bench now measures the core period,
+steers ``clk_reg`` within 0.75 % of 40 ns so that a placed request falls at
+one phase of a chosen core cycle, and derives from the measured clocks every
+number that followed the old ratio. A placement that cannot be made ends
+the run with a message that names it. In a timed run ``car_*`` is sampled
+at the latest point that the 3.6 ns output delay allows and ``smp_*`` driven
+at the 2.9 ns input delay, both counted from the mean clock arrival at the
+port registers, and the run reports the time from the clock port to the
+changes of ``car_*`` (``tb/README.rst``).
+
+These runs were made on a clean clone of a79241a placed where the locked
+limits could be compared (``runs/bench-periods-1.1.1.rst``,
+``runs/latency-revision4.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - revision 4's twelve runs on its RTL
+     - pass at 5.5, 5.75, 6.0, 6.25, 7.2727 and 8.0 ns
+   * - the base's and revision 2's twelve runs on their RTL
+     - pass at 7.2727 ns (revision 3 has revision 2's RTL and bench)
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` on each
+       revision's configuration
+     - SIGNOFF PARTIAL with all five passed for each. Lines and branches
+       100 %, mutants 28 of 30 and 19 of 20 in control logic, as before for
+       revisions 2 to 4. The base 29 of 30 and 19 of 20 as before when run
+       alone, and 28 of 30 beside three other runs, where a proof with a
+       time limit left the clock gate's test-enable mutant undecided
+   * - ``signoff run --only gatesim`` on each revision
+     - 24 of 24 passed for each
+   * - the macro pin check and the four-state run
+     - pass for the base and revision 4
+   * - latency of revision 4's final netlist with the slow and the fast
+       corner's delays at 7.2727 ns
+     - LATENCY PASS for 42 channels at both. Clock arrival at the port
+       registers 1.786 and 0.821 ns, clock to ``car_*`` 2.776 to 3.119 ns
+       (slow) and 1.220 to 1.360 ns (fast)
+   * - layouts
+     - ``make REVISION=absc final`` rebuilt every revision, and each final
+       DEF is byte for byte that of release 1.1
+
+At 7.2727 ns every run gives the verdict and the ``FIGURE`` lines of the
+release 1.1 bench, and every channel the same latency. Below a core period
+of about 6.1 ns two register accesses cannot both be taken in the 61 cycles
+before ``swap_pending`` clears, so the ``pending`` run makes its late disarm
+and its late COEF write in two swaps there.
+
+The whole sign-off of each revision was not run again, because no netlist
+or layout changed: its layout, timing, power, DRC, LVS and equivalence
+checks, the views, the scan shift and the floorplan targets stand as signed
+off in release 1.1. The bench (``tb/`` apart from its manual), its cases in
+``tests/cases/`` and the ECO patches in ``eco/`` are now held unchanged for
+the 160 MHz speed grade.
+
 Release 1.1
 -----------
 

@@ -256,6 +256,15 @@ Records:
 * ``revision3.rst``: the spare stage of revision 3 (the flags' margin,
   the clusters, the density at the rescale units) and its sign-off
   (``signoff-revision3-1.txt``, ``spares-revision3.txt``).
+* ``bench-periods-1.1.rst``: revision 4's bench of release 1.1 at core
+  periods of 6.25, 5.5 and 8.0 ns, where it failed or hung on placed
+  register accesses.
+* ``bench-periods-1.1.1.rst``: the bench of release 1.1.1 at 5.5 to 8.0 ns,
+  the sign-off command's function and gate-level checks on every revision,
+  and the layouts rebuilt to release 1.1's DEFs.
+* ``latency-revision4.txt``: every channel's latency on revision 4's final
+  netlist at the slow and fast corners, sampled at the output delay from the
+  clock arrival at the port registers, with the clock-to-``car_*`` times.
 * ``revision4.rst``: ECO C from the spare cells in metal alone (the plan,
   the spares used, the layout) and its sign-off
   (``signoff-revision4-1.txt``).

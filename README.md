@@ -26,6 +26,22 @@ clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
 
 All four revisions are signed off (`doc/release.rst`).
 
+- Release 1.1.1 (commit a79241a) changes the testbench alone, so that it
+  judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
+  grade needs. Revision 4's twelve runs pass on its RTL at 5.5, 5.75, 6.0,
+  6.25, 7.2727 and 8.0 ns, where the release 1.1 bench failed or hung at
+  6.25, 5.5 and 8.0 ns (`runs/bench-periods-1.1.rst`); the base and
+  revision 2 pass at 7.2727 ns. On a clean clone of a79241a the sign-off
+  command's function checks (lock, design, bench, coverage, mutants) passed
+  on all four configurations with the figures of release 1.1 (see
+  `runs/bench-periods-1.1.1.rst` for the base's mutant count), its
+  gate-level runs passed on all four, and every revision's layout rebuilt
+  to the DEF of release 1.1. The latency of revision 4's final netlist,
+  sampled at the output delay from the clock arrival at the port registers,
+  passed at the slow and fast corners, with 2.776 to 3.119 ns and 1.220 to
+  1.360 ns from the clock port to `car_*` (`runs/latency-revision4.txt`).
+  The whole sign-off was not run again, because no netlist or layout
+  changed.
 - Release 1.1 (revisions 3 and 4): on a clean clone of commit b3a25e6,
   `make signoff-revision` with the release bars gave SIGNOFF PASS for
   revision 3 (run release-abs, 31 checks, frozen against revision 2's
@@ -47,6 +63,9 @@ All four revisions are signed off (`doc/release.rst`).
   on a clean checkout of b4221f3 (runs release-base and release-ab); the
   base's layout is that of route-6 and revision 2's that of revision2-1, DEF
   for DEF, and later commits leave both unchanged.
+
+The table's figures come from the release runs named in its header and from
+the make run of 6f0c272 below. Release 1.1.1 changes no netlist or layout.
 
 Later commits than b3a25e6 change documents and run records, and take two
 unused names out of `scripts/eco_spares.py`, whose plan for revision 4 is
@@ -73,7 +92,7 @@ adds the run's record, in 12.5 minutes.
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW |
 | DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20 |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) |
 | macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same |
 
@@ -85,6 +104,27 @@ unchanged.
 
 Open and weaknesses:
 
+- The testbench places a register access by steering `clk_reg` to one
+  phase of a core cycle, 0.55 of a period after the clock arrival. At some
+  core periods (5.75 and 8.0 ns among those run) a rising `clk_reg` edge
+  that carries the request into the core then lies within about 0.4 ns of a
+  `clk_core` edge. RTL runs are exact there, but a timed run at such a period
+  could meet a synchronizer's timing window, because the bench does not know
+  `clk_reg`'s own arrival. Accesses that are not placed have a take known
+  to one cycle either way, and the watchdog is a fixed number of core
+  cycles.
+- Below a core period of about 6.1 ns the `pending` run makes its late
+  disarm and its late COEF write in two swaps, because two accesses cannot
+  both be taken before `swap_pending` clears. The clear of `car_*` by a core
+  reset is checked 0.2 of a period after the reset, since the interface
+  specification gives it no time.
+- The timed sampling and drive points were run on revision 4's final
+  netlist at 7.2727 ns alone (tones and workload); no netlist at another
+  period exists yet. The clock-to-`car_*` time at the slow corner, 3.119 ns
+  from the clock port, is a figure of the 137.5 MHz layout.
+- The base's mutant count is 28 or 29 of 30, depending on whether a proof
+  with a time limit sets aside the clock gate's test-enable mutant
+  (`runs/bench-periods-1.1.1.rst`).
 - Revision 2, as released, has +0.129 ns of setup margin on the E2 flag
   path; revisions 3 and 4 bring every path into the flags to +0.460 ns or
   more. Their worst setup figure (+0.299 and +0.297 ns) is a recovery check
@@ -139,8 +179,8 @@ step that is proved but not delivered), `ab` (revision 2), `abs` (revision
 | `make views` | the hand-off views of the final layout in `BUILD`: abstract LEF, a timing model and SPEF for each corner, netlist, and the SDC of each mode (`doc/integration.rst`) |
 | `make check-views` | the views read back against the final layout and its timing at each corner |
 | `make picture PICTURE_STAGE=route`, `make units-picture` | the layout picture of a stage, and the colour picture of the final layout |
-| `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's) |
-| `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator, the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
+| `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's), the outputs sampled at the output delay from the clock arrival at the port registers, and the time from the clock port to `car_*` |
+| `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
 runs and excerpts of the sign-off reports are in `runs/`.
