@@ -11,7 +11,12 @@ release 1.1. The files that changed are the bench (``tb/newent_dmx_tb.sv``),
 its manual, and the bench hunks of the three ECO patches, whose RTL and
 design description hunks are byte for byte as before. The latency target
 also gives a timed run the clock arrival at the port registers, which the
-SDF step of the latency simulation now reports.
+SDF step of the latency simulation now reports (it fails when it finds no
+register behind a port group, seen on a wrong port name), and the latency
+check lists each timed run's clock-to-``car_*`` times and fails a run that
+gives none. Documents and run records now speak of the locked limits rather
+than a folder beside the checkout, and revision 4's configuration lost a
+comment of revision 3's.
 
 The bench of release 1.1 placed register accesses by the ratio of the two
 clocks at 7.2727 ns. Run on revision 4's RTL at 6.25 ns it failed two runs
@@ -64,7 +69,11 @@ At 7.2727 ns every run gives the verdict and the ``FIGURE`` lines of the
 release 1.1 bench, and every channel the same latency. Below a core period
 of about 6.1 ns two register accesses cannot both be taken in the 61 cycles
 before ``swap_pending`` clears, so the ``pending`` run makes its late disarm
-and its late COEF write in two swaps there.
+and its late COEF write in two swaps there. Below about 6 ns the saturation
+runs also leave the fourth burst of each case out of the sweep of reads and
+clears near a load, because the accesses before it leave no time to place
+its clear. The next burst takes its turn, and a case that gives no read or
+no clear fails.
 
 The whole sign-off of each revision was not run again, because no netlist
 or layout changed: its layout, timing, power, DRC, LVS and equivalence

@@ -115,7 +115,9 @@ Open and weaknesses:
   cycles.
 - Below a core period of about 6.1 ns the `pending` run makes its late
   disarm and its late COEF write in two swaps, because two accesses cannot
-  both be taken before `swap_pending` clears. The clear of `car_*` by a core
+  both be taken before `swap_pending` clears, and the saturation runs leave
+  the fourth burst of each case out of the sweep of reads and clears near a
+  load below about 6 ns (none at 7.2727 ns). The clear of `car_*` by a core
   reset is checked 0.2 of a period after the reset, since the interface
   specification gives it no time.
 - The timed sampling and drive points were run on revision 4's final
