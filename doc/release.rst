@@ -32,7 +32,7 @@ at the 2.9 ns input delay, both counted from the mean clock arrival at the
 port registers, and the run reports the time from the clock port to the
 changes of ``car_*`` (``tb/README.rst``).
 
-These runs were made on a clean clone of a79241a placed where the locked
+These runs were made on a clean clone of 7de19a8 placed where the locked
 limits could be compared (``runs/bench-periods-1.1.1.rst``,
 ``runs/latency-revision4.txt``):
 
@@ -48,10 +48,11 @@ limits could be compared (``runs/bench-periods-1.1.1.rst``,
    * - ``signoff run --only lock,design,bench,coverage,mutants`` on each
        revision's configuration
      - SIGNOFF PARTIAL with all five passed for each. Lines and branches
-       100 %, mutants 28 of 30 and 19 of 20 in control logic, as before for
-       revisions 2 to 4. The base 29 of 30 and 19 of 20 as before when run
-       alone, and 28 of 30 beside three other runs, where a proof with a
-       time limit left the clock gate's test-enable mutant undecided
+       100 %, mutants 28 of 30 and 19 of 20 in control logic, every mutant
+       with the verdict it had before for revisions 2 to 4. The base gave 28
+       of 30 where it had 29, because the command's proof with a time limit
+       did not finish on the clock gate's test-enable mutant this time; it
+       finished in one of two earlier runs of the same bench
    * - ``signoff run --only gatesim`` on each revision
      - 24 of 24 passed for each
    * - the macro pin check and the four-state run
@@ -74,6 +75,11 @@ runs also leave the fourth burst of each case out of the sweep of reads and
 clears near a load, because the accesses before it leave no time to place
 its clear. The next burst takes its turn, and a case that gives no read or
 no clear fails.
+
+The bench's most called tasks are static tasks of two classes, which the
+sign-off command's simulator compiles once instead of at every call. That
+keeps the C++ of revision 4's bench at 3.1 MB (13.2 MB before that change)
+and CI at 13.1 minutes (23.8 minutes before).
 
 The whole sign-off of each revision was not run again, because no netlist
 or layout changed: its layout, timing, power, DRC, LVS and equivalence

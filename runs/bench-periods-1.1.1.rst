@@ -12,9 +12,11 @@ take distance is measured at that phase, and the numbers that followed the
 output delay and the inputs driven at the input delay from the clock
 arrival at the port registers (``latency-revision4.txt``).
 
-Every figure below comes from a clean clone of a79241a placed where the
+Every figure below comes from a clean clone of 7de19a8 placed where the
 locked limits could be compared, with ``build/`` a link to an empty folder,
-on 2026-12-21.
+on 2026-12-21. A clone of a79241a, before the bench's most called tasks
+became static tasks of classes (see Build of the bench), gave the same log
+lines in every run below and the same results, except where noted.
 
 Runs at each core period
 ------------------------
@@ -104,7 +106,7 @@ d4983fa (release 1.1's bench).
      - 12 of 12 pass
      - 100 %
      - 100 %
-     - 28 of 30 (93.3 %), and 29 of 30 run alone, see below
+     - 28 of 30 (93.3 %), see below
      - 19 of 20
      - 100 %, 100 %, 29 of 30, 19 of 20
    * - revision 2
@@ -130,14 +132,27 @@ d4983fa (release 1.1's bench).
      - the same
 
 Each run ended SIGNOFF PARTIAL with lock, design, bench, coverage and mutants
-passed. Revisions 2, 3 and 4 gave every mutant the verdict it had before. In
-the base's run mutant 10 (the clock gate's test enable stuck at 1) was left
-undecided and counted as a survivor, where the run before had set it aside
-and drawn mutant 30 in its place, which the ``framing`` run catches. The
-decision is made by a proof with a time limit, and the run of a79241a shared
-the machine with three others. Run again alone on the same clone, the base
-gave 29 of 30 and 19 of 20, every mutant with the verdict it had before
-(mutant 10 set aside, mutant 30 caught by ``framing``).
+passed. Every mutant had the verdict it had before, except mutant 10 of the
+base (the clock gate's test enable stuck at 1). Its proof of the clock gate's
+test-pin rule took about 8.3 s where it finished, and was cut at 8.8 to
+9.6 s where it did not. It finished in the run before and in one of the two
+runs of the base on a79241a, which then set the mutant aside and drew mutant
+30 in its place (caught by ``framing``), for 29 of 30. It did not finish in
+the run of 7de19a8 above, run alone, nor in the other run of a79241a, which
+left 28 of 30. The bench takes no part in that proof.
+
+Build of the bench
+------------------
+
+The sign-off command's simulator copies a module's task or function into
+every place that calls it. With the placement code called from so many
+places, the C++ of revision 4's bench grew from 5.2 MB (release 1.1) to
+13.2 MB at a79241a, its compile took about 5 minutes, and CI took 23.8
+minutes. At 7de19a8 the most called tasks are static tasks of two classes,
+compiled once, with no change of behaviour: the C++ is 3.1 MB, the bench
+check of revision 4's function run took 168 s beside two other runs, and CI
+(``.ci/run``, 13 steps, from a fresh clone with an empty HOME) passed in 13.1
+minutes on 7de19a8.
 
 Gate-level runs, pin checker and four-state run
 -----------------------------------------------
@@ -154,7 +169,7 @@ Layouts and patches
 
 The ECO patches applied in order in the clone, and their RTL and design
 description hunks are byte for byte those of release 1.1. ``make
-REVISION=absc final`` built every revision from the committed files in 412
+REVISION=absc final`` built every revision from the committed files in 502
 s. The synthesized and final netlists of the base, ECO A and revisions 2, 3
 and 4 are byte for byte those of the ``make signoff`` run of release 1.1, and
 the final DEFs have the same SHA-256 (0f5b68e8, a9632056, f9d3608d, 1436693e

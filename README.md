@@ -26,12 +26,12 @@ clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
 
 All four revisions are signed off (`doc/release.rst`).
 
-- Release 1.1.1 (commit a79241a) changes the testbench alone, so that it
+- Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it
   judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
   grade needs. Revision 4's twelve runs pass on its RTL at 5.5, 5.75, 6.0,
   6.25, 7.2727 and 8.0 ns, where the release 1.1 bench failed or hung at
   6.25, 5.5 and 8.0 ns (`runs/bench-periods-1.1.rst`); the base and
-  revision 2 pass at 7.2727 ns. On a clean clone of a79241a the sign-off
+  revision 2 pass at 7.2727 ns. On a clean clone of 7de19a8 the sign-off
   command's function checks (lock, design, bench, coverage, mutants) passed
   on all four configurations with the figures of release 1.1 (see
   `runs/bench-periods-1.1.1.rst` for the base's mutant count), its
@@ -41,7 +41,9 @@ All four revisions are signed off (`doc/release.rst`).
   passed at the slow and fast corners, with 2.776 to 3.119 ns and 1.220 to
   1.360 ns from the clock port to `car_*` (`runs/latency-revision4.txt`).
   The whole sign-off was not run again, because no netlist or layout
-  changed.
+  changed. CI (`.ci/run`) passed from a fresh clone of 7de19a8 with an empty
+  HOME in 13.1 minutes (23.8 minutes on 61d1ba8, before the bench's most
+  called tasks became static tasks of classes).
 - Release 1.1 (revisions 3 and 4): on a clean clone of commit b3a25e6,
   `make signoff-revision` with the release bars gave SIGNOFF PASS for
   revision 3 (run release-abs, 31 checks, frozen against revision 2's
