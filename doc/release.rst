@@ -4,7 +4,7 @@ Releases
 Release 1.1.1
 -------------
 
-Release 1.1.1 changes the testbench alone, so that it judges the block at
+Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it judges the block at
 any core clock period from 5.5 to 8 ns and not only at 7.2727 ns. The RTL,
 constraints, layout scripts and layouts of all four revisions are those of
 release 1.1. The files that changed are the bench (``tb/newent_dmx_tb.sv``),
