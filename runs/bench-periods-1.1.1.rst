@@ -180,7 +180,7 @@ equivalence checks, the views, the scan shift and the floorplan targets,
 because no netlist or layout changed.
 
 The sign-off command runs the bench at the first clock's period alone. Its
-own build of revision 4's bench, from the function check above, was run
-again by hand with ``+period_ns`` at 6.25, 5.5 and 8.0 ns, as its command
-files give the runs otherwise: all twelve runs printed ``BENCH PASS`` and no
-error at each period.
+own build of revision 4's bench, from the function check above, was also run
+outside the command with ``+period_ns`` at 6.25, 5.5 and 8.0 ns and the
+command files' other arguments: all twelve runs printed ``BENCH PASS`` and
+no error at each period.
