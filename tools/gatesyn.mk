@@ -1,6 +1,6 @@
 SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-SYNTH_SDC := constraints/$(SYNTH_TOP).func.sdc
+SYNTH_SDC ?= constraints/$(SYNTH_TOP).func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
