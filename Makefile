@@ -10,11 +10,15 @@ SHELL := bash
 # its layout is the previous revision's, changed by the last ECO's stage.
 # Revision 3 (abs) adds spare cells to revision 2's layout with its RTL, and
 # revision 4 (absc) makes ECO C from those spares in the metal layers alone.
+# The speed grade F160 (f160) is revision 4's RTL with the grade's timing
+# changes, laid out from RTL at a 6.25 ns core clock.
 REVISION ?= base
 ECOS_a := a_rounding
 ECOS_ab := a_rounding b_saturation_flags
 ECOS_abs := a_rounding b_saturation_flags
 ECOS_absc := a_rounding b_saturation_flags c_shift_clip
+ECOS_f160 := a_rounding b_saturation_flags c_shift_clip
+GRADE_PATCHES_f160 ?= grade/f160_timing.patch
 PREVIOUS_a := base
 PREVIOUS_ab := a
 PREVIOUS_abs := ab
@@ -26,7 +30,7 @@ else ifneq ($(ECOS_$(REVISION)),)
 BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
-$(error REVISION is base, a, ab, abs or absc, not $(REVISION))
+$(error REVISION is base, a, ab, abs, absc or f160, not $(REVISION))
 endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := $(BUILD)/synth/$(DESIGN).sdc
@@ -36,7 +40,7 @@ export BUILD NETLIST SDC
 source: $(DESIGN_JSON)
 
 ifneq ($(REVISION),base)
-ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch)
+ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch) $(GRADE_PATCHES_$(REVISION))
 
 # make reads the revision's design description only once this is made
 include $(BUILD)/source.mk
@@ -58,9 +62,20 @@ endif
 # its layout traced them
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
-ifneq ($(REVISION),base)
+ifeq ($(filter base f160,$(REVISION)),)
 SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+endif
+
+# The grade has its own functional constraints and period. Its floorplan takes
+# every pin from revision 4's final layout, and its placement adds revision 3's
+# spare cells before the reset buffering and the clock tree.
+ifeq ($(REVISION),f160)
+SYNTH_SDC := constraints/$(DESIGN)_f160.func.sdc
+SIM_PERIOD_NS ?= 6.25
+PINS_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
+SPARE_CLUSTERS := 1
+export PINS_DEF SPARE_CLUSTERS
 endif
 
 include tools/*.mk
@@ -79,11 +94,12 @@ gds: $(BUILD)/final/$(DESIGN).gds
 PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).png
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PINS_DEF)
 	mkdir -p $(@D)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl \
+    $(if $(SPARE_CLUSTERS),flow/spare_plan.tcl)
 	mkdir -p $(@D)
 	$(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
@@ -97,10 +113,16 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/rou
 	mkdir -p $(@D)
 	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-ifeq ($(REVISION),base)
+ifneq ($(filter base f160,$(REVISION)),)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+ifeq ($(REVISION),f160)
+# revision 4's layout is built only where it is missing, because the grade reads its pins alone
+$(PINS_DEF):
+	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS $(MAKE) REVISION=absc final
+endif
 else
 # An ECO stage changes the previous revision's final database: the changed
 # registers' cones are taken from this revision's netlist, placed beside their

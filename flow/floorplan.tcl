@@ -159,47 +159,85 @@ foreach west {1 2} east {2 3} {
   create_blockage -region [list $low_x $stack_low $high_x $stack_high] -max_density 30
 }
 
-# pins by edge
-set band_low [expr {$core_y + $row_y(hist1) + $hist_height + $halo_y}]
-set band_high [expr {$core_y + $row_y(hist0) - $halo_y}]
-proc channel_span {macros west east role dbu margin} {
-  set low [expr {double([[[dict get $macros $west $role] getBBox] xMax]) / $dbu + $margin}]
-  set high [expr {double([[[dict get $macros $east $role] getBBox] xMin]) / $dbu - $margin}]
-  return [format %.2f-%.2f $low $high]
-}
-set north_span [channel_span $macros_found 2 3 hist0 $dbu $halo_x]
-set bist_span [channel_span $macros_found 1 2 coef1 $dbu $halo_x]
-set scan_span [channel_span $macros_found 2 3 coef1 $dbu $halo_x]
-set edges [list \
-  left:[format %.2f-%.2f $band_low $band_high] {smp_* clk_core rst_core_n} \
-  right:[format %.2f-%.2f $band_low $band_high] {car_*} \
-  top:$north_span {reg_* clk_reg rst_reg_n} \
-  bottom:$bist_span {bist_*} \
-  bottom:$scan_span {scan_*}]
-set assigned {}
-foreach {region patterns} $edges {
-  set names {}
+# pins
+# A drop-in for an earlier layout takes every signal pin from that layout's DEF,
+# at its place and on its layer. Otherwise the pins are placed by edge.
+if {[info exists ::env(PINS_DEF)]} {
+  set file [open $::env(PINS_DEF)]
+  set text [read $file]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "no units or pins in $::env(PINS_DEF)"
+  }
+  set scale [expr {double($dbu) / $def_units}]
+  set tech [[ord::get_db] getTech]
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {- name layer x_low y_low x_high y_high x y} [regexp -all -inline -- $pattern $pins_text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(PINS_DEF) is no port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {round(($x + $x_low) * $scale)}] [expr {round(($y + $y_low) * $scale)}] \
+      [expr {round(($x + $x_high) * $scale)}] [expr {round(($y + $y_high) * $scale)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  set signals 0
   foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signals
+      if {[llength [$bterm getBPins]] != 1} {
+        error "port [$bterm getName] has [llength [$bterm getBPins]] pins from $::env(PINS_DEF)"
       }
     }
   }
-  if {$names eq {}} {
-    error "no port for $patterns"
+  puts "floorplan: $placed of $signals signal pins placed as in $::env(PINS_DEF)"
+} else {
+  set band_low [expr {$core_y + $row_y(hist1) + $hist_height + $halo_y}]
+  set band_high [expr {$core_y + $row_y(hist0) - $halo_y}]
+  proc channel_span {macros west east role dbu margin} {
+    set low [expr {double([[[dict get $macros $west $role] getBBox] xMax]) / $dbu + $margin}]
+    set high [expr {double([[[dict get $macros $east $role] getBBox] xMin]) / $dbu - $margin}]
+    return [format %.2f-%.2f $low $high]
   }
-  set_io_pin_constraint -pin_names $names -region $region
-  lappend assigned {*}$names
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $assigned [$bterm getName]] < 0} {
-    error "port [$bterm getName] has no edge"
+  set north_span [channel_span $macros_found 2 3 hist0 $dbu $halo_x]
+  set bist_span [channel_span $macros_found 1 2 coef1 $dbu $halo_x]
+  set scan_span [channel_span $macros_found 2 3 coef1 $dbu $halo_x]
+  set edges [list \
+    left:[format %.2f-%.2f $band_low $band_high] {smp_* clk_core rst_core_n} \
+    right:[format %.2f-%.2f $band_low $band_high] {car_*} \
+    top:$north_span {reg_* clk_reg rst_reg_n} \
+    bottom:$bist_span {bist_*} \
+    bottom:$scan_span {scan_*}]
+  set assigned {}
+  foreach {region patterns} $edges {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+    if {$names eq {}} {
+      error "no port for $patterns"
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+    lappend assigned {*}$names
   }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $assigned [$bterm getName]] < 0} {
+      error "port [$bterm getName] has no edge"
+    }
+  }
+  place_pins -hor_layers Metal3 -ver_layers Metal4
 }
-place_pins -hor_layers Metal3 -ver_layers Metal4
 
 # scan flops
 source flow/scan.tcl

@@ -10,6 +10,29 @@ file mkdir $stage
 # capture registers short of the period.
 global_placement -timing_driven -density 0.5
 
+# spare cells
+# The speed grade places revision 3's spare clusters here, ahead of the reset
+# buffering and the clock tree, so that both are built over the spare flops.
+# A spare flop takes the core clock, the flags' reset and the scan enable, and
+# joins a chain below. The spare gates are kept from the repairs.
+if {[info exists ::env(SPARE_CLUSTERS)]} {
+  source flow/spare_plan.tcl
+  add_spare_clusters $stage/spares.txt
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set flag_reset [[[$block findInst "u_e2.saturated\$_DFF_PP0_"] findITerm RESET_B] getNet]
+  foreach inst $spares {
+    if {[lsearch $spare_flops $inst] >= 0} {
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm RESET_B] connect $flag_reset
+      [$inst findITerm SCE] connect $enable_net
+    } else {
+      $inst setDoNotTouch true
+    }
+  }
+}
+
 # scan chains by location
 stitch_scan_chains $stage/$design.chains
 
