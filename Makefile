@@ -76,6 +76,13 @@ SIM_PERIOD_NS ?= 6.25
 PINS_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
 SPARE_CLUSTERS := 1
 export PINS_DEF SPARE_CLUSTERS
+
+# At 6.25 ns the SRAM read path needs each macro clocked 0.3 to 0.45 ns ahead
+# of the flops. Clusters of up to 150 um gave the macro branches that spread
+# at the first placement, where the base's default left one macro 0.05 ns ahead.
+MACRO_CLOCK_ADVANCE := 0.42
+CTS_CLUSTER_DIAMETER := 150
+export MACRO_CLOCK_ADVANCE CTS_CLUSTER_DIAMETER
 endif
 
 include tools/*.mk
@@ -121,7 +128,8 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco
 ifeq ($(REVISION),f160)
 # revision 4's layout is built only where it is missing, because the grade reads its pins alone
 $(PINS_DEF):
-	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS $(MAKE) REVISION=absc final
+	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS -u MACRO_CLOCK_ADVANCE -u CTS_CLUSTER_DIAMETER \
+	  $(MAKE) REVISION=absc final
 endif
 else
 # An ECO stage changes the previous revision's final database: the changed

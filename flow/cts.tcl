@@ -33,7 +33,12 @@ detailed_placement
 # clock trees
 # Every leaf drives at most 7 sinks, one below the kit's fanout limit of 8, so
 # that a flop added later can join any leaf of the frozen tree.
-clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.15 -apply_ndr none
+# A grade may give its clusters a larger span, which evens out the macro branches below.
+set cluster_options {}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  set cluster_options [list -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+}
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.15 -apply_ndr none {*}$cluster_options
 report_cts -out_file $stage/cts.rpt
 
 # constraints again, with propagated clocks and port budgets on the tree
@@ -94,6 +99,9 @@ proc earlier_net {net} {
   }
 }
 set macro_advance 0.35
+if {[info exists ::env(MACRO_CLOCK_ADVANCE)]} {
+  set macro_advance $::env(MACRO_CLOCK_ADVANCE)
+}
 set branch_delay 0.15
 set target [expr {$flop_arrival - $macro_advance - $branch_delay}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
