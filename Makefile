@@ -72,6 +72,8 @@ endif
 # spare cells before the reset buffering and the clock tree.
 ifeq ($(REVISION),f160)
 SYNTH_SDC := constraints/$(DESIGN)_f160.func.sdc
+FUNC_SDC := $(SYNTH_SDC)
+export FUNC_SDC
 SIM_PERIOD_NS ?= 6.25
 PINS_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
 SPARE_CLUSTERS := 1
@@ -197,7 +199,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 VIEW_SCRIPTS := flow/view_libs.tcl flow/view_stamp.tcl
-VIEW_SDC := constraints/$(DESIGN).sdc $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
+VIEW_SDC := constraints/$(DESIGN).sdc $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc) $(FUNC_SDC)
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
 views: $(VIEW_FILES)
@@ -229,6 +231,7 @@ VIEW_SIGNOFF_RECORD_base := runs/signoff-route-6.txt
 VIEW_SIGNOFF_RECORD_ab := runs/signoff-revision2-1.txt
 VIEW_SIGNOFF_RECORD_abs := runs/signoff-revision3-1.txt
 VIEW_SIGNOFF_RECORD_absc := runs/signoff-revision4-1.txt
+VIEW_SIGNOFF_RECORD_f160 := runs/signoff-f160-1.txt
 VIEW_SIGNOFF_RECORD := $(VIEW_SIGNOFF_RECORD_$(REVISION))
 unexport VIEW_SIGNOFF_RECORD
 
@@ -260,6 +263,7 @@ VIEW_RELEASE_base := base
 VIEW_RELEASE_ab := revision2
 VIEW_RELEASE_abs := revision3
 VIEW_RELEASE_absc := revision4
+VIEW_RELEASE_f160 := f160
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(REVISION))
 VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
@@ -301,6 +305,7 @@ $(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
 ECO_STEPS_ab := a ab
 ECO_STEPS_abs := abs
 ECO_STEPS_absc := absc
+ECO_STEPS_f160 := f160
 
 # SIGNOFF_FLAGS may add --release and --record
 SIGNOFF_FLAGS ?=
@@ -308,15 +313,16 @@ SIGNOFF_FLAGS ?=
 signoff-revision: $(BUILD)/final/$(DESIGN).gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
-ifeq ($(REVISION),base)
+ifneq ($(filter base f160,$(REVISION)),)
 	$(MAKE) check-floorplan
-else
+endif
+ifneq ($(REVISION),base)
 	for step in $(ECO_STEPS_$(REVISION)); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$step equivalence \
 	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
 	done
 endif
-ifneq ($(filter abs absc,$(REVISION)),)
+ifneq ($(filter abs absc f160,$(REVISION)),)
 	$(MAKE) spares
 endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v

@@ -26,3 +26,9 @@ foreach library $libraries {
 
 # capacitance scale of the corner, as sign-off applies it to the nominal extraction
 set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+
+# the constraints of each mode, where a grade gives its own functional file
+set mode_sdc [dict create func constraints/newent_dmx.func.sdc shift constraints/newent_dmx.shift.sdc]
+if {[info exists ::env(FUNC_SDC)]} {
+  dict set mode_sdc func $::env(FUNC_SDC)
+}

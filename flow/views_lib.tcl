@@ -15,7 +15,7 @@ read_spef $views/${design}_$corner.spef
 set ::clock_tree_built 1
 rename set_driving_cell driving_cell_of_block
 proc set_driving_cell {args} {}
-source constraints/$design.func.sdc
+source [dict get $mode_sdc func]
 rename set_driving_cell {}
 rename driving_cell_of_block set_driving_cell
 

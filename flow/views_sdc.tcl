@@ -12,6 +12,6 @@ read_spef $views/${design}_$corner.spef
 
 # constraints of the mode, flattened
 set ::clock_tree_built 1
-source constraints/$design.$mode.sdc
+source [dict get $mode_sdc $mode]
 write_sdc -map_hpins -digits 6 $views/$design.$mode.sdc
 stamp_view $views/$design.$mode.sdc "# make views, flow/views_sdc.tcl: mode $mode"

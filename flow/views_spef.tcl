@@ -33,7 +33,7 @@ read_spef $views/${design}_$corner.spef
 # The port budgets count from the clock arrival that the constraints measure as they are read, so the
 # parasitics come first.
 set ::clock_tree_built 1
-source constraints/$design.func.sdc
+source [dict get $mode_sdc func]
 
 # the block's own timing at the corner, which the read-back of the views must reproduce
 set figures [open $views/logs/${design}_$corner.slack w]

@@ -41,7 +41,7 @@ foreach command {set_driving_cell set_input_delay set_output_delay} {
   rename $command held_$command
   proc $command {args} "lappend ::held [list $command] \$args"
 }
-source constraints/$design.func.sdc
+source [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$design.func.sdc"}]
 foreach command {set_driving_cell set_input_delay set_output_delay} {
   rename $command {}
   rename held_$command $command

@@ -26,7 +26,7 @@ tee -variable messages [list read_spef $views/${design}_$corner.spef]
 set ::clock_tree_built 1
 set constraints [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : ""}]
 if {$constraints eq ""} {
-  tee -append -variable messages [list source constraints/$design.func.sdc]
+  tee -append -variable messages [list source [dict get $mode_sdc func]]
 } else {
   tee -append -variable messages [list read_sdc $constraints]
 }
