@@ -64,3 +64,63 @@ sim-pins: $(PINS_DIR)/files.f
 	  case "$$verdict:$$status" in "BENCH PASS:0") ;; *) failed=1 ;; esac; \
 	done; \
 	exit $$failed
+
+# Lockstep of this revision's RTL against revision 4's, which is copied with every module and package renamed
+# so that both compile in one simulation. Both take one set of clocks and inputs, and every output is compared
+# in every cycle of its clock. A run with one simulation thread keeps a second thread for its own work, so two
+# seeds run side by side to stay within four threads.
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_REFERENCE := build/$(DESIGN)_absc
+LOCKSTEP_PREFIX := rev4_
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_JOBS ?= 2
+LOCKSTEP_PLUSARGS ?=
+LOCKSTEP_PLANT_PORT ?= car_index
+LOCKSTEP_PLANT_SEED ?= 1
+LOCKSTEP_PLANT_CLOCK ?= clk_core
+LOCKSTEP_PLANT_RESET ?= rst_core_n
+LOCKSTEP_GRADE = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+LOCKSTEP_SIM = poppy sim -f $(1) -DFUNCTIONAL --timescale 1ns/1ps --top lockstep_tb --threads 1 \
+  --build-threads 1 +period_ns=$(SIM_PERIOD_NS) +case_list=$(LOCKSTEP_DIR)/cases.txt $(LOCKSTEP_PLUSARGS)
+
+.PHONY: sim-lockstep sim-lockstep-planted lockstep-reference
+
+lockstep-reference:
+	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=absc BUILD=$(LOCKSTEP_REFERENCE) source
+	python3 scripts/lockstep_copy.py prefix --design $(LOCKSTEP_REFERENCE)/design.json --prefix $(LOCKSTEP_PREFIX) \
+	  --output $(LOCKSTEP_DIR)/reference
+	find tests/cases -name config.hex -printf '%h\n' | sort > $(LOCKSTEP_DIR)/cases.txt
+
+sim-lockstep: lockstep-reference $(DESIGN_JSON)
+	printf '%s\n' $(SIM_MODELS) > $(LOCKSTEP_DIR)/files.f
+	cat $(LOCKSTEP_DIR)/reference/files.f >> $(LOCKSTEP_DIR)/files.f
+	printf '%s\n' $(LOCKSTEP_GRADE) grade/lockstep_tb.sv >> $(LOCKSTEP_DIR)/files.f
+	@failed=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  while [ $$(jobs -r | wc -l) -ge $(LOCKSTEP_JOBS) ]; do wait -n; done; \
+	  { $(call LOCKSTEP_SIM,$(LOCKSTEP_DIR)/files.f) --cache $(LOCKSTEP_DIR)/cache-$$seed +seed=$$seed; echo "exit $$?"; } \
+	    > $(LOCKSTEP_DIR)/seed-$$seed.log 2>&1 & \
+	done; \
+	wait; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed-$$seed.log; \
+	  verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL|STUCK)' $$log | tail -1); \
+	  echo "seed $$seed: $$(tail -1 $$log), $${verdict:-no verdict} ($$log)"; \
+	  tail -2 $$log | head -1 | grep -q '^LOCKSTEP PASS' && tail -1 $$log | grep -qx 'exit 0' || failed=1; \
+	done; \
+	exit $$failed
+
+# The grade's RTL is copied with one output delayed by a cycle, and the lockstep must fail on that port.
+sim-lockstep-planted: lockstep-reference $(DESIGN_JSON)
+	python3 scripts/lockstep_copy.py plant --design $(DESIGN_JSON) --port $(LOCKSTEP_PLANT_PORT) \
+	  --clock $(LOCKSTEP_PLANT_CLOCK) --reset $(LOCKSTEP_PLANT_RESET) --output $(LOCKSTEP_DIR)/planted
+	printf '%s\n' $(SIM_MODELS) > $(LOCKSTEP_DIR)/planted.f
+	cat $(LOCKSTEP_DIR)/reference/files.f $(LOCKSTEP_DIR)/planted/files.f >> $(LOCKSTEP_DIR)/planted.f
+	echo grade/lockstep_tb.sv >> $(LOCKSTEP_DIR)/planted.f
+	@log=$(LOCKSTEP_DIR)/planted/seed-$(LOCKSTEP_PLANT_SEED).log; \
+	$(call LOCKSTEP_SIM,$(LOCKSTEP_DIR)/planted.f) --cache $(LOCKSTEP_DIR)/planted/cache \
+	  +seed=$(LOCKSTEP_PLANT_SEED) > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -m1 -E '^LOCKSTEP (PASS|FAIL|STUCK)' $$log); \
+	echo "planted $(LOCKSTEP_PLANT_PORT): exit $$status, $${verdict:-no verdict} ($$log)"; \
+	[ $$status -ne 0 ] && echo "$$verdict" | grep -q '^LOCKSTEP FAIL $(LOCKSTEP_PLANT_PORT) '
