@@ -82,7 +82,7 @@ export PINS_DEF SPARE_CLUSTERS
 # At 6.25 ns the SRAM read path needs each macro clocked 0.3 to 0.45 ns ahead
 # of the flops. Clusters of up to 150 um gave the macro branches that spread
 # at the first placement, where the base's default left one macro 0.05 ns ahead.
-MACRO_CLOCK_ADVANCE := 0.42
+MACRO_CLOCK_ADVANCE := 0.55
 CTS_CLUSTER_DIAMETER := 150
 export MACRO_CLOCK_ADVANCE CTS_CLUSTER_DIAMETER
 endif
@@ -329,9 +329,13 @@ endif
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
 	$(MAKE) sim-latency
+ifeq ($(REVISION),f160)
+	$(MAKE) sim-lockstep
+	$(MAKE) sim-lockstep-planted
+endif
 
-# every delivered revision, or those that REVISIONS names
-REVISIONS ?= base ab abs absc
+# every delivered revision and the speed grade, or those that REVISIONS names
+REVISIONS ?= base ab abs absc f160
 signoff:
 	for revision in $(REVISIONS); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision signoff-revision || exit 1; \

@@ -35,6 +35,9 @@ step revision4-sources make REVISION=absc source
 step revision4-sign-off-function signoff run signoff/newent_dmx_absc.toml --only lock,design,bench,coverage,mutants \
   -j 8 --out build/signoff/ci-absc
 step revision4-macro-pins make REVISION=absc sim-pins
+step grade-sources make REVISION=f160 source
+step grade-sign-off-function signoff run signoff/newent_dmx_f160.toml --only lock,design,bench -j 8 --out build/signoff/ci-f160
+step grade-lockstep make REVISION=f160 sim-lockstep LOCKSTEP_SEEDS="1 2"
 step placement make place
 step floorplan-targets make check-floorplan
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v
