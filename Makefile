@@ -122,6 +122,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/rou
 	mkdir -p $(@D)
 	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# views of the cells and macros that the ECO stages and the spare report read
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
 ifneq ($(filter base f160,$(REVISION)),)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
@@ -140,9 +145,6 @@ else
 PREVIOUS := $(PREVIOUS_$(REVISION))
 PREVIOUS_BUILD := build/$(DESIGN)$(if $(filter base,$(PREVIOUS)),,_$(PREVIOUS))
 ECO := $(lastword $(ECOS_$(REVISION)))
-ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(PREVIOUS_BUILD)/final/$(DESIGN).def \
     $(PREVIOUS_BUILD)/eco/spares.txt: FORCE
@@ -350,9 +352,11 @@ spares: $(BUILD)/final/$(DESIGN).def scripts/spare_report.py
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
 
+# The grade's outline is revision 4's, held by its frozen check, so the starting utilization that sized
+# the base's outline is reported and not judged there.
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
-	  --chains $(BUILD)/place/$(DESIGN).chains
+	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160,$(REVISION)),--outline-given)
 
 # every check that CI runs, in order
 ci:

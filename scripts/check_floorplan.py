@@ -143,7 +143,7 @@ def cell_areas(design, masters, plain_flops):
     return cells, macros
 
 
-def check_outline(report, design, floorplan, masters):
+def check_outline(report, design, floorplan, masters, outline_given):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.check("die outline 2:1, long side west to east",
@@ -154,8 +154,11 @@ def check_outline(report, design, floorplan, masters):
                  f"{core_width:.2f} x {core_height:.2f} um")
     cells, macros = cell_areas(floorplan, masters, plain_flops=True)
     start = 100 * (cells + macros) / core_width / core_height
-    report.check("starting utilization, cells as synthesized and macros over the core",
-                 abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{start:.2f} %")
+    if outline_given:
+        print(f"INFO  starting utilization {start:.2f} %, not judged: the outline is given by an earlier layout")
+    else:
+        report.check("starting utilization, cells as synthesized and macros over the core",
+                     abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{start:.2f} %")
     cells, macros = cell_areas(design, masters, plain_flops=False)
     placed = 100 * (cells + macros) / core_width / core_height
     print(f"INFO  placed utilization {placed:.2f} % (cells {cells:.0f} um2, macros {macros:.0f} um2)")
@@ -378,13 +381,15 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--chains", required=True, help="chain lists of the placement stage")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--outline-given", action="store_true",
+                        help="the outline is an earlier layout's, held by sign-off's frozen check")
     args = parser.parse_args()
 
     masters, grid = read_lefs()
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     report = Report()
-    core, _, _ = check_outline(report, placed, floorplan, masters)
+    core, _, _ = check_outline(report, placed, floorplan, masters, args.outline_given)
     found = check_macros(report, placed, masters, grid, core)
     if len(found) == 12:
         check_keepouts(report, placed, masters, found, core)
