@@ -227,6 +227,46 @@ runs that decided something are beside this table.
      - 0
      - 32,606, 32,905, 32,905 and 33,092
      - 2583.84 x 1288.98
+   * - f160-first
+     - 5a9b448 (revision 4's RTL at 6.25 ns, spare cells before the tree)
+     - tree
+     - -0.632 placed, -0.343 after the tree
+     - -10.615, -12.369
+     - -0.611 (ideal clocks, before repair)
+     - 6
+     - not run
+     - 33,570
+     - 2583.84 x 1288.98
+   * - f160-t1
+     - 2d8e82a (revision 4's RTL at 6.25 ns, macro branches at 0.42 ns)
+     - GDS, sign-off timing checks
+     - +0.021
+     - 0
+     - +0.077
+     - 6
+     - not run
+     - 33,570
+     - 2583.84 x 1288.98
+   * - f160-t2
+     - 2d8e82a (revision 4's RTL at 6.25 ns, macro branches at 0.55 ns)
+     - GDS, whole sign-off (power, IR and record failed)
+     - +0.121
+     - 0
+     - +0.081
+     - 6
+     - 0
+     - 33,570
+     - 2583.84 x 1288.98
+   * - f160-1
+     - 31a8fa1 (the grade's RTL, grade/f160_timing.patch of 6432d63), sign-off run record-f160
+     - GDS, views, every sign-off check but DRC and LVS, with the record, project checks
+     - +0.145
+     - 0
+     - +0.079
+     - 6
+     - not run
+     - 33,122
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -283,3 +323,16 @@ Records:
 * ``signoff-release-base.txt``, ``signoff-release-ab.txt``: the release runs
   of both revisions (``doc/release.rst``), SIGNOFF PASS with the release
   bars, and the project checks that followed.
+* ``f160-first.rst``: revision 4's RTL synthesized at 6.25 ns and placed
+  with the spare cells ahead of the tree, every failing endpoint group and
+  its cause, the grade's starting point.
+* ``f160-1.rst``: the grade's tree settings judged on whole runs of revision
+  4's RTL (f160-t1, f160-t2), and the first full build of the grade's RTL;
+  its sign-off figures in ``signoff-f160-1.txt``.
+* ``lockstep-f160.txt``: the lockstep of the grade's RTL against revision
+  4's, and the planted one-cycle difference that fails it.
+* ``latency-f160.txt``: every channel's latency on the grade's final netlist
+  at 6.25 ns with the slow and fast corners' delays, and the
+  clock-to-``car_*`` times.
+* ``f160-place.png``, ``f160-final.png``, ``f160.png``: the grade's placed
+  and final layouts, and the final layout in colour.

@@ -59,3 +59,20 @@ newent_dmx-absc,setup_slack_ns,0.296779
 newent_dmx-absc,synth_cells,33844
 newent_dmx-absc,timed_endpoints,28678
 newent_dmx-absc,wire_length_um,3.19226e+06
+newent_dmx_f160,bench_clock_to_car_min_ns,0
+newent_dmx_f160,bench_clock_to_car_ns,0
+newent_dmx_f160,bench_cycles_per_carrier_sample,4
+newent_dmx_f160,bench_latency_cycles,66
+newent_dmx_f160,cell_area_um2,744936
+newent_dmx_f160,core_area_um2,3.33052e+06
+newent_dmx_f160,die_area_um2,3.41704e+06
+newent_dmx_f160,excepted_endpoints,5566
+newent_dmx_f160,exceptions,8
+newent_dmx_f160,hold_slack_ns,0.079194
+newent_dmx_f160,max_delays_ns,46.25
+newent_dmx_f160,period_ns,6.25
+newent_dmx_f160,power_mw,65.7291
+newent_dmx_f160,setup_slack_ns,0.14517
+newent_dmx_f160,synth_cells,33831
+newent_dmx_f160,timed_endpoints,29280
+newent_dmx_f160,wire_length_um,3.23461e+06
