@@ -10,7 +10,9 @@ way once written (DR-13 to DR-26), and again after the first full layout
 saturation flags, found DR-30 to DR-37. The plan of revisions 3 and 4 (spare
 cells, then the shift's clip in SATURATION as a metal-only change) was
 reviewed before its work began (DR-38 to DR-42), and the interface
-specification of revision 4 once written (DR-43 to DR-50). The table keeps each finding, the fix
+specification of revision 4 once written (DR-43 to DR-50). The plan of the
+speed grade F160 and its draft limits were reviewed before its work began
+(S1 to S4, four serious faults and one group of minor ones). The table keeps each finding, the fix
 that the plan and the specifications carry, and the testbench run or layout
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench, and runs of the revision 2 testbench are named by what they check.
@@ -439,3 +441,55 @@ Records under ``runs/`` are layout and synthesis runs.
      - The base and revision 2 stay as released, rebuilt and signed off on
        their own; revisions 3 and 4 are a later release beside them.
      - ``make signoff``, one run per revision
+   * - S1
+     - Revision 4's testbench could not judge the grade: it placed register
+       accesses by the ratio of 11 core cycles to a ``clk_reg`` period, so
+       at 6.25 ns placed restarts and reads waited forever or landed up to
+       18 cycles off.
+     - serious
+     - Release 1.1.1: the testbench places accesses from the measured
+       relation of the clocks, every revision passes at 7.2727 ns, and the
+       old testbench is shown failing at 6.25 ns. The testbench, its cases
+       and the ECO patches were then locked.
+     - the twelve runs of revision 4's testbench at 5.5 to 8.0 ns
+       (``runs/bench-periods-1.1.1.rst``), and on the grade's RTL and
+       netlists at 6.25 ns in its sign-off
+   * - S2
+     - Nothing held the drop-in pins: the floorplan derived the pin regions
+       from the band split that the grade may move, and the limits hold only
+       the die area.
+     - serious
+     - The grade's floorplan creates every pin at its place and layer in
+       revision 4's final DEF, and its configuration freezes outline,
+       ports, pins and pin order against that DEF.
+     - the frozen check of the grade's sign-off
+   * - S3
+     - The reset and crossing bounds follow the core period, so the chip's
+       share of the reset path shrinks unannounced.
+     - serious
+     - The integration notes give the grade's reset budget (5.18 ns for the
+       chip, measured, against 6.17 ns) and crossing bound (6.25 ns) as
+       differences from revision 4.
+     - the grade's sign-off timing, and the integration notes, Speed grade
+       F160
+   * - S4
+     - The budget table started from the base, not from revision 4's worst
+       checks (a spare flop's recovery and the E2 flag, both from cells
+       added to a routed layout).
+     - serious
+     - The spare cells are placed before the reset buffering and the clock
+       tree, the flags are synthesized with the rest, and the table starts
+       from revision 4.
+     - the first placement record (``runs/f160-first.rst``) and the
+       grade's sign-off
+   * - S-minor
+     - The timed latency run sampled ``car_*`` at the falling edge, 3.125 ns
+       after the clock pin, too close to the slow corner's clock to output;
+       the ID was not stated; retimed registers defeat register matching.
+     - minor
+     - The latency run samples at the output delay from the clock arrival
+       and records the clock-to-``car_*`` time, the ID stays 0x4E440003 as a
+       stated decision, and retimed registers are listed under
+       ``[[retimed]]`` (none in the grade).
+     - ``make REVISION=f160 sim-latency`` at the slow and fast corners;
+       interface specification, Speed grades

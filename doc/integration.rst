@@ -6,12 +6,15 @@ payload processor, once for each uplink beam. Each copy takes its beam's
 samples on the west edge, delivers carrier samples on the east edge, and is
 configured from the north edge. The south edge carries BIST and scan.
 
-The block is handed over in four revisions. The base revision is the frozen
-design, signed off in the run route-6. Revision 2 is the base layout changed
-by two scripted ECOs. Revision 3 is revision 2 with spare cells for later
-metal-only changes, and revision 4 is revision 3 with ECO C made in the metal
-and via layers alone. A chip can take any revision into the same place
-without any change to its floorplan, wiring or clocks.
+The block is handed over in four revisions and a faster speed grade of
+revision 4. The base revision is the frozen design, signed off in the run
+route-6. Revision 2 is the base layout changed by two scripted ECOs.
+Revision 3 is revision 2 with spare cells for later metal-only changes, and
+revision 4 is revision 3 with ECO C made in the metal and via layers alone.
+A chip can take any revision into the same place without any change to its
+floorplan, wiring or clocks. The speed grade F160 takes the same place and
+wiring with a 160 MHz core clock, and changes the chip's reset and crossing
+budgets (see Speed grade F160).
 
 Revisions
 ---------
@@ -131,6 +134,54 @@ antenna rule. A spare flop is already clocked by an ungated ``clk_core``
 leaf, reset by the core reset and in a scan chain, so using it adds no clock
 sink and keeps full scan; only its data input is rewired. After ECO C,
 1,645 spare cells remain free, among them 65 flops and every diode.
+
+Speed grade F160
+~~~~~~~~~~~~~~~~
+
+The speed grade F160 (``newent_dmx_f160``) has revision 4's function,
+register map and ID, and runs ``clk_core`` at 160 MHz. It is a drop-in for
+revision 4: the die, core, pins, pin layers and pin order are revision 4's,
+and its sign-off holds them against revision 4's final DEF, so its abstract
+has the same pins as revision 4's. The latency of every channel and every
+other figure counted in core cycles are revision 4's. Inside, it is a new
+layout from RTL, with its own cells, clock tree and timing models. What the
+chip must change is the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 4
+     - Speed grade F160
+   * - ``clk_core``
+     - 7.2727 ns (137.5 MHz)
+     - 6.25 ns (160 MHz)
+   * - input samples, one in six core cycles
+     - 22.9 MS/s
+     - 26.7 MS/s
+   * - chip's budget from its reset source to ``rst_core_n``
+     - 6.17 ns
+     - 5.18 ns
+   * - bound of the register port crossing in a flat chip run
+     - 7.2727 ns
+     - 6.25 ns
+   * - views
+     - ``views/revision4/``
+     - ``views/f160/``
+
+The port budgets are the same in nanoseconds in both parts (see Port
+timing), so the block's share of each port path shrinks with the period
+while the chip's stays. The chip's reset budget follows from the same
+measurement as under Resets: the grade's own part of ``rst_core_n`` is
+1.06 ns at the slow corner, against 1.10 ns in revision 4, and the chip
+keeps the rest of the 6.25 ns period, rounded down. A chip that keeps the
+reset path it built for revision 4 must check it against 5.18 ns. The
+flat-run commands under Views take 6.25 in place of 7.2727 for the grade's
+copies. ``rst_reg_n`` keeps its 40 ns bound (the grade's part is 0.42 ns).
+
+The grade is built with ``make REVISION=f160``, and its sign-off
+configuration is ``signoff/newent_dmx_f160.toml``. It needs revision 4's
+final layout in the build folder, for its pins and for its frozen check.
 
 Clocks and resets
 -----------------

@@ -27,7 +27,7 @@ Ports
      - 1
      - 
      - west
-     - core clock, 137.5 MHz
+     - core clock, 137.5 MHz (160 MHz in the speed grade F160)
    * - ``rst_core_n``
      - in
      - 1
@@ -175,6 +175,38 @@ Ports
 
 ``scan_en`` and ``scan_mode`` are held low in the functional mode and high
 while shifting. They have no timing arcs.
+
+Speed grades
+------------
+
+Revision 4 comes in two speed grades with the same function, register map,
+ports, pins and latency in cycles. Everything in this specification that is
+counted in core cycles holds for both, so the grades differ in the rates
+that follow from the core clock alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``clk_core``
+     - Input samples (one in six cycles)
+     - Carrier samples, at most one in four cycles
+     - Register clock
+   * - ``newent_dmx``, revision 4
+     - 137.5 MHz (7.2727 ns)
+     - 22.9 MS/s
+     - 34.4 MS/s
+     - 25 MHz
+   * - ``newent_dmx_f160``, speed grade F160
+     - 160 MHz (6.25 ns)
+     - 26.7 MS/s
+     - 40.0 MS/s
+     - 25 MHz
+
+Both grades return the ID 0x4E440003. The register map and the function are
+revision 4's, so software needs no means to tell the grades apart, and a
+chip that must know its grade takes it from the part and the clock that it
+was built with.
 
 Samples
 -------
@@ -409,7 +441,8 @@ revision 3 adds spare scan flops to the chains.
      - R
      - see content
      - block identifier and revision: 0x4E440001 in the base revision,
-       0x4E440002 in revisions 2 and 3, 0x4E440003 in revision 4
+       0x4E440002 in revisions 2 and 3, 0x4E440003 in revision 4 and in
+       the speed grade F160
    * - 0x001
      - STATUS
      - R

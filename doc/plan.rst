@@ -961,3 +961,161 @@ chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``, so no chain mixes
 clocks. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
 ``scan_en``) stop the plan and scale registers between writes, and the
 engines while the schedule is stopped.
+
+Speed grade F160
+----------------
+
+The speed grade F160 (level ``newent_dmx_f160``) is revision 4 with
+``clk_core`` at 6.25 ns (160 MHz) instead of 7.2727 ns. Everything counted
+in core cycles stays as it is: one input sample every six cycles, the round
+of 72 cycles, at most 18 carrier samples a round and the latency table of
+the 42 channels. Its function, register map and ID are revision 4's, and it
+is a drop-in for revision 4: the same die, core, pins, pin layers and pin
+order. It is a new layout from RTL, not a change of a released layout, and
+the base and revisions 2 to 4 keep their RTL, patches and layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 4
+     - Speed grade F160
+   * - ``clk_core``
+     - 7.2727 ns, setup uncertainty 0.2182 ns
+     - 6.25 ns, setup uncertainty 0.1875 ns
+   * - RTL
+     - base RTL with ECO A, B and C
+     - the same, with the grade's timing patch after ECO C
+   * - spare cells
+     - added to revision 2's routed layout
+     - added after global placement, before the reset buffering and the tree
+   * - constraints
+     - ``constraints/newent_dmx.func.sdc``
+     - ``constraints/newent_dmx_f160.func.sdc``
+   * - pins
+     - placed by edge
+     - read from revision 4's final layout
+
+Both functional constraint files set the period and source one shared body,
+so the grade's constraints differ from revision 4's in the core period and
+in what follows from it (the uncertainty, the crossing bounds and the
+bound on ``rst_core_n``) and cannot drift apart otherwise. The chip's delays
+outside the block do not shrink with its clock, so the port delays stay in
+nanoseconds: ``smp_*`` 2.9, ``car_*`` 3.6, ``bist_*`` and ``scan_*`` 3.3 and
+``reg_*`` 18. The shift mode runs both clocks at 40 ns in both parts.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The budgets start from revision 4's worst checks: a recovery at a spare
+flop's reset (+0.297 ns at 7.2727 ns) and the E2 flag (+0.460 ns), which
+would be about -0.69 and -0.53 ns at 6.25 ns. Both came from cells added to
+a routed layout. In the grade the spare flops are placed before the reset
+buffering and the clock tree are built over them, and the flags are
+synthesized with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Revision 4 at 7.2727 ns
+     - Budget at 6.25 ns
+   * - SRAM read, clock to DOUT 5.3 to 5.5 ns (5.8 with the derate)
+     - about 1.2 ns of slack
+     - about 0.16 ns at zero skew, about 0.45 ns with the macro clocked
+       0.25 to 0.35 ns early
+   * - ``smp_*`` in, after the 2.9 ns input delay and the uncertainty
+     - 4.15 ns
+     - 3.16 ns
+   * - ``car_*`` out, before the 3.6 ns output delay
+     - 3.45 ns
+     - 2.46 ns
+   * - ``bist_*``, ``scan_*`` in ``func``
+     - 3.75 ns
+     - 2.76 ns
+   * - ``reg_*``
+     - 20.8 ns
+     - 20.8 ns
+   * - recovery at the flops
+     - +0.297 ns (a spare flop added after routing)
+     - the trees built over every flop
+   * - ``rst_core_n`` and the register port crossing
+     - bounded by 7.2727 ns
+     - bounded by 6.25 ns
+
+A path with less than about 1.05 ns of setup slack at 7.2727 ns needs work
+at 6.25 ns. The first placement of revision 4's RTL at 6.25 ns
+(``runs/f160-first.rst``) grouped the failing endpoints by cause: the SRAM
+reads, the E3 transform, the frequency shifts ahead of E2 and E3, E1's
+saturation flag and the history-to-lane paths across band N.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is revision 4's with the changes of
+``grade/f160_timing.patch``, which the make file applies after ECO C. They
+move logic between existing stages and copy registers. No stage is added on
+a path from ``smp_*`` to ``car_*``, every accumulator keeps its one-cycle
+loop with its clear term, and every register that a port or a later stage
+reads holds the same value in the same cycle as in revision 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Change
+   * - frequency shift
+     - The quarter turn and the diagonal sums move into the capture cycle,
+       which had 2.8 ns to spare, and saturation and the clip are decided
+       from the held values.
+   * - transform (E2, E3)
+     - The first stage adds the low 12 bits of the four branch sums and the
+       second the upper bits with the carry. The odd vector's rotation only
+       changes the sign of bin 1, so it picks which terms are inverted
+       instead of a multiplexer ahead of the adders.
+   * - transform (E1)
+     - Each pair enters the ring one slot early as its sum and difference,
+       and the controls of the next stage are decoded a slot early, so the
+       accumulator adds ready terms.
+   * - history to lane
+     - Each lane's partial products use radix-4 digits of the coefficient
+       and are held as a sum and a carry word. The carry chain moves to the
+       final add, which had 0.67 to 0.8 ns to spare.
+   * - saturation flag, others
+     - The rescale decides rounding and saturation without the wide
+       rounding add. Its shift register, the coefficient set select (one
+       copy for each lane) and the Q accumulator's clear are copied for
+       fanout.
+
+The locked testbench's twelve runs pass on the grade's RTL at 6.25 ns, and a
+lockstep simulation runs revision 4's RTL beside the grade's
+(``grade/lockstep_tb.sv``, ``make REVISION=f160 sim-lockstep``). Both take
+the same clocks and inputs: every case of ``tests/cases``, random plans and
+streams with missing and extra samples and slipped markers, arms, disarms
+and restarts, register sweeps, core and register resets alone and in
+traffic with an access in the first cycle after each, BIST on every select
+and scan mode. Every output is compared in every cycle of its clock, and
+the first difference fails the run. A copy with one output delayed by one
+cycle fails it (``make REVISION=f160 sim-lockstep-planted``).
+
+Synthesis keeps every register's name, so the grade's new registers are new
+names rather than moved ones, and no register is retimed by synthesis.
+
+Floorplan, clock tree and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is the base's: the macros, halos, band split and channel
+blockages are unchanged, and no run called for a move. Every signal pin is
+created at its place and on its layer in revision 4's final DEF, and the
+sign-off's frozen check holds outline, ports, pins and pin order against
+that DEF. Revision 3's 67 spare clusters (1,776 cells) are added after
+global placement, where the plan of revision 3 puts them. Their flops take
+``clk_core``, the flags' reset and the scan enable, and join the chains by
+place, so that the reset buffering, the clock tree and the scan stitching
+are built over them.
+
+The clock tree keeps at most 7 sinks a leaf. Its clusters span up to
+150 um, and each macro's clock pins are moved to a branch aimed 0.55 ns
+ahead of the mean arrival at the flops. With the base's settings (0.35 ns,
+default clusters) one macro came out only 0.05 ns ahead, and the SRAM read
+failed by 0.34 ns after the tree. The power grid is the base's.
