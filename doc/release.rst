@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 (commit 81dbea8) adds the speed grade F160
+(``newent_dmx_f160``): revision 4's function, register map and ID at a
+6.25 ns core clock, laid out anew from revision 4's RTL with the timing
+changes of ``grade/f160_timing.patch``. It is a drop-in for revision 4: the
+same die, core, pins, pin layers and pin order, held against revision 4's
+final DEF by the frozen check, and the same latency table in cycles. The
+base and revisions 2 to 4 are unchanged and rebuild to the DEFs of release
+1.1. The testbench, its cases and the ECO patches are those of release
+1.1.1, locked for this job.
+
+The grade started from revision 4's RTL synthesized at 6.25 ns and placed
+with its spare cells ahead of the reset buffering and the clock tree: WNS
+-0.632 ns placed and -0.343 ns after the tree, most of it SRAM reads
+(``runs/f160-first.rst``). The clock tree now aims each macro's branch
+0.55 ns ahead of the flops with clusters of up to 150 um, and the RTL's
+changes move logic between existing stages on the frequency shift, the
+transforms, the lane products and the rescales, and copy registers for
+fanout (``doc/plan.rst``, Speed grade F160). The ports behave as revision
+4's: the locked testbench's twelve runs pass at 6.25 ns, and the lockstep
+of both RTLs found every output equal in every cycle
+(``runs/lockstep-f160.txt``).
+
+Release run
+~~~~~~~~~~~
+
+On a clean clone of commit 81dbea8, placed where the locked limits compare
+and with ``build/`` a link to an empty folder, ``make REVISION=f160 gds
+views`` built the base, revisions 2 to 4 and the grade with its views (10.5
+minutes; the build ran at 31a8fa1, which differs from 81dbea8 in run records
+and documents alone). ``make signoff-revision REVISION=f160
+SIGNOFF_FLAGS=--release`` then gave SIGNOFF PASS with the release bars (32
+checks passed, levels and faults not applicable), and every project check
+after it passed, in 26.5 minutes (``runs/signoff-release-f160.txt``). The
+grade's DEF and committed views were those of run f160-1 byte for byte, so
+the figures below hold for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup and hold, every mode and corner
+     - +0.145 ns at the slow corner (E2 history capture to the BIST read
+       register), hold +0.079 ns
+   * - power and static drop at the workload
+     - 65.7 mW, 0.059 % on VDD and 0.061 % on VSS
+   * - frozen outline, ports, pins and pin order against revision 4
+     - passed
+   * - testbench at 6.25 ns, coverage, mutants
+     - 12 runs, lines and branches 100 %, 28 of 30 and 19 of 20
+   * - latency of the final netlist at 6.25 ns, slow and fast corners
+     - every channel as revision 4's; clock to ``car_*`` 2.534 to 2.755 ns
+       and 1.092 to 1.186 ns (``runs/latency-f160.txt``)
+   * - released revisions rebuilt in the same clone
+     - final DEFs of the base and revisions 2 to 4 byte for byte those of
+       release 1.1 (SHA-256 beginning 0f5b68e8, f9d3608d, 1436693e and
+       b4673595)
+
+Listed misses and weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The setup margin at 6.25 ns is +0.145 ns (2.3 % of the period).
+- The floorplan check reports the grade's starting utilization (46.51 %)
+  without judging it, because the outline is revision 4's.
+- The sign-off command refuses ``--release`` with ``--record``, so the
+  record was written in a run of its own (run record-f160, commit 2b52ac2)
+  and the release run compared against it.
+- The lockstep compares once a cycle at one clock ratio, and reaches rare
+  meetings of requests only by chance.
+- The plan gave the chip 5.15 ns of the reset path; the measured share is
+  5.18 ns (the grade's own part 1.06 ns at the slow corner).
+
 Release 1.1.1
 -------------
 

@@ -267,6 +267,16 @@ runs that decided something are beside this table.
      - not run
      - 33,122
      - 2583.84 x 1288.98
+   * - release-f160
+     - 81dbea8, clean clone (release 1.2)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.145
+     - 0
+     - +0.079
+     - 6
+     - 0
+     - 33,122
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -334,5 +344,7 @@ Records:
 * ``latency-f160.txt``: every channel's latency on the grade's final netlist
   at 6.25 ns with the slow and fast corners' delays, and the
   clock-to-``car_*`` times.
+* ``signoff-release-f160.txt``: the release run of the grade (release 1.2),
+  SIGNOFF PASS with the release bars, and the project checks that followed.
 * ``f160-place.png``, ``f160-final.png``, ``f160.png``: the grade's placed
   and final layouts, and the final layout in colour.

@@ -18,14 +18,40 @@ register 0x004 (ID 0x4E440002). Revision 3 is revision 2 with 1,776 spare
 cells in 67 clusters for later metal-only changes. Revision 4 is revision 3
 with ECO C, made from those spare cells in the metal and via layers alone: a
 clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
-(ID 0x4E440003).
+(ID 0x4E440003). The speed grade F160 (`newent_dmx_f160`) is revision 4's
+function at a 160 MHz core clock: a new layout from revision 4's RTL with
+timing changes that no port sees, a drop-in for revision 4 with the same
+outline, pins and latency in cycles.
 
 ![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture, on the layout of release-absc, the same DEF)](runs/revision4.png)
 
 ## Status
 
-All four revisions are signed off (`doc/release.rst`).
+All four revisions and the speed grade F160 are signed off
+(`doc/release.rst`).
 
+- Release 1.2 (commit 81dbea8) adds the speed grade F160, revision 4's
+  function at 6.25 ns. On a clean clone of 81dbea8 placed where the locked
+  limits compare, `make signoff-revision REVISION=f160` with the release
+  bars gave SIGNOFF PASS (32 checks, lock, rebuilt views, frozen pins and
+  record among them), and every project check after it passed: the views'
+  read-back, the floorplan targets, equivalence with the grade's RTL, the
+  spare report, the scan shift, the four-state run, the macro pin check,
+  the latency of every channel, the lockstep and its planted failure
+  (`runs/signoff-release-f160.txt`). The figures of the table's last column
+  come from that run and from run f160-1 (layout of 31a8fa1, the same DEF,
+  `runs/signoff-f160-1.txt`, `runs/f160-1.rst`). The released revisions
+  rebuilt there to release 1.1's DEFs byte for byte, and the grade's build
+  reproduced the DEF and views of f160-1. The first placement of revision
+  4's RTL at 6.25 ns missed by 0.63 ns placed and 0.34 ns after the tree
+  (`runs/f160-first.rst`); the grade's RTL (`grade/f160_timing.patch`) and
+  a tree with the macros clocked about 0.55 ns early close it with
+  +0.145 ns. The lockstep of the grade's RTL against revision 4's showed
+  every output equal in every cycle over four seeds of 12 million core
+  cycles, and fails on a planted one-cycle delay (`runs/lockstep-f160.txt`).
+  CI (`.ci/run`, now 16 steps with the grade's) passed from a fresh clone of
+  81dbea8 with an empty HOME in 15.1 minutes. Later commits change the
+  README, the release note and run records only.
 - Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it
   judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
   grade needs. Revision 4's twelve runs pass on its RTL at 5.5, 5.75, 6.0,
@@ -67,7 +93,9 @@ All four revisions are signed off (`doc/release.rst`).
   for DEF, and later commits leave both unchanged.
 
 The table's figures come from the release runs named in its header and from
-the make run of 6f0c272 below. Release 1.1.1 changes no netlist or layout.
+the make run of 6f0c272 below; the grade's from release-f160 and, for the
+latency at the fast corner, the clock tree and the clock-to-`car_*` times,
+from run f160-1 on the same DEF. Release 1.1.1 changes no netlist or layout.
 
 Later commits than b3a25e6 change documents and run records, and take two
 unused names out of `scripts/eco_spares.py`, whose plan for revision 4 is
@@ -81,22 +109,24 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) |
-|---|---|---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) |
-| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns |
-| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells |
-| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same |
-| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used |
-| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % |
-| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) |
+|---|---|---|---|---|---|---|
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) |
+| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns |
+| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) |
+| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree |
+| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check |
+| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % |
+| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (release run, without the kit's extra DRC rules; run f160-t2 of the same flow ran them, clean) |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns |
+| `clk_core` tree, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979), macros 0.241 to 0.392 ns ahead | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead |
+| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
 freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
@@ -105,6 +135,26 @@ in `eco/`, which make applies to a copy; the base's RTL and scripts are
 unchanged.
 
 Open and weaknesses:
+
+- The grade's setup margin is +0.145 ns at 6.25 ns (2.3 % of the period),
+  on the path from E2's history capture to the BIST read register; the SRAM
+  reads come next. The RTL changes freed more on the transform and shift
+  paths than layout kept, because synthesis rebuilds paths with spare slack
+  as slower adders.
+- The grade's floorplan check reports the starting utilization (46.51 %)
+  without judging it, because the outline is revision 4's; the other
+  floorplan targets are judged. Its timed latency runs see 98 (slow) and
+  71 (fast) timing check violations, all at synchronizer inputs or before
+  the resets are released, against 28 and 5 in revision 4 at 7.2727 ns.
+- The lockstep compares outputs once a cycle of their clock and only at the
+  6.25 to 40 ns ratio. Rare meetings (an arm in the cycle a marker counts,
+  a reset in a take cycle) are reached only by chance, and a one-cycle
+  fault in the register read path took about a million core cycles to
+  show. In the RTL the scan ports carry no chain, so scan mode there only
+  exercises the clock gates' test enable and the reset bypass.
+- The sign-off command refuses `--release` and `--record` in one run, so the
+  grade's record was written in a run of its own (record-f160) and the
+  release run compared against it.
 
 - The testbench places a register access by steering `clk_reg` to one
   phase of a core cycle, 0.55 of a period after the clock arrival. At some
@@ -169,13 +219,15 @@ the design tools.
 
 `REVISION` names the revision: `base` (the default), `a` (ECO A alone, a
 step that is proved but not delivered), `ab` (revision 2), `abs` (revision
-3) or `absc` (revision 4). A revision builds in its own folder,
+3), `absc` (revision 4) or `f160` (the speed grade F160, laid out from
+revision 4's RTL and `grade/f160_timing.patch`, with revision 4's final
+layout for its pins). A revision builds in its own folder,
 `build/newent_dmx_REVISION`, from the previous revision's final layout.
 
 | Command | What it does |
-|---|---|
-| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
+|---|---|---|
+| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
+| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc f160`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
 | `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
 | `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
 | `make REVISION=abs spares` | the spare cells of the final layout by kind and cluster, and the farthest standard cell from a cluster (bound 150 um) |
@@ -184,7 +236,8 @@ step that is proved but not delivered), `ab` (revision 2), `abs` (revision
 | `make check-views` | the views read back against the final layout and its timing at each corner |
 | `make picture PICTURE_STAGE=route`, `make units-picture` | the layout picture of a stage, and the colour picture of the final layout |
 | `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's), the outputs sampled at the output delay from the clock arrival at the port registers, and the time from the clock port to `car_*` |
-| `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
+| `make REVISION=f160 sim-lockstep`, `sim-lockstep-planted` | the grade's RTL beside revision 4's on the same stimulus, every output compared in every cycle (four seeds), and the same on a copy with one output delayed a cycle, which must fail |
+| `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default and 6.25 ns for the grade), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
 runs and excerpts of the sign-off reports are in `runs/`.
@@ -192,9 +245,10 @@ runs and excerpts of the sign-off reports are in `runs/`.
 ## Layout of the repository
 
 | Folder | Content |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of the base, one module per file; `design.json` lists them |
+| `grade/` | the speed grade's timing changes to revision 4's RTL as a patch, and its lockstep testbench |
 | `eco/` | the RTL and test change of each ECO as a patch, and the registers each ECO changes (for ECO C with the rule of each) |
 | `tb/` | the top-level testbench and the scan shift testbench |
 | `model/` | the reference model, prototypes and case generator |
