@@ -63,7 +63,14 @@ The E1 coefficient set 1 macro came out 0.26 ns ahead on the tree stage's
 estimate and 0.48 ns ahead on the extraction of the final database, where
 ``scripts/clock_tree_report.tcl`` gives ``clk_core`` an insertion of 1.596
 to 1.858 ns (mean 1.758 ns, skew 0.262 ns) and the macros 0.476 to 0.618 ns
-ahead of the mean. Revision 4 by the same script: 1.010 to 2.031 ns (mean
-1.979 ns), with the macros 0.241 to 0.392 ns ahead.
+ahead of the mean, and ``clk_reg`` 0.514 to 0.519 ns. Revision 4 by the
+same script: ``clk_core`` 1.010 to 2.031 ns (mean 1.979 ns), with the macros
+0.241 to 0.392 ns ahead, and ``clk_reg`` 0.404 to 0.410 ns. The grade's
+``clk_core`` tree is 0.22 ns earlier on the mean and 0.17 ns earlier at its
+latest flop, but its skew is larger. Revision 4's earliest flop is a spare
+flop that joined a leaf after routing (``spare_c26_11``, 1.010 ns); without
+the spare flops its skew is 0.137 ns (1.894 to 2.031 ns), against 0.262 ns
+in the grade, where the spare flops sit in the tree like any other flop.
+The wider clusters that even out the macro branches cost that skew.
 
 The sign-off figures of this layout are in ``signoff-f160-1.txt``.

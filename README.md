@@ -125,7 +125,7 @@ adds the run's record, in 12.5 minutes.
 | testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL |
 | macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns |
-| `clk_core` tree, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979), macros 0.241 to 0.392 ns ahead | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead |
+| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns |
 | clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
@@ -141,6 +141,10 @@ Open and weaknesses:
   reads come next. The RTL changes freed more on the transform and shift
   paths than layout kept, because synthesis rebuilds paths with spare slack
   as slower adders.
+- The grade's `clk_core` tree is 0.22 ns earlier than revision 4's on the
+  mean, but its skew is 0.262 ns against revision 4's 0.137 ns (spare flops
+  aside), because its sink clusters span up to 150 um to even out the macro
+  branches.
 - The grade's floorplan check reports the starting utilization (46.51 %)
   without judging it, because the outline is revision 4's; the other
   floorplan targets are judged. Its timed latency runs see 98 (slow) and
