@@ -73,6 +73,11 @@ Listed misses and weaknesses of release 1.2
   and the release run compared against it.
 - The lockstep compares once a cycle at one clock ratio, and reaches rare
   meetings of requests only by chance.
+- ``make signoff`` over the four revisions and the grade in one command
+  was not run. Each released revision's layout was rebuilt in the release
+  clone, and their sign-off runs are those of release 1.1.
+- The grade's ``clk_core`` skew is 0.262 ns, against 0.137 ns in revision
+  4 with its spare flops aside, for a tree 0.22 ns earlier on the mean.
 - The plan gave the chip 5.15 ns of the reset path; the measured share is
   5.18 ns (the grade's own part 1.06 ns at the slow corner).
 
