@@ -79,9 +79,11 @@ PINS_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
 SPARE_CLUSTERS := 1
 export PINS_DEF SPARE_CLUSTERS
 
-# At 6.25 ns the SRAM read path needs each macro clocked 0.3 to 0.45 ns ahead
-# of the flops. Clusters of up to 150 um gave the macro branches that spread
-# at the first placement, where the base's default left one macro 0.05 ns ahead.
+# At 6.25 ns the SRAM read path needs each macro clocked well ahead of the
+# flops that capture its data, which sit early on the tree beside the macro.
+# The branches therefore aim 0.55 ns ahead of the mean arrival at all flops,
+# and clusters of up to 150 um keep them within 0.48 to 0.62 ns, where the
+# base's settings left one macro 0.05 ns ahead at the first placement.
 MACRO_CLOCK_ADVANCE := 0.55
 CTS_CLUSTER_DIAMETER := 150
 export MACRO_CLOCK_ADVANCE CTS_CLUSTER_DIAMETER

@@ -51,8 +51,8 @@ All four revisions and the speed grade F160 are signed off
   cycles, and fails on a planted one-cycle delay (`runs/lockstep-f160.txt`).
   CI (`.ci/run`, now 16 steps with the grade's) passed from a fresh clone of
   81dbea8 with an empty HOME in 15.1 minutes. Later commits change the
-  README, the release note, run records and a log excerpt in `tools/`
-  only. `make signoff` over all five in one command, which now includes the
+  README, the release note, run records, a log excerpt in `tools/` and a
+  comment in the make file only. `make signoff` over all five in one command, which now includes the
   grade, was not run for this release.
 - Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it
   judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
