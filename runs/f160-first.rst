@@ -13,7 +13,9 @@ f160-first, commit 5a9b448::
 
 The failing endpoints were listed with ``scripts/failing_endpoints.tcl``
 and grouped by cause with ``scripts/endpoint_groups.py``, at the slow
-corner with scan, the clock gates, 5 % OCV and the uncertainties in.
+corner with scan, the clock gates, 5 % OCV and the uncertainties in. The
+grouping stops with an error on a line that it cannot read and on an empty
+list (both seen, on a malformed list and an empty file).
 
 .. list-table::
    :header-rows: 1

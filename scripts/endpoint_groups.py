@@ -37,9 +37,12 @@ def main():
     lines = 0
     for line in open(args.endpoints):
         fields = line.split()
+        try:
+            slack, start, end = float(fields[0]), fields[1], fields[2]
+        except (IndexError, ValueError):
+            sys.exit(f"unparsed line: {line.rstrip()}")
         if len(fields) != 3:
             sys.exit(f"unparsed line: {line.rstrip()}")
-        slack, start, end = float(fields[0]), fields[1], fields[2]
         lines += 1
         group = group_of(start, end)
         if slack < 0:
