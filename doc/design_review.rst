@@ -443,9 +443,10 @@ Records under ``runs/`` are layout and synthesis runs.
      - ``make signoff``, one run per revision
    * - S1
      - Revision 4's testbench could not judge the grade: it placed register
-       accesses by the ratio of 11 core cycles to a ``clk_reg`` period, so
-       at 6.25 ns placed restarts and reads waited forever or landed up to
-       18 cycles off.
+       accesses by the ratio of the clocks at 7.2727 ns (11 core cycles to
+       two ``clk_reg`` periods), so at 6.25 ns placed restarts and reads
+       waited forever or landed off (2 to 12 cycles in the runs of release
+       1.1's testbench).
      - serious
      - Release 1.1.1: the testbench places accesses from the measured
        relation of the clocks, every revision passes at 7.2727 ns, and the

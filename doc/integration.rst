@@ -165,13 +165,23 @@ chip must change is the following:
    * - bound of the register port crossing in a flat chip run
      - 7.2727 ns
      - 6.25 ns
+   * - mean clock arrival at the port registers, slow and fast corners
+     - 1.786 ns, 0.821 ns
+     - 1.571 ns, 0.691 ns
+   * - clock pin to ``car_*``, slow and fast corners
+     - 2.776 to 3.119 ns, 1.220 to 1.360 ns
+     - 2.534 to 2.755 ns, 1.092 to 1.186 ns
+   * - minimum period of ``clk_core`` in the slow model
+     - 7.005 ns
+     - 6.073 ns
    * - views
      - ``views/revision4/``
      - ``views/f160/``
 
 The port budgets are the same in nanoseconds in both parts (see Port
-timing), so the block's share of each port path shrinks with the period
-while the chip's stays. The chip's reset budget follows from the same
+timing). They count from the mean clock arrival at the port registers,
+which is earlier in the grade, so a chip that times the block from its
+clock pin takes the grade's models and not revision 4's. The chip's reset budget follows from the same
 measurement as under Resets: the grade's own part of ``rst_core_n`` is
 1.06 ns at the slow corner, against 1.10 ns in revision 4, and the chip
 keeps the rest of the 6.25 ns period, rounded down. A chip that keeps the

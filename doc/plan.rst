@@ -1040,11 +1040,13 @@ synthesized with the rest.
      - +0.297 ns (a spare flop added after routing)
      - the trees built over every flop
    * - ``rst_core_n`` and the register port crossing
-     - bounded by 7.2727 ns
-     - bounded by 6.25 ns
+     - bounded by 7.2727 ns, the chip's share of the reset path 6.17 ns
+     - bounded by 6.25 ns, the chip's share about 5.15 ns with revision
+       4's part of the path (5.18 ns measured in the grade)
 
-A path with less than about 1.05 ns of setup slack at 7.2727 ns needs work
-at 6.25 ns. The first placement of revision 4's RTL at 6.25 ns
+The period is 1.02 ns shorter and the setup uncertainty 0.03 ns smaller, so
+a path with less than about 1 ns of setup slack at 7.2727 ns needs work at
+6.25 ns. The first placement of revision 4's RTL at 6.25 ns
 (``runs/f160-first.rst``) grouped the failing endpoints by cause: the SRAM
 reads, the E3 transform, the frequency shifts ahead of E2 and E3, E1's
 saturation flag and the history-to-lane paths across band N.
@@ -1055,9 +1057,10 @@ Pipeline changes
 The grade's RTL is revision 4's with the changes of
 ``grade/f160_timing.patch``, which the make file applies after ECO C. They
 move logic between existing stages and copy registers. No stage is added on
-a path from ``smp_*`` to ``car_*``, every accumulator keeps its one-cycle
-loop with its clear term, and every register that a port or a later stage
-reads holds the same value in the same cycle as in revision 4.
+a path from ``smp_*`` to ``car_*``, and every accumulator keeps its one-cycle
+loop with its clear term. The changed registers hold other words than
+revision 4's (sums and carries, terms formed a slot early), so the proof
+that nothing changed is made at the ports, as below.
 
 .. list-table::
    :header-rows: 1
@@ -1066,7 +1069,7 @@ reads holds the same value in the same cycle as in revision 4.
      - Change
    * - frequency shift
      - The quarter turn and the diagonal sums move into the capture cycle,
-       which had 2.8 ns to spare, and saturation and the clip are decided
+       which had slack to spare, and saturation and the clip are decided
        from the held values.
    * - transform (E2, E3)
      - The first stage adds the low 12 bits of the four branch sums and the
@@ -1080,7 +1083,7 @@ reads holds the same value in the same cycle as in revision 4.
    * - history to lane
      - Each lane's partial products use radix-4 digits of the coefficient
        and are held as a sum and a carry word. The carry chain moves to the
-       final add, which had 0.67 to 0.8 ns to spare.
+       final add, which had slack to spare.
    * - saturation flag, others
      - The rescale decides rounding and saturation without the wide
        rounding add. Its shift register, the coefficient set select (one

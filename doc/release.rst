@@ -12,7 +12,7 @@ same die, core, pins, pin layers and pin order, held against revision 4's
 final DEF by the frozen check, and the same latency table in cycles. The
 base and revisions 2 to 4 are unchanged and rebuild to the DEFs of release
 1.1. The testbench, its cases and the ECO patches are those of release
-1.1.1, locked for this job.
+1.1.1, locked for the grade.
 
 The grade started from revision 4's RTL synthesized at 6.25 ns and placed
 with its spare cells ahead of the reset buffering and the clock tree: WNS
@@ -21,7 +21,7 @@ with its spare cells ahead of the reset buffering and the clock tree: WNS
 0.55 ns ahead of the flops with clusters of up to 150 um, and the RTL's
 changes move logic between existing stages on the frequency shift, the
 transforms, the lane products and the rescales, and copy registers for
-fanout (``doc/plan.rst``, Speed grade F160). The ports behave as revision
+fanout (the specification, Speed grade F160). The ports behave as revision
 4's: the locked testbench's twelve runs pass at 6.25 ns, and the lockstep
 of both RTLs found every output equal in every cycle
 (``runs/lockstep-f160.txt``).
@@ -29,11 +29,11 @@ of both RTLs found every output equal in every cycle
 Release run
 ~~~~~~~~~~~
 
-On a clean clone of commit 81dbea8, placed where the locked limits compare
-and with ``build/`` a link to an empty folder, ``make REVISION=f160 gds
-views`` built the base, revisions 2 to 4 and the grade with its views (10.5
-minutes; the build ran at 31a8fa1, which differs from 81dbea8 in run records
-and documents alone). ``make signoff-revision REVISION=f160
+A clean clone was made at commit 31a8fa1, placed where the locked limits
+compare and with ``build/`` a link to an empty folder, and ``make
+REVISION=f160 gds views`` built the base, revisions 2 to 4 and the grade
+with its views in 10.5 minutes. The clone was then moved forward to
+81dbea8, which differs from 31a8fa1 in run records and documents alone. ``make signoff-revision REVISION=f160
 SIGNOFF_FLAGS=--release`` then gave SIGNOFF PASS with the release bars (32
 checks passed, levels and faults not applicable), and every project check
 after it passed, in 26.5 minutes (``runs/signoff-release-f160.txt``). The
@@ -54,9 +54,10 @@ the figures below hold for both.
      - passed
    * - testbench at 6.25 ns, coverage, mutants
      - 12 runs, lines and branches 100 %, 28 of 30 and 19 of 20
-   * - latency of the final netlist at 6.25 ns, slow and fast corners
-     - every channel as revision 4's; clock to ``car_*`` 2.534 to 2.755 ns
-       and 1.092 to 1.186 ns (``runs/latency-f160.txt``)
+   * - latency of the final netlist at 6.25 ns
+     - every channel as revision 4's, clock to ``car_*`` 2.534 to 2.755 ns
+       at the slow corner; at the fast corner (run f160-1, the same DEF)
+       1.092 to 1.186 ns (``runs/latency-f160.txt``)
    * - released revisions rebuilt in the same clone
      - final DEFs of the base and revisions 2 to 4 byte for byte those of
        release 1.1 (SHA-256 beginning 0f5b68e8, f9d3608d, 1436693e and
@@ -66,8 +67,10 @@ Listed misses and weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The setup margin at 6.25 ns is +0.145 ns (2.3 % of the period).
-- The floorplan check reports the grade's starting utilization (46.51 %)
-  without judging it, because the outline is revision 4's.
+- The grade's starting utilization is 46.51 %, outside the 46.0 +- 0.5 %
+  that sized the base's outline, and the floorplan check fails on it when it
+  judges it. The grade cannot change its outline, which is revision 4's, so
+  the check reports the figure for the grade without judging it.
 - The sign-off command refuses ``--release`` with ``--record``, so the
   record was written in a run of its own (run record-f160, commit 2b52ac2)
   and the release run compared against it.
@@ -78,8 +81,17 @@ Listed misses and weaknesses of release 1.2
   clone, and their sign-off runs are those of release 1.1.
 - The grade's ``clk_core`` skew is 0.262 ns, against 0.137 ns in revision
   4 with its spare flops aside, for a tree 0.22 ns earlier on the mean.
-- The plan gave the chip 5.15 ns of the reset path; the measured share is
-  5.18 ns (the grade's own part 1.06 ns at the slow corner).
+- The plan estimated the chip's share of the reset path at 5.15 ns from
+  revision 4's part of it; the grade's own part measures 1.06 ns, so the
+  integration notes give the chip 5.18 ns (``runs/clock-reset-f160.txt``).
+- The timed latency runs see 98 timing-check violations at the slow corner
+  and 71 at the fast one, all at synchronizer inputs or before the resets
+  are released, against 28 and 5 in revision 4 at 7.2727 ns. No breakdown
+  beyond that classification was made.
+- In run f160-1 the floorplan check and the spare report failed at first
+  (the utilization above, and a make-file fault that left the spare report
+  without cell views); the release run passed both
+  (``runs/f160-1.rst``).
 
 Release 1.1.1
 -------------

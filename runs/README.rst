@@ -243,7 +243,7 @@ runs that decided something are beside this table.
      - +0.021
      - 0
      - +0.077
-     - 6
+     - 0 (27 edges over the adjusted capacity, with free tracks)
      - not run
      - 33,570
      - 2583.84 x 1288.98
@@ -253,17 +253,17 @@ runs that decided something are beside this table.
      - +0.121
      - 0
      - +0.081
-     - 6
+     - 0 (14 edges over the adjusted capacity, with free tracks)
      - 0
      - 33,570
      - 2583.84 x 1288.98
    * - f160-1
-     - 31a8fa1 (the grade's RTL, grade/f160_timing.patch of 6432d63), sign-off run record-f160
+     - dee575e (the grade's RTL, grade/f160_timing.patch of 6432d63), sign-off run record-f160 on the working tree of 31a8fa1
      - GDS, views, every sign-off check but DRC and LVS, with the record, project checks
      - +0.145
      - 0
      - +0.079
-     - 6
+     - 0 (10 edges over the adjusted capacity, with free tracks)
      - not run
      - 33,122
      - 2583.84 x 1288.98
@@ -273,7 +273,7 @@ runs that decided something are beside this table.
      - +0.145
      - 0
      - +0.079
-     - 6
+     - 0 (10 edges over the adjusted capacity, with free tracks)
      - 0
      - 33,122
      - 2583.84 x 1288.98
@@ -344,6 +344,8 @@ Records:
 * ``latency-f160.txt``: every channel's latency on the grade's final netlist
   at 6.25 ns with the slow and fast corners' delays, and the
   clock-to-``car_*`` times.
+* ``clock-reset-f160.txt``: the clock trees of the grade and revision 4
+  (insertion, skew, macro branches) and the reset budgets of both.
 * ``signoff-release-f160.txt``: the release run of the grade (release 1.2),
   SIGNOFF PASS with the release bars, and the project checks that followed.
 * ``f160-place.png``, ``f160-final.png``, ``f160.png``: the grade's placed

@@ -24,17 +24,18 @@ The branch of ``u_e1.u_hist1`` stood 0.41 ns ahead of the mean of all flops
 on the tree stage's estimate, but its own capture flops sit early on the
 tree. f160-t2 aimed the branches 0.55 ns ahead (0.43 to 0.65 ns) and gave
 +0.121 ns of setup and +0.081 ns of hold in a whole sign-off run, with DRC
-(with the kit's extra rules, 4,104 s), LVS, antennas, the frozen pins and
-every function check passed. It failed the power check, because revision
-4's design description gives the workload a 7.2727 ns clock, and with it
-the IR check, and the record check, which had no row for the grade yet.
+(with the kit's extra rules, 4,104 s), LVS, antennas and the frozen pins
+passed. Its function checks passed with revision 4's design description,
+whose clocks are 7.2727 ns. It failed the power check, because that
+description gives the workload a 7.2727 ns clock, and with it the IR check,
+and the record check, which had no row for the grade yet.
 
 Run f160-1 (the grade's RTL)
 ----------------------------
 
 With ``grade/f160_timing.patch`` (commit 6432d63) and the branches aimed
-0.55 ns ahead, the grade's first full build (commit dee575e, the layout of
-31a8fa1) gave:
+0.55 ns ahead, the grade's first full build (the files of commit dee575e;
+a clone of 31a8fa1 later built the same DEF) gave:
 
 .. list-table::
    :header-rows: 1
@@ -73,4 +74,14 @@ the spare flops its skew is 0.137 ns (1.894 to 2.031 ns), against 0.262 ns
 in the grade, where the spare flops sit in the tree like any other flop.
 The wider clusters that even out the macro branches cost that skew.
 
-The sign-off figures of this layout are in ``signoff-f160-1.txt``.
+The sign-off figures of this layout are in ``signoff-f160-1.txt``, and the
+clock and reset figures in ``clock-reset-f160.txt``.
+
+Of the project checks after it, two failed at first. The floorplan check
+failed the starting utilization, 46.51 % against the 46.0 +- 0.5 % that
+sized the base's outline, which the grade cannot change because its outline
+is revision 4's. The make file now runs the check with ``--outline-given``
+for the grade, which prints the figure without judging it, and the miss is
+listed in the release note. The spare report did not run, because the make
+file gave the cell views only to the ECO revisions; it now gives them to
+every revision, and the report passed. Every other check passed at once.

@@ -118,8 +118,10 @@ is +0.797 ns and E2's flag has more than 0.3 ns.
 What followed
 -------------
 
-The SRAM read is left to the clock tree: trees built with sink clusters of
-up to 150 um and a target of 0.42 ns for the macro branches put every macro
-0.30 to 0.45 ns ahead of the flops, and the same placement then met the
-period after the tree (+0.094 ns, TNS 0). The transform, the frequency
-shift, the E1 flag and the history-to-lane paths are the RTL's share.
+The SRAM read is left to the clock tree. In trials of the tree stage on this
+placement (not kept as runs), sink clusters of up to 150 um and a target of
+0.42 ns for the macro branches put every macro 0.30 to 0.45 ns ahead of the
+flops, and the placement then met the period after the tree (+0.094 ns,
+TNS 0). Whole runs later raised the target to 0.55 ns (``f160-1.rst``). The
+transform, the frequency shift, the E1 flag and the history-to-lane paths
+are the RTL's share.

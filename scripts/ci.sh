@@ -38,6 +38,9 @@ step revision4-macro-pins make REVISION=absc sim-pins
 step grade-sources make REVISION=f160 source
 step grade-sign-off-function signoff run signoff/newent_dmx_f160.toml --only lock,design,bench -j 8 --out build/signoff/ci-f160
 step grade-lockstep make REVISION=f160 sim-lockstep LOCKSTEP_SEEDS="1 2"
+step grade-synthesis make REVISION=f160 synth
+step grade-early-sign-off signoff run signoff/newent_dmx_f160.toml -j 4 --early build/newent_dmx_f160/synth/newent_dmx.v \
+  --out build/signoff/early-f160
 step placement make place
 step floorplan-targets make check-floorplan
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v

@@ -7,6 +7,8 @@ file mkdir $build/clock
 extract_corners $build/clock/final
 
 # clock arrival at every register and macro clock pin, by clock, at the slow corner
+# LEAVE_OUT may give a pattern of instances to leave out, such as spare_*.
+set leave_out [expr {[info exists ::env(LEAVE_OUT)] ? $::env(LEAVE_OUT) : ""}]
 set report [open $build/clock/clock_tree.rpt w]
 foreach corner {slow} {
   set flops [dict create]
@@ -16,6 +18,9 @@ foreach corner {slow} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {$leave_out ne "" && [string match $leave_out [$inst getName]]} {
         continue
       }
       set terminal [[$iterm getMTerm] getName]

@@ -31,9 +31,10 @@ All four revisions and the speed grade F160 are signed off
 (`doc/release.rst`).
 
 - Release 1.2 (commit 81dbea8) adds the speed grade F160, revision 4's
-  function at 6.25 ns. On a clean clone of 81dbea8 placed where the locked
-  limits compare, `make signoff-revision REVISION=f160` with the release
-  bars gave SIGNOFF PASS (32 checks, lock, rebuilt views, frozen pins and
+  function at 6.25 ns. In a clean clone placed where the locked limits
+  compare, built at 31a8fa1 and moved forward to 81dbea8 (documents and run
+  records alone differ), `make signoff-revision REVISION=f160` with the
+  release bars gave SIGNOFF PASS (32 checks, lock, rebuilt views, frozen pins and
   record among them), and every project check after it passed: the views'
   read-back, the floorplan targets, equivalence with the grade's RTL, the
   spare report, the scan shift, the four-state run, the macro pin check,
@@ -50,10 +51,10 @@ All four revisions and the speed grade F160 are signed off
   every output equal in every cycle over four seeds of 12 million core
   cycles, and fails on a planted one-cycle delay (`runs/lockstep-f160.txt`).
   CI (`.ci/run`, now 16 steps with the grade's) passed from a fresh clone of
-  81dbea8 with an empty HOME in 15.1 minutes. Later commits change the
-  README, the release note, run records, a log excerpt in `tools/` and a
-  comment in the make file only. `make signoff` over all five in one command, which now includes the
-  grade, was not run for this release.
+  81dbea8 with an empty HOME in 15.1 minutes. Later commits change
+  documents, run records, a log excerpt in `tools/`, comments and report
+  scripts, and the CI script (the grade's synthesis and early check), and
+  no input of the layouts or of the sign-off.
 - Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it
   judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
   grade needs. Revision 4's twelve runs pass on its RTL at 5.5, 5.75, 6.0,
@@ -139,24 +140,23 @@ unchanged.
 Open and weaknesses:
 
 - The grade's setup margin is +0.145 ns at 6.25 ns (2.3 % of the period),
-  on the path from E2's history capture to the BIST read register; the SRAM
-  reads come next. The RTL changes freed more on the transform and shift
-  paths than layout kept, because synthesis rebuilds paths with spare slack
-  as slower adders.
+  on the path from E2's history capture to the BIST read register.
 - The grade's `clk_core` tree is 0.22 ns earlier than revision 4's on the
   mean, but its skew is 0.262 ns against revision 4's 0.137 ns (spare flops
   aside), because its sink clusters span up to 150 um to even out the macro
   branches.
-- The grade's floorplan check reports the starting utilization (46.51 %)
-  without judging it, because the outline is revision 4's; the other
-  floorplan targets are judged. Its timed latency runs see 98 (slow) and
+- The grade's starting utilization is 46.51 %, outside the 46.0 +- 0.5 %
+  that sized the base's outline, and the floorplan check fails on it when
+  it judges it. The outline is revision 4's and cannot change, so the check
+  reports the figure for the grade and judges the other targets. Its timed
+  latency runs see 98 (slow) and
   71 (fast) timing check violations, all at synchronizer inputs or before
   the resets are released, against 28 and 5 in revision 4 at 7.2727 ns.
 - The lockstep compares outputs once a cycle of their clock and only at the
   6.25 to 40 ns ratio. Rare meetings (an arm in the cycle a marker counts,
   a reset in a take cycle) are reached only by chance, and a one-cycle
-  fault in the register read path took about a million core cycles to
-  show. In the RTL the scan ports carry no chain, so scan mode there only
+  fault planted by hand in the register read path took about a million core
+  cycles to show (that run's log is not kept). In the RTL the scan ports carry no chain, so scan mode there only
   exercises the clock gates' test enable and the reset bypass.
 - The sign-off command refuses `--release` and `--record` in one run, so the
   grade's record was written in a run of its own (record-f160) and the
