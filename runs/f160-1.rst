@@ -72,7 +72,11 @@ latest flop, but its skew is larger. Revision 4's earliest flop is a spare
 flop that joined a leaf after routing (``spare_c26_11``, 1.010 ns); without
 the spare flops its skew is 0.137 ns (1.894 to 2.031 ns), against 0.262 ns
 in the grade, where the spare flops sit in the tree like any other flop.
-The wider clusters that even out the macro branches cost that skew.
+The wider clusters that even out the macro branches cost that skew. The
+tree builder's own figure, before the macro branches and the repairs, is
+131 ps, within the 0.15 ns that the tree stage asks of it; the 0.262 ns is
+measured on the final database, after the hold buffers and on extracted
+wires, and no check bounds it.
 
 The sign-off figures of this layout are in ``signoff-f160-1.txt``, and the
 clock and reset figures in ``clock-reset-f160.txt``.
