@@ -1,4 +1,6 @@
 name,figure,value
+newent_dmx,bench_clock_to_car_min_ns,0
+newent_dmx,bench_clock_to_car_ns,0
 newent_dmx,bench_cycles_per_carrier_sample,4
 newent_dmx,bench_latency_cycles,66
 newent_dmx,cell_area_um2,709690
@@ -14,6 +16,8 @@ newent_dmx,setup_slack_ns,0.691195
 newent_dmx,synth_cells,33418
 newent_dmx,timed_endpoints,28388
 newent_dmx,wire_length_um,3.07936e+06
+newent_dmx-ab,bench_clock_to_car_min_ns,0
+newent_dmx-ab,bench_clock_to_car_ns,0
 newent_dmx-ab,bench_cycles_per_carrier_sample,4
 newent_dmx-ab,bench_latency_cycles,66
 newent_dmx-ab,cell_area_um2,716630
@@ -29,6 +33,8 @@ newent_dmx-ab,setup_slack_ns,0.129317
 newent_dmx-ab,synth_cells,33703
 newent_dmx-ab,timed_endpoints,28406
 newent_dmx-ab,wire_length_um,3.138e+06
+newent_dmx-abs,bench_clock_to_car_min_ns,0
+newent_dmx-abs,bench_clock_to_car_ns,0
 newent_dmx-abs,bench_cycles_per_carrier_sample,4
 newent_dmx-abs,bench_latency_cycles,66
 newent_dmx-abs,cell_area_um2,736416
@@ -44,6 +50,8 @@ newent_dmx-abs,setup_slack_ns,0.299343
 newent_dmx-abs,synth_cells,33703
 newent_dmx-abs,timed_endpoints,28674
 newent_dmx-abs,wire_length_um,3.18036e+06
+newent_dmx-absc,bench_clock_to_car_min_ns,0
+newent_dmx-absc,bench_clock_to_car_ns,0
 newent_dmx-absc,bench_cycles_per_carrier_sample,4
 newent_dmx-absc,bench_latency_cycles,66
 newent_dmx-absc,cell_area_um2,736416
