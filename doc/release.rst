@@ -58,6 +58,9 @@ the figures below hold for both.
      - every channel as revision 4's, clock to ``car_*`` 2.534 to 2.755 ns
        at the slow corner; at the fast corner (run f160-1, the same DEF)
        1.092 to 1.186 ns (``runs/latency-f160.txt``)
+   * - DRC with the kit's extra rules, which the release run leaves out
+     - clean, 862 rules, on the same DEF (``runs/drc-f160.txt``); density
+       is not checked, and the block carries no fill, as every revision
    * - released revisions rebuilt in the same clone
      - final DEFs of the base and revisions 2 to 4 byte for byte those of
        release 1.1 (SHA-256 beginning 0f5b68e8, f9d3608d, 1436693e and

@@ -346,6 +346,8 @@ Records:
   clock-to-``car_*`` times.
 * ``clock-reset-f160.txt``: the clock trees of the grade and revision 4
   (insertion, skew, macro branches) and the reset budgets of both.
+* ``drc-f160.txt``: DRC of the grade's layout with the kit's extra rules,
+  which the release run leaves out, clean.
 * ``signoff-release-f160.txt``: the release run of the grade (release 1.2),
   SIGNOFF PASS with the release bars, and the project checks that followed.
 * ``f160-place.png``, ``f160-final.png``, ``f160.png``: the grade's placed
