@@ -66,6 +66,19 @@ the figures below hold for both.
        release 1.1 (SHA-256 beginning 0f5b68e8, f9d3608d, 1436693e and
        b4673595)
 
+All five in one command
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean clone of commit 9abf2be, placed where the locked limits compare,
+``make signoff SIGNOFF_FLAGS=--release`` built and signed off the base,
+revisions 2 to 4 and the grade in one command (129 minutes, make's exit
+0). Each gave SIGNOFF PASS (31, 32, 32, 32 and 32 checks), with its
+committed views rebuilt to the byte and its figures within the record, and
+every project check after each passed (``runs/signoff-make-1.2.txt``). The
+layout scripts that release 1.2 changed therefore leave the four released
+revisions as released. CI passed from a fresh clone of 9abf2be with an
+empty HOME in 16.2 minutes.
+
 Listed misses and weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -80,8 +93,10 @@ Listed misses and weaknesses of release 1.2
 - The lockstep compares once a cycle at one clock ratio, and reaches rare
   meetings of requests only by chance.
 - ``make signoff`` over the four revisions and the grade in one command
-  was not run. Each released revision's layout was rebuilt in the release
-  clone, and their sign-off runs are those of release 1.1.
+  first failed at 47e6336, on the base's record check: release 1.1.1's
+  testbench prints two figures that the record of the four revisions did
+  not hold. With them recorded (9abf2be), it passed on a clean clone of
+  9abf2be (below).
 - The grade's ``clk_core`` skew is 0.262 ns, against 0.137 ns in revision
   4 with its spare flops aside, for a tree 0.22 ns earlier on the mean.
 - The plan estimated the chip's share of the reset path at 5.15 ns from

@@ -277,6 +277,16 @@ runs that decided something are beside this table.
      - 0
      - 33,122
      - 2583.84 x 1288.98
+   * - make-signoff-1.2
+     - 9abf2be, clean clone, ``make signoff`` with the release bars for all five
+     - GDS, views, whole sign-off of each, project checks
+     - +0.691, +0.129, +0.299, +0.297 and +0.145
+     - 0
+     - +0.075 to +0.079
+     - 0
+     - 0
+     - 32,606, 32,905, 32,905, 33,092 and 33,122
+     - 2583.84 x 1288.98
 
 Records:
 
@@ -346,6 +356,10 @@ Records:
   clock-to-``car_*`` times.
 * ``clock-reset-f160.txt``: the clock trees of the grade and revision 4
   (insertion, skew, macro branches) and the reset budgets of both.
+* ``make-signoff-1.2.rst``, ``signoff-make-1.2.txt``: ``make signoff`` over
+  the four revisions and the grade, its first attempt failing on the record
+  and its second passing at every level; ``record-bench-1.2.txt``: the
+  testbench figures added to the record between them.
 * ``drc-f160.txt``: DRC of the grade's layout with the kit's extra rules,
   which the release run leaves out, clean.
 * ``signoff-release-f160.txt``: the release run of the grade (release 1.2),

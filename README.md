@@ -27,8 +27,12 @@ outline, pins and latency in cycles.
 
 ## Status
 
-All four revisions and the speed grade F160 are signed off
-(`doc/release.rst`).
+All four revisions and the speed grade F160 are signed off. On a clean
+clone of 9abf2be, `make signoff` with the release bars ran all five in one
+command (129 minutes, make's exit 0): SIGNOFF PASS for each, and every
+project check after each passed (`runs/signoff-make-1.2.txt`,
+`runs/make-signoff-1.2.rst`). The releases are described in the release
+note (`doc/release.rst`).
 
 - Release 1.2 (commit 81dbea8) adds the speed grade F160, revision 4's
   function at 6.25 ns. In a clean clone placed where the locked limits
@@ -51,10 +55,12 @@ All four revisions and the speed grade F160 are signed off
   every output equal in every cycle over four seeds of 12 million core
   cycles, and fails on a planted one-cycle delay (`runs/lockstep-f160.txt`).
   CI (`.ci/run`, now 16 steps with the grade's) passed from a fresh clone of
-  81dbea8 with an empty HOME in 15.1 minutes. Later commits change
-  documents, run records, a log excerpt in `tools/`, comments and report
-  scripts, and the CI script (the grade's synthesis and early check), and
-  no input of the layouts or of the sign-off.
+  81dbea8 with an empty HOME in 15.1 minutes, and on 9abf2be, which adds
+  the grade's synthesis and early check (18 steps), in 16.2 minutes. The
+  record gained the two clock-to-`car_*` figures of release 1.1.1's
+  testbench for the four revisions (9abf2be), without which `make signoff`
+  failed the base's record check at 47e6336. Later commits than 9abf2be
+  change documents and run records only.
 - Release 1.1.1 (commit 7de19a8) changes the testbench alone, so that it
   judges the block at any core period from 5.5 to 8 ns, as the 160 MHz speed
   grade needs. Revision 4's twelve runs pass on its RTL at 5.5, 5.75, 6.0,
