@@ -18,6 +18,7 @@ ECOS_ab := a_rounding b_saturation_flags
 ECOS_abs := a_rounding b_saturation_flags
 ECOS_absc := a_rounding b_saturation_flags c_shift_clip
 ECOS_f160 := a_rounding b_saturation_flags c_shift_clip
+ECOS_compact := a_rounding b_saturation_flags c_shift_clip
 GRADE_PATCHES_f160 ?= grade/f160_timing.patch
 PREVIOUS_a := base
 PREVIOUS_ab := a
@@ -30,7 +31,7 @@ else ifneq ($(ECOS_$(REVISION)),)
 BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
-$(error REVISION is base, a, ab, abs, absc or f160, not $(REVISION))
+$(error REVISION is base, a, ab, abs, absc, f160 or compact, not $(REVISION))
 endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := $(BUILD)/synth/$(DESIGN).sdc
@@ -62,7 +63,7 @@ endif
 # its layout traced them
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
-ifeq ($(filter base f160,$(REVISION)),)
+ifeq ($(filter base f160 compact,$(REVISION)),)
 SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 endif
@@ -89,11 +90,32 @@ CTS_CLUSTER_DIAMETER := 150
 export MACRO_CLOCK_ADVANCE CTS_CLUSTER_DIAMETER
 endif
 
+# The compact derivative is revision 4's RTL laid out from RTL in the chip's
+# slot of 2400 x 1200 um. The core keeps the cell grid, 4957 sites by 312
+# rows. The outer macro columns stand at the core's edges, band N keeps the
+# base's height, and the pins keep revision 4's edges, layers and order.
+# Band regions steer global placement so that each band keeps its own logic,
+# and the channels beside the middle stack give Metal2 to the wires between
+# the bands.
+ifeq ($(REVISION),compact)
+DIE_AREA := 0 0 2400 1200
+CORE_AREA := 10.08 11.34 2389.44 1190.70
+MACRO_COLUMNS := edges
+BAND_N_HEIGHT := 486.73
+PLACE_DENSITY ?= 0.55
+PIN_ORDER_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
+SPARE_CLUSTERS := 1
+BAND_REGIONS ?= 1
+STACK_CHANNEL_ADJUSTMENT ?= 0.2
+export DIE_AREA CORE_AREA MACRO_COLUMNS BAND_N_HEIGHT PLACE_DENSITY PIN_ORDER_DEF SPARE_CLUSTERS
+export BAND_REGIONS STACK_CHANNEL_ADJUSTMENT
+endif
+
 include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route eco final gds views check-views committed-views readiness signoff signoff-revision spares early picture units-picture check-floorplan ci clean
+.PHONY: floorplan place cts route groute eco final gds views check-views committed-views readiness signoff signoff-revision spares early picture units-picture check-floorplan ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -105,12 +127,12 @@ gds: $(BUILD)/final/$(DESIGN).gds
 PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).png
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PINS_DEF)
+$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PINS_DEF) $(PIN_ORDER_DEF)
 	mkdir -p $(@D)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/scan.tcl \
-    $(if $(SPARE_CLUSTERS),flow/spare_plan.tcl)
+    $(if $(SPARE_CLUSTERS),flow/spare_plan.tcl) $(if $(BAND_REGIONS),flow/band_regions.tcl)
 	mkdir -p $(@D)
 	$(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
@@ -120,16 +142,27 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts
 	mkdir -p $(@D)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl \
+    $(if $(STACK_CHANNEL_ADJUSTMENT),flow/channels.tcl)
 	mkdir -p $(@D)
 	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# a placement judged on global routes: overflow by layer, the congestion map, the crossing of the
+# middle stack, and the slow corner's failing endpoints before the route stage's repairs
+groute: $(BUILD)/groute/$(DESIGN).def
+
+$(BUILD)/groute/$(DESIGN).def: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/groute.tcl \
+    $(if $(STACK_CHANNEL_ADJUSTMENT),flow/channels.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log | grep -E '^(Metal|Total|wns|tns|worst)|GRT-901[01]|channels:'
+	DEF=$@ CONGESTION=$(@D)/congestion.rpt PNG=$(@D)/congestion.png $(PYTHON_EXE) flow/congestion_map.py
 
 # views of the cells and macros that the ECO stages and the spare report read
 ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-ifneq ($(filter base f160,$(REVISION)),)
+ifneq ($(filter base f160 compact,$(REVISION)),)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
@@ -139,6 +172,12 @@ ifeq ($(REVISION),f160)
 $(PINS_DEF):
 	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS -u MACRO_CLOCK_ADVANCE -u CTS_CLUSTER_DIAMETER \
 	  $(MAKE) REVISION=absc final
+endif
+ifeq ($(REVISION),compact)
+# likewise for the derivative, which reads only its pin order
+$(PIN_ORDER_DEF):
+	env -u BUILD -u NETLIST -u SDC -u DIE_AREA -u CORE_AREA -u MACRO_COLUMNS -u BAND_N_HEIGHT -u PLACE_DENSITY \
+	  -u PIN_ORDER_DEF -u SPARE_CLUSTERS $(MAKE) REVISION=absc final
 endif
 else
 # An ECO stage changes the previous revision's final database: the changed
@@ -355,10 +394,11 @@ early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
 
 # The grade's outline is revision 4's, held by its frozen check, so the starting utilization that sized
-# the base's outline is reported and not judged there.
+# the base's outline is reported and not judged there. The compact derivative's slot sets its own target.
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
-	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160,$(REVISION)),--outline-given)
+	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160,$(REVISION)),--outline-given) \
+	  $(if $(filter compact,$(REVISION)),--targets compact)
 
 # every check that CI runs, in order
 ci:

@@ -21,6 +21,13 @@ set synth_area [cell_area $block]
 # utilization follows every change of the netlist's area.
 set die_area {0 0 2604.145 1312.155}
 set core_area {10.08 11.34 2593.92 1300.32}
+
+# A derivative for a smaller slot gives its own outline, whose core keeps the
+# cell grid of the base's.
+if {[info exists ::env(DIE_AREA)]} {
+  set die_area $::env(DIE_AREA)
+  set core_area $::env(CORE_AREA)
+}
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 
 # tracks on the cell grid, 0.48 across and 0.42 along the rows
@@ -90,6 +97,15 @@ set band_s [expr {$row_y(coef0) - $coef_height}]
 set row_y(hist1) [expr {ceil(($row_y(coef0) + $coef_height + $stack_gap) / $row_height) * $row_height}]
 set row_y(hist0) [expr {floor(($core_height - $hist_height) / $row_height) * $row_height}]
 set band_n [expr {$row_y(hist0) - $row_y(hist1) - $hist_height}]
+
+# In a lower core, band N keeps its height, because it holds most of the
+# cells, and band S takes what is left.
+if {[info exists ::env(BAND_N_HEIGHT)]} {
+  set row_y(hist1) [expr {floor(($row_y(hist0) - $::env(BAND_N_HEIGHT) - $hist_height) / $row_height + 1e-6) * $row_height}]
+  set row_y(coef0) [expr {floor(($row_y(hist1) - $stack_gap - $coef_height) / $row_height + 1e-6) * $row_height}]
+  set band_s [expr {$row_y(coef0) - $coef_height}]
+  set band_n [expr {$row_y(hist0) - $row_y(hist1) - $hist_height}]
+}
 set orient_of {hist0 R0 hist1 MX coef0 R0 coef1 MX}
 
 # columns and channels
@@ -101,12 +117,24 @@ if {$hist_channel < 40} {
 }
 
 # place the macros
+# With MACRO_COLUMNS at edges, the outer columns stand at the core's edges,
+# which need no halo, and the two inner channels take the width saved there.
+set columns_at_edges [expr {[info exists ::env(MACRO_COLUMNS)] && $::env(MACRO_COLUMNS) eq "edges"}]
+if {$columns_at_edges} {
+  set hist_channel [expr {($core_width - 3 * $hist_width) / 2}]
+  set coef_channel [expr {($core_width - 3 * $coef_width) / 2}]
+}
 dict for {engine roles} $macros_found {
   set column [dict get $column_of $engine]
   dict for {role inst} $roles {
     set width [expr {[string match hist* $role] ? $hist_width : $coef_width}]
     set centre [expr {($column + 0.5) * $column_width}]
     set x [expr {$core_x + round(($centre - $width / 2) / $site_width) * $site_width}]
+    if {$columns_at_edges && $column == 0} {
+      set x $core_x
+    } elseif {$columns_at_edges && $column == 2} {
+      set x [expr {$core_x + floor(($core_width - $width) / $site_width + 1e-6) * $site_width}]
+    }
     set y [expr {$core_y + $row_y($role)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [dict get $orient_of $role] -exact
@@ -159,6 +187,21 @@ foreach west {1 2} east {2 3} {
   create_blockage -region [list $low_x $stack_low $high_x $stack_high] -max_density 30
 }
 
+# die margins beside the middle stack
+# With the outer columns at the core's edges, a wire between the bands could
+# pass the stack only in the strip between core and die, at the slot's edge,
+# so the vertical layers are blocked there.
+if {$columns_at_edges} {
+  set tech [[ord::get_db] getTech]
+  foreach {low_x high_x} [list 0 $core_x [expr {$core_x + $core_width}] $die_width] {
+    foreach layer {Metal2 Metal4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($low_x * $dbu)}] [expr {round($stack_low * $dbu)}] \
+        [expr {round($high_x * $dbu)}] [expr {round($stack_high * $dbu)}]
+    }
+  }
+}
+
 # pins
 # A drop-in for an earlier layout takes every signal pin from that layout's DEF,
 # at its place and on its layer. Otherwise the pins are placed by edge.
@@ -196,6 +239,115 @@ if {[info exists ::env(PINS_DEF)]} {
     }
   }
   puts "floorplan: $placed of $signals signal pins placed as in $::env(PINS_DEF)"
+} elseif {[info exists ::env(PIN_ORDER_DEF)]} {
+  # pins in an earlier layout's order
+  # A derivative in another outline keeps each edge's order and layers from the
+  # earlier layout's DEF. Each group of pins stands at a fixed pitch, centred
+  # in its span, because placing pins by wire length would reorder them.
+  set file [open $::env(PIN_ORDER_DEF)]
+  set text [read $file]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] ||
+      ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> - - old_width old_height] ||
+      ![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pins_text]} {
+    error "no units, die or pins in $::env(PIN_ORDER_DEF)"
+  }
+  set scale [expr {double($dbu) / $def_units}]
+  set old_width [expr {round($old_width * $scale)}]
+  set old_height [expr {round($old_height * $scale)}]
+  set new_width [$die dx]
+  set new_height [$die dy]
+  set tech [[ord::get_db] getTech]
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set old_pins {}
+  foreach {- name layer x_low y_low x_high y_high x y} [regexp -all -inline -- $pattern $pins_text] {
+    set shape [lmap value [list $x_low $y_low $x_high $y_high $x $y] {expr {round($value * $scale)}}]
+    dict set old_pins $name [list $layer {*}$shape]
+  }
+
+  # spans and pitch
+  set band_low [expr {$core_y + $row_y(hist1) + $hist_height + $halo_y}]
+  set band_high [expr {$core_y + $row_y(hist0) - $halo_y}]
+  proc channel_limits {macros west east role dbu margin} {
+    set low [expr {double([[[dict get $macros $west $role] getBBox] xMax]) / $dbu + $margin}]
+    set high [expr {double([[[dict get $macros $east $role] getBBox] xMin]) / $dbu - $margin}]
+    return [list $low $high]
+  }
+  set pin_pitch {Metal3 0.84 Metal4 0.96}
+  set groups [list \
+    west [list $band_low $band_high] {smp_* clk_core rst_core_n} \
+    east [list $band_low $band_high] {car_*} \
+    north [channel_limits $macros_found 2 3 hist0 $dbu $halo_x] {reg_* clk_reg rst_reg_n} \
+    south [channel_limits $macros_found 1 2 coef1 $dbu $halo_x] {bist_*} \
+    south [channel_limits $macros_found 2 3 coef1 $dbu $halo_x] {scan_*}]
+
+  # each group in the earlier order
+  set placed 0
+  foreach {edge span patterns} $groups {
+    set members {}
+    dict for {name shape} $old_pins {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lassign $shape layer x_low y_low x_high y_high x y
+          set distances [list west $x east [expr {$old_width - $x}] south $y north [expr {$old_height - $y}]]
+          set nearest [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+          if {$nearest ne $edge} {
+            error "pin $name stands on the $nearest edge of $::env(PIN_ORDER_DEF), not the $edge edge"
+          }
+          lappend members [list $name [expr {$edge in {west east} ? $y : $x}]]
+          break
+        }
+      }
+    }
+    if {$members eq {}} {
+      error "no pin of $::env(PIN_ORDER_DEF) for $patterns"
+    }
+    set members [lsort -integer -index 1 $members]
+    set layer [lindex [dict get $old_pins [lindex $members 0 0]] 0]
+    set pitch [dict get $pin_pitch $layer]
+    set grid [expr {$edge in {west east} ? 0.42 : 0.48}]
+    lassign $span low high
+    set length [expr {([llength $members] - 1) * $pitch}]
+    set first [expr {round(($low + $high - $length) / 2 / $grid) * $grid}]
+    if {$first < $low || $first + $length > $high} {
+      error [format "%d pins of %s need %.2f um, the %s span is %.2f um" [llength $members] $patterns $length $edge [expr {$high - $low}]]
+    }
+    set index 0
+    foreach member $members {
+      set name [lindex $member 0]
+      lassign [dict get $old_pins $name] pin_layer x_low y_low x_high y_high x y
+      if {$pin_layer ne $layer} {
+        error "pin $name is on $pin_layer, the rest of its group on $layer"
+      }
+      set along [expr {round(($first + $index * $pitch) * $dbu)}]
+      switch $edge {
+        west {set y $along}
+        east {set x [expr {$new_width - ($old_width - $x)}]; set y $along}
+        south {set x $along}
+        north {set x $along; set y [expr {$new_height - ($old_height - $y)}]}
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pin $name of $::env(PIN_ORDER_DEF) is no port"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]
+      $bpin setPlacementStatus PLACED
+      incr index
+      incr placed
+    }
+    puts [format "floorplan: %d pins of %s on the %s edge, %.2f to %.2f um at %.2f um" \
+      [llength $members] $patterns $edge $first [expr {$first + $length}] $pitch]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] != 1} {
+      error "port [$bterm getName] has [llength [$bterm getBPins]] pins"
+    }
+  }
+  if {$placed != [dict size $old_pins]} {
+    error "$placed of [dict size $old_pins] pins of $::env(PIN_ORDER_DEF) placed"
+  }
 } else {
   set band_low [expr {$core_y + $row_y(hist1) + $hist_height + $halo_y}]
   set band_high [expr {$core_y + $row_y(hist0) - $halo_y}]

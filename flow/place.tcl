@@ -4,11 +4,29 @@ source flow/scan.tcl
 set stage $build/place
 file mkdir $stage
 
+# band regions of a smaller outline
+if {[info exists ::env(BAND_REGIONS)] && $::env(BAND_REGIONS) ne ""} {
+  source flow/band_regions.tcl
+  add_band_regions
+}
+
 # global placement
 # Cells fill about 30 % of the free rows. A target density of 0.5 spreads the
 # lanes between their macros, where 0.6 and 0.7 left the paths from the SRAM
-# capture registers short of the period.
-global_placement -timing_driven -density 0.5
+# capture registers short of the period. A smaller outline sets its own.
+set density 0.5
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -timing_driven -density $density
+if {[info exists ::env(BAND_REGIONS)] && $::env(BAND_REGIONS) ne ""} {
+  remove_band_regions
+
+  # one tie cell for each load, so that no constant crosses the middle stack
+  foreach pin {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation 5 [lindex [get_lib_pins */$pin] 0]
+  }
+}
 
 # spare cells
 # The speed grade places revision 3's spare clusters here, ahead of the reset

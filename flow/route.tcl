@@ -10,6 +10,10 @@ file mkdir $stage
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+if {[info exists ::env(STACK_CHANNEL_ADJUSTMENT)] && $::env(STACK_CHANNEL_ADJUSTMENT) ne ""} {
+  source flow/channels.tcl
+  adjust_stack_channels 0.65 $::env(STACK_CHANNEL_ADJUSTMENT)
+}
 
 # global routing
 # Overflow stops the flow here, before detailed routing.

@@ -51,7 +51,13 @@ proc add_spare_clusters {report} {
       lappend centres [list [expr {$west_x + $share * ($east_x - $west_x)}] [expr {($low + $high) / 2}]]
     }
   }
-  lappend centres [list [expr {($core_low + $west_edge) / 2}] [expr {($lower_high + $upper_low) / 2}]]
+  if {$west_edge - $core_low > 20} {
+    lappend centres [list [expr {($core_low + $west_edge) / 2}] [expr {($lower_high + $upper_low) / 2}]]
+  } else {
+    # with E1's column at the core's edge there is no strip, so this cluster
+    # stands at the west end of band S
+    lappend centres [list [expr {$core_low + 25}] [expr {($lower_low + $lower_high) / 2}]]
+  }
 
   # a compare cluster amid each frequency shift ahead of E2 and E3
   # A clip flag there compares the shift's diagonal and turned sums with the

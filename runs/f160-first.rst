@@ -118,10 +118,10 @@ is +0.797 ns and E2's flag has more than 0.3 ns.
 What followed
 -------------
 
-The SRAM read is left to the clock tree. In trials of the tree stage on this
-placement (not kept as runs), sink clusters of up to 150 um and a target of
-0.42 ns for the macro branches put every macro 0.30 to 0.45 ns ahead of the
-flops, and the placement then met the period after the tree (+0.094 ns,
-TNS 0). Whole runs later raised the target to 0.55 ns (``f160-1.rst``). The
-transform, the frequency shift, the E1 flag and the history-to-lane paths
-are the RTL's share.
+The SRAM read is left to the clock tree. Trials of the tree stage on this
+placement, with larger sink clusters and the macro branches aimed ahead of
+the flops, were not kept as runs, so no figure of theirs is given here. The
+whole runs that followed set clusters of up to 150 um and a target of
+0.55 ns for the macro branches (``f160-1.rst``). The transform, the
+frequency shift, the E1 flag and the history-to-lane paths are the RTL's
+share.

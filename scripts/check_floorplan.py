@@ -13,8 +13,8 @@ LEFS = [
     os.path.join(SRAMS, "RM_IHPSG13_1P_256x48_c2_bm_bist.lef"),
 ]
 
-UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 0.5
+# starting utilization by outline: the base's was sized to it, the compact derivative's slot gives it
+UTILIZATION = {"base": (46.0, 0.5), "compact": (55.0, 1.0)}
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
 COLUMN_OF_ENGINE = {"1": 0, "2": 1, "3": 2}
@@ -143,7 +143,7 @@ def cell_areas(design, masters, plain_flops):
     return cells, macros
 
 
-def check_outline(report, design, floorplan, masters, outline_given):
+def check_outline(report, design, floorplan, masters, outline_given, targets):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.check("die outline 2:1, long side west to east",
@@ -154,11 +154,12 @@ def check_outline(report, design, floorplan, masters, outline_given):
                  f"{core_width:.2f} x {core_height:.2f} um")
     cells, macros = cell_areas(floorplan, masters, plain_flops=True)
     start = 100 * (cells + macros) / core_width / core_height
+    target, tolerance = UTILIZATION[targets]
     if outline_given:
         print(f"INFO  starting utilization {start:.2f} %, not judged: the outline is given by an earlier layout")
     else:
-        report.check("starting utilization, cells as synthesized and macros over the core",
-                     abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{start:.2f} %")
+        report.check(f"starting utilization, cells as synthesized and macros over the core, {target:.1f} "
+                     f"+- {tolerance:.1f} % ({targets})", abs(start - target) <= tolerance, f"{start:.2f} %")
     cells, macros = cell_areas(design, masters, plain_flops=False)
     placed = 100 * (cells + macros) / core_width / core_height
     print(f"INFO  placed utilization {placed:.2f} % (cells {cells:.0f} um2, macros {macros:.0f} um2)")
@@ -233,6 +234,30 @@ def check_keepouts(report, design, masters, found, core):
                    if b[0] <= left + HALO_X + 1 and b[2] >= right - HALO_X - 1 and b[1] <= low and b[3] >= high and d < 100]
         report.check(f"partial blockage in the E{west}/E{east} channel of the middle stack", bool(covered),
                      f"max density {covered[0]:.0f} %" if covered else "")
+
+
+def report_bands(design, masters, found):
+    row_height = masters["sg13g2_inv_1"]["height"]
+    bands = {
+        "band N": (found[("1", "hist1")][2][3], found[("1", "hist0")][2][1]),
+        "band S": (found[("1", "coef1")][2][3], found[("1", "coef0")][2][1]),
+        "middle stack rows": (found[("1", "coef0")][2][1], found[("1", "hist1")][2][3]),
+    }
+    for band, (low, high) in bands.items():
+        rows = sum(r[2] - r[0] for r in design["rows"] if low - 1e-3 <= r[1] and r[1] + row_height <= high + 1e-3)
+        cells = 0.0
+        for component in design["components"].values():
+            master = masters[component["master"]]
+            if master["class"] == "BLOCK" or component["x"] is None:
+                continue
+            centre = component["y"] + master["height"] / 2
+            if low <= centre < high:
+                cells += master["width"] * master["height"]
+        if rows <= 0:
+            print(f"INFO  {band}: no rows")
+            continue
+        print(f"INFO  {band} density {100 * cells / rows / row_height:.1f} % ({cells:.0f} um2 of cells on "
+              f"{rows * row_height:.0f} um2 of rows, {high - low:.1f} um high)")
 
 
 def check_pins(report, design, found):
@@ -381,6 +406,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--chains", required=True, help="chain lists of the placement stage")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--targets", choices=sorted(UTILIZATION), default="base",
+                        help="outline whose starting utilization is judged")
     parser.add_argument("--outline-given", action="store_true",
                         help="the outline is an earlier layout's, held by sign-off's frozen check")
     args = parser.parse_args()
@@ -389,9 +416,10 @@ def main():
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     report = Report()
-    core, _, _ = check_outline(report, placed, floorplan, masters, args.outline_given)
+    core, _, _ = check_outline(report, placed, floorplan, masters, args.outline_given, args.targets)
     found = check_macros(report, placed, masters, grid, core)
     if len(found) == 12:
+        report_bands(placed, masters, found)
         check_keepouts(report, placed, masters, found, core)
         check_pins(report, placed, found)
     check_chains(report, placed, masters, args.chains)
