@@ -18,6 +18,43 @@ edges = re.findall(r"violation type: (\w+) congestion.*?congestion:(\d+).*?bbox 
 if report.strip() and not edges:
     raise SystemExit("congestion map: no entry of the report could be read")
 
+# overflow by region: the bands, the middle stack's rows by channel, the other macro rows
+boxes = []
+for master, x, y in macros:
+    width, height = sizes[master]
+    boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height, master))
+hist = sorted(b for b in boxes if "_2P_" in b[4])
+coef = sorted(b for b in boxes if "_1P_" in b[4])
+stack_low = min(b[1] for b in coef if b[1] > coef[0][1] + 1)
+stack_high = min(b[3] for b in hist)
+band_n_high = max(b[1] for b in hist)
+band_s_low = min(b[3] for b in coef)
+middle = sorted(b for b in hist if b[3] == stack_high)
+regions = {}
+for direction, amount, *box in edges:
+    x = (float(box[0]) + float(box[2])) / 2
+    y = (float(box[1]) + float(box[3])) / 2
+    if stack_high <= y < band_n_high:
+        region = "band N"
+    elif band_s_low <= y < stack_low:
+        region = "band S"
+    elif stack_low <= y < stack_high:
+        columns = [b for b in middle if b[0] <= x <= b[2]]
+        if columns:
+            region = "middle stack, over a macro"
+        elif x < middle[0][0]:
+            region = "middle stack, west margin"
+        elif x > middle[-1][2]:
+            region = "middle stack, east margin"
+        else:
+            region = "middle stack, channel E1/E2" if x < middle[1][0] else "middle stack, channel E2/E3"
+    else:
+        region = "outer macro rows"
+    key = (region, direction.lower())
+    regions[key] = regions.get(key, 0) + int(amount)
+for (region, direction), tracks in sorted(regions.items()):
+    print(f"overflow: {region}, {direction}: {tracks} tracks")
+
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("congestion")

@@ -19,8 +19,18 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # They run parallel to the rails and get a grid of their own, because inside the
 # core grid pdngen takes them for the rails' next layer and leaves every row
 # unconnected. At ten rows apart each stripe lies over a rail of its own net.
+# A stripe on the core's top edge leaves its vias to the straps beside the
+# pins and wires that leave the core there, so where the rows would end
+# under one, the stripes start two rows higher.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_rows_height [expr {double([$core_box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set stripe_offset 7.56
+set stripe_phase [expr {fmod($core_rows_height - $stripe_offset, 18.9)}]
+if {$stripe_phase < 2.0 || $stripe_phase > 16.9} {
+  set stripe_offset 15.12
+}
 define_pdn_grid -name stripes -voltage_domains CORE
-add_pdn_stripe -grid stripes -layer Metal5 -width 2.0 -pitch 37.8 -offset 7.56
+add_pdn_stripe -grid stripes -layer Metal5 -width 2.0 -pitch 37.8 -offset $stripe_offset
 add_pdn_connect -grid stripes -layers {Metal5 TopMetal1}
 
 # macro grid

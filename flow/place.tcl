@@ -22,10 +22,8 @@ global_placement -timing_driven -density $density
 if {[info exists ::env(BAND_REGIONS)] && $::env(BAND_REGIONS) ne ""} {
   remove_band_regions
 
-  # one tie cell for each load, so that no constant crosses the middle stack
-  foreach pin {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-    repair_tie_fanout -separation 5 [lindex [get_lib_pins */$pin] 0]
-  }
+  # local tie cells, so that no constant crosses the middle stack
+  split_tie_nets 30
 }
 
 # spare cells
