@@ -275,6 +275,7 @@ VIEW_SIGNOFF_RECORD_ab := runs/signoff-revision2-1.txt
 VIEW_SIGNOFF_RECORD_abs := runs/signoff-revision3-1.txt
 VIEW_SIGNOFF_RECORD_absc := runs/signoff-revision4-1.txt
 VIEW_SIGNOFF_RECORD_f160 := runs/signoff-f160-1.txt
+VIEW_SIGNOFF_RECORD_compact := runs/signoff-compact-2.txt
 VIEW_SIGNOFF_RECORD := $(VIEW_SIGNOFF_RECORD_$(REVISION))
 unexport VIEW_SIGNOFF_RECORD
 
@@ -307,6 +308,7 @@ VIEW_RELEASE_ab := revision2
 VIEW_RELEASE_abs := revision3
 VIEW_RELEASE_absc := revision4
 VIEW_RELEASE_f160 := f160
+VIEW_RELEASE_compact := compact
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(REVISION))
 VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
@@ -349,6 +351,7 @@ ECO_STEPS_ab := a ab
 ECO_STEPS_abs := abs
 ECO_STEPS_absc := absc
 ECO_STEPS_f160 := f160
+ECO_STEPS_compact := compact
 
 # SIGNOFF_FLAGS may add --release and --record
 SIGNOFF_FLAGS ?=
@@ -356,7 +359,7 @@ SIGNOFF_FLAGS ?=
 signoff-revision: $(BUILD)/final/$(DESIGN).gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
-ifneq ($(filter base f160,$(REVISION)),)
+ifneq ($(filter base f160 compact,$(REVISION)),)
 	$(MAKE) check-floorplan
 endif
 ifneq ($(REVISION),base)
@@ -365,7 +368,7 @@ ifneq ($(REVISION),base)
 	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
 	done
 endif
-ifneq ($(filter abs absc f160,$(REVISION)),)
+ifneq ($(filter abs absc f160 compact,$(REVISION)),)
 	$(MAKE) spares
 endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
@@ -378,7 +381,7 @@ ifeq ($(REVISION),f160)
 endif
 
 # every delivered revision and the speed grade, or those that REVISIONS names
-REVISIONS ?= base ab abs absc f160
+REVISIONS ?= base ab abs absc f160 compact
 signoff:
 	for revision in $(REVISIONS); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision signoff-revision || exit 1; \

@@ -12,7 +12,8 @@ cells, then the shift's clip in SATURATION as a metal-only change) was
 reviewed before its work began (DR-38 to DR-42), and the interface
 specification of revision 4 once written (DR-43 to DR-50). The plan of the
 speed grade F160 and its draft limits were reviewed before its work began
-(S1 to S4, four serious faults and one group of minor ones). The table keeps each finding, the fix
+(S1 to S4, four serious faults and one group of minor ones), and the plan of
+the compact derivative likewise (C1 to C5). The table keeps each finding, the fix
 that the plan and the specifications carry, and the testbench run or layout
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench, and runs of the revision 2 testbench are named by what they check.
@@ -494,3 +495,55 @@ Records under ``runs/`` are layout and synthesis runs.
        ``[[retimed]]`` (none in the grade).
      - ``make REVISION=f160 sim-latency`` at the slow and fast corners;
        interface specification, Speed grades
+   * - C1
+     - The crossing bar was set on raw tracks (about 440 a layer beside the
+       stack), where the route stage's reserves (0.65 on Metal2, 0.15 on
+       Metal4) and the TopMetal1 via stacks leave the router about 470 in
+       all, so a crossing that passed the bar would overflow.
+     - serious
+     - The bar is 80 % of each channel's usable tracks, after the via stacks
+       and the router's reserve, buffers included; the count is made by
+       group and channel on revision 4's layout and on the derivative's own
+       global routes.
+     - ``scripts/crossing_count.py``, ``runs/crossing-revision4.rst``,
+       ``runs/compact-first.rst``, ``runs/compact-trials.rst``
+   * - C2
+     - Band N lost 22 % of its rows with the base's band split, so band N's
+       cells would spill into band S and the channels, and a count taken on
+       revision 4's layout contains none of those crossings.
+     - serious
+     - Band N keeps 486.73 um and band S takes 168.50 um; the density target
+       is 0.55, and the count is measured on the derivative's first global
+       route (806 nets, lanes spilled into band S), then held by band
+       regions.
+     - ``runs/compact-first.rst`` (density by band, failing endpoints,
+       crossing), ``runs/compact-trials.rst``
+   * - C3
+     - The two 252-bit output plans from the register file to the output
+       selector were not counted.
+     - serious
+     - Plans and scales are a group of the count, and both plans stand in
+       band N with the selector and the register port (3 plan nets cross).
+     - the crossing count of ``runs/compact-first.rst`` and ``compact-2.rst``
+   * - C4
+     - The north pins did not fit the channel that the flow derived, copying
+       revision 4's pins put ``car_*`` and ``reg_*`` outside the die, and
+       placing by wire length reorders every edge.
+     - serious
+     - A pin step reads each edge's order and layers from revision 4's final
+       DEF and lays each group out at 0.96 um (Metal4) or 0.84 um (Metal3),
+       centred in its span; the outer columns at the core's edges give the
+       north pins 115.27 um between the halos.
+     - the frozen check (ports, pin order) of the derivative's sign-off, and
+       the pin table of the integration notes
+   * - C5
+     - The stated core (311 rows, ratio 2.024) failed the floorplan check's
+       2:1 tolerance, and its 55 % starting utilization the base's 46 %
+       target.
+     - minor
+     - 312 rows (ratio 2.02); the floorplan check takes ``--targets
+       compact`` (55 +- 1 %), reports density by band, and still fails the
+       base's layout with the derivative's targets and the derivative's with
+       the base's.
+     - ``make REVISION=compact check-floorplan``
+       (``runs/floorplan-check-compact.txt``)

@@ -193,6 +193,117 @@ The grade is built with ``make REVISION=f160``, and its sign-off
 configuration is ``signoff/newent_dmx_f160.toml``. It needs revision 4's
 final layout in the build folder, for its pins and for its frozen check.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (``newent_dmx_compact``) is revision 4 for a slot of
+2400 by 1200 um: revision 4's function, register map, ID, ``clk_core`` at
+137.5 MHz, latency of every channel, port names, pin edges, pin layers and
+the order of the pins along each edge. Its sign-off holds ports and pin
+order against revision 4's final DEF. The pins stand at other places,
+because the die is smaller, and the chip must connect to these:
+
+.. list-table:: Pin groups of the compact derivative (``scripts/pin_table.py`` on the final DEF of run compact-2)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - From (um)
+     - To (um)
+     - Pitch (um)
+     - First
+     - Last
+   * - ``smp_*``, ``clk_core``, ``rst_core_n``
+     - west
+     - Metal3
+     - 20
+     - 799.68
+     - 815.64
+     - 0.84
+     - ``clk_core``
+     - ``rst_core_n``
+   * - ``car_*``
+     - east
+     - Metal3
+     - 22
+     - 798.84
+     - 816.48
+     - 0.84
+     - ``car_i[0]``
+     - ``car_index[3]``
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - north
+     - Metal4
+     - 81
+     - 1580.16
+     - 1656.96
+     - 0.96
+     - ``reg_wdata[10]``
+     - ``reg_wdata[12]``
+   * - ``bist_*``
+     - south
+     - Metal4
+     - 159
+     - 678.24
+     - 829.92
+     - 0.96
+     - ``bist_addr[0]``
+     - ``bist_rdata[28]``
+   * - ``scan_*``
+     - south
+     - Metal4
+     - 18
+     - 1637.28
+     - 1653.60
+     - 0.96
+     - ``scan_mode``
+     - ``scan_in[7]``
+
+Positions are pin centres, along the edge from the die's south-west corner:
+y on the west and east edges, x on the north and south edges. Within each
+group the pins follow revision 4's order at the pitch given, so pin k of a
+group stands at the group's first position plus k times the pitch. The
+abstract ``views/compact/newent_dmx.lef`` gives every pin's shape. Pin
+shapes are revision 4's: 0.72 um deep into the die and 0.20 um wide.
+
+.. list-table:: What differs from revision 4
+   :header-rows: 1
+
+   * - Item
+     - Revision 4
+     - Compact derivative
+   * - die
+     - 2604.145 x 1312.155 um
+     - 2400 x 1200 um
+   * - pin positions
+     - revision 4's
+     - the table above, in revision 4's order
+   * - mean clock arrival at the port registers, slow and fast corners
+     - 1.786 ns, 0.821 ns
+     - 1.567 ns, 0.700 ns
+   * - clock pin to ``car_*``, slow and fast corners
+     - 2.776 to 3.119 ns, 1.220 to 1.360 ns
+     - 2.478 to 2.857 ns, 1.066 to 1.225 ns
+   * - chip's budget from its reset source to ``rst_core_n``
+     - 6.17 ns
+     - 6.08 ns (the block's part is 1.188 ns)
+   * - minimum period of ``clk_core`` in the slow model
+     - 7.005 ns
+     - 6.593 ns
+   * - views
+     - ``views/revision4/``
+     - ``views/compact/``
+
+The port budgets, the crossing bound (7.2727 ns) and the 40 ns bound of
+``rst_reg_n`` (the block's part 0.420 ns) are revision 4's. The timing models
+differ from revision 4's, so a chip that carries the derivative times it
+with its own views. The derivative is built with ``make REVISION=compact``,
+and its sign-off configuration is ``signoff/newent_dmx_compact.toml``. Like
+the grade, it needs revision 4's final layout in the build folder, for the
+pin order and for its frozen check.
+
 Clocks and resets
 -----------------
 

@@ -208,6 +208,18 @@ revision 4's, so software needs no means to tell the grades apart, and a
 chip that must know its grade takes it from the part and the clock that it
 was built with.
 
+Compact derivative
+------------------
+
+The compact derivative (``newent_dmx_compact``) is revision 4 in an outline
+of 2400 by 1200 um, for a chip that gives each slice that slot. Its
+``clk_core`` runs at 137.5 MHz, and its ports, their edges and layers, the
+order of the pins along each edge, the register map, the latency of every
+channel and every port budget are revision 4's. It returns revision 4's ID,
+0x4E440003, because nothing that software sees differs. Only the pin
+positions differ, because the die is smaller, and the integration notes
+list them.
+
 Samples
 -------
 

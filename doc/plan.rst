@@ -1122,3 +1122,156 @@ The clock tree keeps at most 7 sinks a leaf. Its clusters span up to
 ahead of the mean arrival at the flops. With the base's settings (0.35 ns,
 default clusters) one macro came out only 0.05 ns ahead, and the SRAM read
 failed by 0.34 ns after the tree. The power grid is the base's.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``newent_dmx_compact``) is revision 4 in the
+chip's slot of 2400 by 1200 um, where eight slices take 4.3 mm2 less than
+with revision 4's 2604.145 by 1312.155 um. It keeps revision 4's function
+(ECO A, B and C, the register map and the ID 0x4E440003), ``clk_core`` at
+137.5 MHz, the latency table of the 42 channels, the port names, pin edges,
+pin layers and the order of the pins along each edge. It is laid out from
+RTL, as the grade is, and the base, revisions 2 to 4 and the grade keep
+their layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 4
+     - Compact derivative
+   * - die
+     - 2604.145 x 1312.155 um, 3.417 mm2
+     - 2400 x 1200 um, 2.880 mm2
+   * - core
+     - 5383 sites by 341 rows, 2583.84 x 1288.98 um
+     - 4957 sites by 312 rows, 2379.36 x 1179.36 um, ratio 2.02
+   * - starting utilization, cells as synthesized and macros
+     - 46 %
+     - 54.9 %
+   * - macro columns
+     - centred in thirds of the core
+     - outer columns at the core's edges, the middle one centred
+   * - channel beside the middle stack (history 1)
+     - 158.45 um
+     - 135.43 um, 115.27 um between the halos
+   * - band N, band S
+     - 486.73 um, 278.12 um
+     - 486.73 um, 168.50 um
+   * - placement density target
+     - 0.5
+     - 0.55, with band regions
+   * - RTL, constraints
+     - base RTL with ECO A, B and C, ``constraints/newent_dmx.func.sdc``
+     - the same
+   * - spare cells
+     - added to revision 2's routed layout
+     - revision 3's 67 clusters, added after global placement
+   * - pins
+     - placed by edge
+     - revision 4's order and layers, at a fixed pitch
+
+Outline
+~~~~~~~
+
+The core keeps the cell grid: 4957 sites of 0.48 um and 312 rows of 3.78 um
+give 2379.36 by 1179.36 um (2.806 mm2), a ratio of 2.02 within the 2:1
+tolerance of the floorplan check. It starts 10.08 um from the west edge of
+the die and 11.34 um from the south edge, on the track grid. The twelve
+macros take 1,002,699 um2 and the cells as synthesized 537,409 um2, 54.9 % of
+the core against the base's 46 %.
+
+Band N holds about 87 % of the cells, so it keeps the base's 486.73 um and
+band S takes the remaining 168.50 um. The macros stay in three columns in
+data-flow order, each facing its band, but the outer columns stand at the
+core's edges, which need no halo, so that the two inner channels take the
+width: 135.43 um between history macros instead of 90.29 um with the columns
+centred. The die margins beside the middle stack, between core and die, are
+blocked on Metal2 and Metal4, because a wire there would run at the slot's
+edge.
+
+The outline is set by wiring, not by cells. Every north-south signal between
+the bands crosses the middle stack on Metal2 and Metal4 in the two channels
+beside it, since Metal5 runs east-west and TopMetal1 carries the straps, and
+revision 4's layout already filled its E1/E2 channel to 102 % of what the
+router can use there (``runs/crossing-revision4.rst``). The crossing is
+counted by group and channel (``scripts/crossing_count.py``), and each
+channel's crossing must stay within 80 % of its usable tracks, buffers
+included. Usable tracks are the tracks between the halos, less those beside
+the TopMetal1 via stacks (9 or 10 at each strap), less the router's reserve
+on the layer.
+
+Placement
+~~~~~~~~~
+
+Without constraints, band N's lanes spilled into band S and the channels,
+and the first placement crossed the stack with 806 nets, 151 % and 167 % of
+the two bars (``runs/compact-first.rst``). Global placement therefore takes
+two regions, the rows of band N and those of band S, and every cell a band:
+band S holds the coefficient capture and select, the coefficient writes,
+BIST control and the configuration that they read, and band N everything
+else, the BIST's history bus among it, so that the bus crosses once and
+runs east-west in band N. A gate goes to band S where band S registers drive
+all its inputs or where its loads lie there and its fan-in is not band N's
+alone, so that the coefficient select sends one 48-bit word an engine across
+the stack. The register file's band S part stands in a strip below the E2/E3
+channel and the register port, so that the port's request crosses once. The
+regions steer global placement alone and are removed after it. Constants get
+tie cells of their own, one for each group of loads within 30 um, because
+the one tie net of synthesis crossed the stack up to 43 times. Both output
+plans and the scales are band N's, with the output selector and the
+register port that writes them, so that their 504 bits do not cross.
+
+The channels beside the stack hold no cell after global placement, so their
+Metal2 needs little reserve for pin access: the route stage gives Metal2 an
+adjustment of 0.2 there and keeps 0.65 elsewhere. The bar of each channel is
+taken against that. The steps and their figures are in
+``runs/compact-trials.rst``.
+
+.. list-table:: Crossing of the middle stack, compact-2, nets at the cut through history 1
+   :header-rows: 1
+
+   * - Channel
+     - Usable tracks, Metal2 and Metal4
+     - Bar
+     - Global route
+     - Routed
+   * - E1/E2
+     - 169 + 179
+     - 279
+     - 275 (79 %)
+     - 277 (80 %)
+   * - E2/E3
+     - 170 + 180
+     - 280
+     - 200 (57 %)
+     - 202 (58 %)
+
+Pins
+~~~~
+
+The pin step reads every signal pin's edge, layer and place from revision
+4's final DEF, sorts each edge's pins by place and lays each group out in
+that order at a fixed pitch, centred in its span: 0.96 um (two tracks) on
+Metal4 at the north and south edges and 0.84 um on Metal3 at the west and
+east edges. The north pins (81, 77.76 um) take the channel between the E2
+and E3 history macros, 115.27 um between the halos, and the ``bist_*`` and
+``scan_*`` pins stand below the coefficient channels, ``bist_*`` west of
+``scan_*`` as in revision 4. Placing the pins by wire length would reorder
+them, and copying their places would put ``car_*`` and ``reg_*`` outside the
+die. The frozen check of sign-off holds the ports and the order of each edge
+against revision 4's DEF. The integration notes give the positions.
+
+Clock tree, power and the rest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, the macro branches, the reset buffering, scan, the power
+grid and the repairs are revision 4's, with at most 7 sinks a leaf. The
+tree is built on placement estimates, which run straight across the stack
+where its routes go round by a channel, so on global routes its skew read
+about 0.9 to 1.2 ns before repair. The route stage's repairs and the repair
+after extraction take it up. With 312 rows one Metal5 stripe would fall on
+the core's top edge, so the stripes start two rows higher there (15.12 um
+instead of 7.56 um from the core's bottom), and every stripe still lies over
+a rail of its own net. The grid's pitches are the base's.

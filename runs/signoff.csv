@@ -67,6 +67,23 @@ newent_dmx-absc,setup_slack_ns,0.296779
 newent_dmx-absc,synth_cells,33844
 newent_dmx-absc,timed_endpoints,28678
 newent_dmx-absc,wire_length_um,3.19226e+06
+newent_dmx_compact,bench_clock_to_car_min_ns,0
+newent_dmx_compact,bench_clock_to_car_ns,0
+newent_dmx_compact,bench_cycles_per_carrier_sample,4
+newent_dmx_compact,bench_latency_cycles,66
+newent_dmx_compact,cell_area_um2,735429
+newent_dmx_compact,core_area_um2,2.80612e+06
+newent_dmx_compact,die_area_um2,2.88e+06
+newent_dmx_compact,excepted_endpoints,5520
+newent_dmx_compact,exceptions,8
+newent_dmx_compact,hold_slack_ns,0.086248
+newent_dmx_compact,max_delays_ns,47.2727
+newent_dmx_compact,period_ns,7.2727
+newent_dmx_compact,power_mw,58.9469
+newent_dmx_compact,setup_slack_ns,0.675535
+newent_dmx_compact,synth_cells,33844
+newent_dmx_compact,timed_endpoints,28686
+newent_dmx_compact,wire_length_um,2.98837e+06
 newent_dmx_f160,bench_clock_to_car_min_ns,0
 newent_dmx_f160,bench_clock_to_car_ns,0
 newent_dmx_f160,bench_cycles_per_carrier_sample,4

@@ -41,6 +41,11 @@ step grade-lockstep make REVISION=f160 sim-lockstep LOCKSTEP_SEEDS="1 2"
 step grade-synthesis make REVISION=f160 synth
 step grade-early-sign-off signoff run signoff/newent_dmx_f160.toml -j 4 --early build/newent_dmx_f160/synth/newent_dmx.v \
   --out build/signoff/early-f160
+step compact-sources make REVISION=compact source
+step compact-lock signoff run signoff/newent_dmx_compact.toml --only lock,design -j 4 --out build/signoff/ci-compact
+step compact-synthesis make REVISION=compact synth
+step compact-early-sign-off signoff run signoff/newent_dmx_compact.toml -j 4 --early build/newent_dmx_compact/synth/newent_dmx.v \
+  --out build/signoff/early-compact
 step placement make place
 step floorplan-targets make check-floorplan
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v

@@ -13,7 +13,7 @@ GROUPS = [
     ("ports", lambda start, end: "/" not in start or "/" not in end),
     ("lane accumulator", lambda start, end: "u_lane.product_" in start and "u_lane.acc_" in end),
     ("history to lane", lambda start, end: re.search(r"\.hist[01]_q", start) and "u_lane." in end),
-    ("coefficient to lane", lambda start, end: re.search(r"\.coef[01]_q", start) and "u_lane." in end),
+    ("coefficient to lane", lambda start, end: re.search(r"\.coef[01]_q|lane_set", start) and "u_lane." in end),
     ("frequency shift", lambda start, end: ".u_shift." in end),
     ("transform", lambda start, end: "u_idft" in end),
     ("saturation flag", lambda start, end: ".saturated" in end),

@@ -56,6 +56,31 @@ what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field is wider than 12 bits, so the register map ignores the upper write data bits"
 
+# hand-off views of the derivative, committed as generated
+[[rebuilt]]
+committed = "views/compact/newent_dmx.lef"
+built = "build/newent_dmx_compact/views/newent_dmx.lef"
+
+[[rebuilt]]
+committed = "views/compact/newent_dmx_slow.lib"
+built = "build/newent_dmx_compact/views/newent_dmx_slow.lib"
+
+[[rebuilt]]
+committed = "views/compact/newent_dmx_typ.lib"
+built = "build/newent_dmx_compact/views/newent_dmx_typ.lib"
+
+[[rebuilt]]
+committed = "views/compact/newent_dmx_fast.lib"
+built = "build/newent_dmx_compact/views/newent_dmx_fast.lib"
+
+[[rebuilt]]
+committed = "views/compact/newent_dmx.func.sdc"
+built = "build/newent_dmx_compact/views/newent_dmx.func.sdc"
+
+[[rebuilt]]
+committed = "views/compact/newent_dmx.shift.sdc"
+built = "build/newent_dmx_compact/views/newent_dmx.shift.sdc"
+
 # ports and pin order of revision 4
 [frozen]
 start = "build/newent_dmx_absc/final/newent_dmx.def"

@@ -21,11 +21,31 @@ clip of the frequency shift ahead of E2 or E3 also sets that engine's flag
 (ID 0x4E440003). The speed grade F160 (`newent_dmx_f160`) is revision 4's
 function at a 160 MHz core clock: a new layout from revision 4's RTL with
 timing changes that no port sees, a drop-in for revision 4 with the same
-outline, pins and latency in cycles.
+outline, pins and latency in cycles. The compact derivative
+(`newent_dmx_compact`) is revision 4 laid out from its RTL in the chip's
+slot of 2400 by 1200 um: the same function, clock, ports, pin edges, layers
+and pin order, and latency, in 15.7 % less die.
 
 ![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture, on the layout of release-absc, the same DEF)](runs/revision4.png)
 
 ## Status
+
+Release 1.3 adds the compact derivative. Its layout of run compact-2
+(commit 0670278) passed every sign-off check up to LVS, the frozen ports
+and pin order against revision 4 among them, with +0.676 ns of setup and
++0.086 ns of hold (`runs/compact-2.rst`, `runs/signoff-compact-2.txt`). At
+this commit its DRC run had not finished and its release run from a clean
+checkout had not been made. Revision 4's
+layout filled its north-south channel beside the middle stack to 102 % of
+what the router can use there, and revision 4's RTL placed unchanged in the
+new outline crossed the stack with 806 nets (151 % and 167 % of the two
+channels' bars, `runs/compact-first.rst`); band regions for global
+placement, local tie cells, a strip for the register file's band S part and
+a smaller Metal2 reserve in the empty channels took the crossing to 79 % and
+57 % (`runs/compact-trials.rst`). No RTL changed, and the final netlist is
+proved equivalent to revision 4's RTL by the sign-off's equivalence check.
+The released revisions and the grade rebuild to their released DEFs byte
+for byte (`runs/rebuild-1.3.txt`).
 
 All four revisions and the speed grade F160 are signed off. On a clean
 clone of 9abf2be, `make signoff` with the release bars ran all five in one
@@ -118,24 +138,24 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) |
-|---|---|---|---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) |
-| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns |
-| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree |
-| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check |
-| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL |
-| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % |
-| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns |
-| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns |
-| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (compact-2, 0670278) |
+|---|---|---|---|---|---|---|---|
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns |
+| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns |
+| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-compact.txt`) |
+| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree | 33,092 logic cells, 5,416 flops (revision 4's RTL), 1,776 spare cells and 1,089 local tie cells; placed utilization 60.4 %, cell density 53.7 % in band N and 24.3 % in band S at placement |
+| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check | die 2400 x 1200 um (2.880 mm2, goals 2400 and 1200 um met), core 2379.36 x 1179.36 um; revision 4's ports and pin order, held by the frozen check |
+| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % |
+| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | LVS and antennas clean; DRC not finished at this commit |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | not run at this commit |
+| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) |
+| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
 freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
@@ -144,6 +164,25 @@ in `eco/`, which make applies to a copy; the base's RTL and scripts are
 unchanged.
 
 Open and weaknesses:
+
+- The compact derivative's crossing bar holds only with the empty channels'
+  own Metal2 adjustment of 0.2 (the route stage keeps 0.65 elsewhere); at
+  0.65 its E1/E2 channel would carry 109 % of the usable tracks. That channel
+  stands at 79 % on global routes and 80 % routed, at the bar.
+- The derivative's `clk_core` skew is 0.340 ns after extraction (revision 4:
+  0.137 ns without its spare flops), because the tree is built on estimates
+  that cross the middle stack straight while its routes go round by a
+  channel. On global routes, before repair, it read 0.87 to 1.2 ns in the
+  runs of `runs/compact-trials.rst`, and E3's band S registers were clocked
+  up to 0.95 ns late; the route stage's and the ECO stage's repairs close
+  the paths (+0.676 ns at sign-off). The router's own tree repair and a tap
+  of its own for band S were tried and not kept.
+- The derivative's static drop on VDD is 0.11 % against revision 4's
+  0.057 %, with the same grid in 16 % less area.
+- The grade's unit proofs (`runs/f160-proofs.rst`) cover the rescale, the
+  shift, both transforms and the lanes; E1's sequencer, the engines' glue
+  and the grade's register copies were undecided at engine level and rest
+  on the lockstep run.
 
 - The grade's setup margin is +0.145 ns at 6.25 ns (2.3 % of the period),
   on the path from E2's history capture to the BIST read register.
@@ -233,13 +272,15 @@ the design tools.
 step that is proved but not delivered), `ab` (revision 2), `abs` (revision
 3), `absc` (revision 4) or `f160` (the speed grade F160, laid out from
 revision 4's RTL and `grade/f160_timing.patch`, with revision 4's final
-layout for its pins). A revision builds in its own folder,
+layout for its pins) or `compact` (the compact derivative, laid out from
+revision 4's RTL in 2400 by 1200 um, with revision 4's final layout for its
+pin order). A revision builds in its own folder,
 `build/newent_dmx_REVISION`, from the previous revision's final layout.
 
 | Command | What it does |
 |---|---|---|
 | `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc f160`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
+| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc f160 compact`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
 | `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
 | `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
 | `make REVISION=abs spares` | the spare cells of the final layout by kind and cluster, and the farthest standard cell from a cluster (bound 150 um) |
@@ -248,6 +289,8 @@ layout for its pins). A revision builds in its own folder,
 | `make check-views` | the views read back against the final layout and its timing at each corner |
 | `make picture PICTURE_STAGE=route`, `make units-picture` | the layout picture of a stage, and the colour picture of the final layout |
 | `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's), the outputs sampled at the output delay from the clock arrival at the port registers, and the time from the clock port to `car_*` |
+| `make REVISION=compact groute` | a placement judged on global routes: overflow by layer and region, the congestion map (`groute/congestion.png`), the guides for `scripts/crossing_count.py`, and the failing endpoints before the route stage's repairs |
+| `make REVISION=f160 grade-proofs` | the grade's changed units proved against revision 4's, the lane run over every sample and coefficient pair, and planted faults that must fail (`runs/f160-proofs.rst`) |
 | `make REVISION=f160 sim-lockstep`, `sim-lockstep-planted` | the grade's RTL beside revision 4's on the same stimulus, every output compared in every cycle (four seeds), and the same on a copy with one output delayed a cycle, which must fail |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default and 6.25 ns for the grade), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
