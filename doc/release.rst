@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative (``newent_dmx_compact``): revision
+4's function, register map, ID, 137.5 MHz core clock, latency table, ports,
+pin edges, pin layers and pin order, laid out anew from revision 4's RTL in
+the chip's slot of 2400 by 1200 um (2.880 mm2 against 3.417 mm2). No RTL
+changed; the final netlist is proved equivalent to revision 4's RTL by the
+sign-off's equivalence check. The base, revisions 2 to 4 and the grade are
+unchanged and rebuild to the DEFs of release 1.2 (``runs/rebuild-1.3.txt``).
+The lock now holds the derivative's limits, with goals on the die's width
+and height in place of the base's die area (``runs/lock-release-1.3.txt``).
+
+The outline is set by the wiring across the middle stack. Revision 4's
+layout already filled its E1/E2 channel to 102 % of the router's usable
+tracks (``runs/crossing-revision4.rst``), and revision 4's RTL placed in the
+new outline crossed the stack with 806 nets, 151 % and 167 % of the two
+channels' bars, with 4,094 tracks of overflow (``runs/compact-first.rst``).
+Band regions for global placement, local tie cells, a strip for the register
+file's band S part and a Metal2 adjustment of 0.2 in the empty channels took
+the crossing to 79 % and 57 % and the overflow to 20 tracks
+(``runs/compact-trials.rst``, the specification, Compact derivative).
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of 23b31fa, placed where the locked limits compare and with
+``build/`` a link to an empty folder, ran ``make signoff-revision
+REVISION=compact SIGNOFF_FLAGS=--release``: it built revision 4's layout
+(for the pin order and the frozen check) and the derivative from RTL, gave
+SIGNOFF PASS with the release bars (32 checks passed, levels and faults not
+applicable; lock, rebuilt views, frozen ports and pin order, goals on the
+die's width and height, and the record among them), and every project check
+after it passed, in 48.2 minutes (``runs/signoff-release-compact.txt``). Its
+DEF is that of run compact-2 byte for byte, so the figures below hold for
+both. The record was written by a run of its own on that layout
+(``runs/signoff-compact-2.txt``), since the sign-off command refuses
+``--release`` and ``--record`` together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup and hold, every mode and corner
+     - +0.676 ns at the slow corner, hold +0.086 ns
+   * - power and static drop at the workload
+     - 58.9 mW, 0.11 % on VDD and 0.06 % on VSS
+   * - frozen ports and pin order against revision 4, goals on the die
+     - passed, 2400.00 by 1200.00 um
+   * - testbench, coverage, mutants
+     - 12 runs, lines and branches 100 % (742, 342), 28 of 30 and 19 of 20
+   * - equivalence of the final netlist with revision 4's RTL
+     - the sign-off's equiv and ``make REVISION=compact equivalence``:
+       equivalent
+   * - DRC, LVS, antennas
+     - clean; the release run leaves out the kit's extra DRC rules above
+       10,000 cells, and run compact-2 ran them on the same DEF, clean
+       (4,562 s, ``runs/signoff-compact-2-whole.txt``)
+   * - views read back, floorplan targets, spare report, scan shift,
+       four-state run, macro pin check
+     - passed
+   * - latency of the final netlist at 7.2727 ns
+     - every channel as revision 4's, clock to ``car_*`` 2.478 to 2.857 ns
+       at the slow corner and 1.066 to 1.225 ns at the fast corner
+       (``runs/latency-compact.txt``)
+   * - clock trees, reset budget
+     - ``clk_core`` skew 0.340 ns, insertion mean 1.738 ns; chip's reset
+       budget 6.08 ns (``runs/clock-reset-compact.txt``)
+
+Listed misses
+~~~~~~~~~~~~~
+
+* The crossing bar holds with the channels' own Metal2 adjustment of 0.2;
+  the E1/E2 channel stands at 79 % on global routes and 80 % routed, at the
+  bar, and at the route stage's general 0.65 it would be 109 %.
+* ``clk_core`` skew is 0.340 ns against revision 4's 0.137 ns, from a tree
+  built on estimates that cross the stack straight; two remedies tried on
+  global routes were not kept (``runs/compact-trials.rst``).
+* The static drop on VDD is 0.11 %, about twice revision 4's, within the
+  3 % limit.
+* The timed latency runs see 57 and 53 timing check violations at the slow
+  corner and 5 and 3 at the fast one, all at synchronizer inputs or before
+  the resets are released, with no finer breakdown.
+* The grade's unit proofs (``runs/f160-proofs.rst``) leave E1's sequencer,
+  the engines' glue and the grade's register copies to the lockstep run.
+
 Release 1.2
 -----------
 

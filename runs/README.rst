@@ -287,6 +287,36 @@ runs that decided something are beside this table.
      - 0
      - 32,606, 32,905, 32,905, 33,092 and 33,122
      - 2583.84 x 1288.98
+   * - compact-first
+     - 78f2ebe (revision 4's RTL in 2400 x 1200 um, no band regions)
+     - global route after the tree
+     - -1.294 (global routes, propagated clocks)
+     - -10.222
+     - -0.081
+     - 1,153 edges, 4,094 tracks over
+     - not run
+     - 33,092
+     - 2379.36 x 1179.36
+   * - compact-1
+     - 78f2ebe (band regions, Metal2 0.2 in the channels)
+     - GDS, sign-off up to LVS (DRC stopped)
+     - passed (slack check)
+     - 0
+     - passed
+     - 24 edges, 28 tracks over
+     - not run
+     - 33,092
+     - 2379.36 x 1179.36
+   * - compact-2
+     - 0670278 (``compact-2.rst``), sign-off run compact-2 and record run record-compact
+     - GDS, views, whole sign-off, record
+     - +0.676
+     - 0
+     - +0.086
+     - 19 edges, 20 tracks over
+     - see ``compact-2.rst``
+     - 33,092
+     - 2379.36 x 1179.36
 
 Records:
 
@@ -366,3 +396,26 @@ Records:
   SIGNOFF PASS with the release bars, and the project checks that followed.
 * ``f160-place.png``, ``f160-final.png``, ``f160.png``: the grade's placed
   and final layouts, and the final layout in colour.
+* ``lock-release-1.3.txt``: the lock check of every configuration with the
+  derivative's limits copied in.
+* ``crossing-revision4.rst``: the crossing of the middle stack counted by
+  group and channel on revision 4's routed layout, against the derivative's
+  usable tracks.
+* ``compact-first.rst``: revision 4's RTL placed and globally routed in the
+  derivative's outline: overflow by layer and region, the crossing, failing
+  endpoint groups; ``compact-first-place.png``, ``compact-first-congestion.png``.
+* ``compact-trials.rst``: the steps that moved the crossing, each judged on
+  global routes, and the clock tree trials that were not kept.
+* ``compact-2.rst``: the derivative's whole run and sign-off figures;
+  ``signoff-compact-2.txt``: its record run; ``compact-place.png``,
+  ``compact-congestion.png``, ``compact.png``: its placement, congestion map
+  and final layout in colour.
+* ``floorplan-check-compact.txt``: the floorplan check with the derivative's
+  and the base's targets, each on both layouts.
+* ``latency-compact.txt``, ``clock-reset-compact.txt``: the derivative's
+  latency at both corners, clock trees and reset budgets.
+* ``rebuild-1.3.txt``: the released layouts rebuilt after the derivative's
+  flow changes, equal to release 1.2's.
+* ``f160-proofs.rst``: the grade's changed units proved against revision
+  4's, and what is not proved; ``f160-units.png``: the grade's final layout
+  in colour.

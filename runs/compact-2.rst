@@ -93,9 +93,11 @@ wires +0.729 ns.
 Sign-off
 --------
 
-``signoff run signoff/newent_dmx_compact.toml -j 8`` (run compact-2) passed
-every check up to LVS, the frozen ports and pin order against revision 4's
-final DEF among them; its DRC runs the kit's extra rules (result below).
+``signoff run signoff/newent_dmx_compact.toml -j 8`` (run compact-2) gave
+SIGNOFF PASS with 31 checks (``signoff-compact-2-whole.txt``), the frozen
+ports and pin order against revision 4's final DEF among them, and DRC with
+the kit's extra rules clean (4,562 s); the views were not yet listed as
+rebuilt then.
 The record run on the same layout (``signoff-compact-2.txt``, every check
 but DRC and LVS, ``--record``) gave:
 

@@ -30,12 +30,14 @@ and pin order, and latency, in 15.7 % less die.
 
 ## Status
 
-Release 1.3 adds the compact derivative. Its layout of run compact-2
-(commit 0670278) passed every sign-off check up to LVS, the frozen ports
-and pin order against revision 4 among them, with +0.676 ns of setup and
-+0.086 ns of hold (`runs/compact-2.rst`, `runs/signoff-compact-2.txt`). At
-this commit its DRC run had not finished and its release run from a clean
-checkout had not been made. Revision 4's
+Release 1.3 adds the compact derivative. On a clean clone of 23b31fa,
+`make signoff-revision REVISION=compact` with the release bars gave SIGNOFF
+PASS (32 checks, lock, rebuilt views, frozen ports and pin order against
+revision 4 and the die's goals among them) and every project check after it
+passed (`runs/signoff-release-compact.txt`), on the DEF of run compact-2
+(commit 0670278), with +0.676 ns of setup and +0.086 ns of hold; run
+compact-2 ran DRC with the kit's extra rules on that DEF, clean
+(`runs/compact-2.rst`). Revision 4's
 layout filled its north-south channel beside the middle stack to 102 % of
 what the router can use there, and revision 4's RTL placed unchanged in the
 new outline crossed the stack with 806 nets (151 % and 167 % of the two
@@ -138,7 +140,7 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (compact-2, 0670278) |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on 23b31fa, compact-2 of 0670278) |
 |---|---|---|---|---|---|---|---|
 | core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns |
 | hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns |
@@ -149,11 +151,11 @@ adds the run's record, in 12.5 minutes.
 | late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL |
 | static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % |
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | LVS and antennas clean; DRC not finished at this commit |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
 | testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 |
 | equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | not run at this commit |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker |
 | clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) |
 | clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast |
 
