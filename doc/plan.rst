@@ -1267,8 +1267,11 @@ Clock tree, power and the rest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree, the macro branches, the reset buffering, scan, the power
-grid and the repairs are revision 4's, with at most 7 sinks a leaf. The
-tree is built on placement estimates, which run straight across the stack
+grid and the repairs are revision 4's, with at most 7 sinks a leaf.
+Revision 3's 67 spare clusters are placed by its plan in the new bands,
+except the one that stood in the strip west of the middle stack, which the
+outer columns at the core's edges take away: it stands at the west end of
+band S. The tree is built on placement estimates, which run straight across the stack
 where its routes go round by a channel, so on global routes its skew read
 about 0.9 to 1.2 ns before repair. The route stage's repairs and the repair
 after extraction take it up. With 312 rows one Metal5 stripe would fall on

@@ -314,7 +314,17 @@ runs that decided something are beside this table.
      - 0
      - +0.086
      - 19 edges, 20 tracks over
-     - see ``compact-2.rst``
+     - 0 (with the kit's extra rules)
+     - 33,092
+     - 2379.36 x 1179.36
+   * - release-compact
+     - 23b31fa, clean clone (release 1.3)
+     - GDS, views, whole sign-off with the release bars, project checks
+     - +0.676
+     - 0
+     - +0.086
+     - 19 edges, 20 tracks over
+     - 0
      - 33,092
      - 2379.36 x 1179.36
 
@@ -407,7 +417,10 @@ Records:
 * ``compact-trials.rst``: the steps that moved the crossing, each judged on
   global routes, and the clock tree trials that were not kept.
 * ``compact-2.rst``: the derivative's whole run and sign-off figures;
-  ``signoff-compact-2.txt``: its record run; ``compact-place.png``,
+  ``signoff-compact-2.txt``: its record run; ``signoff-compact-2-whole.txt``:
+  its whole sign-off with the kit's extra DRC rules;
+  ``signoff-release-compact.txt``: the release run (release 1.3) and the
+  project checks that followed; ``compact-place.png``,
   ``compact-congestion.png``, ``compact.png``: its placement, congestion map
   and final layout in colour.
 * ``floorplan-check-compact.txt``: the floorplan check with the derivative's
