@@ -37,7 +37,10 @@ revision 4 and the die's goals among them) and every project check after it
 passed (`runs/signoff-release-compact.txt`), on the DEF of run compact-2
 (commit 0670278), with +0.676 ns of setup and +0.086 ns of hold; run
 compact-2 ran DRC with the kit's extra rules on that DEF, clean
-(`runs/compact-2.rst`). Revision 4's
+(`runs/compact-2.rst`). CI (`.ci/run`, 22 steps, adding the derivative's
+lock, design, synthesis and early checks) passed from a fresh clone of
+40e1c99 with an empty HOME in 24.6 minutes, while a `make signoff` run
+shared the machine. Revision 4's
 layout filled its north-south channel beside the middle stack to 102 % of
 what the router can use there, and revision 4's RTL placed unchanged in the
 new outline crossed the stack with 806 nets (151 % and 167 % of the two
@@ -281,7 +284,7 @@ pin order). A revision builds in its own folder,
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
+| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, the derivative's lock and design checks, the grade's and the derivative's synthesis and early checks, the base's synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
 | `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc f160 compact`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
 | `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
 | `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
