@@ -107,8 +107,9 @@ PIN_ORDER_DEF := build/$(DESIGN)_absc/final/$(DESIGN).def
 SPARE_CLUSTERS := 1
 BAND_REGIONS ?= 1
 STACK_CHANNEL_ADJUSTMENT ?= 0.2
-export DIE_AREA CORE_AREA MACRO_COLUMNS BAND_N_HEIGHT PLACE_DENSITY PIN_ORDER_DEF SPARE_CLUSTERS
-export BAND_REGIONS STACK_CHANNEL_ADJUSTMENT
+COMPACT_SETTINGS := DIE_AREA CORE_AREA MACRO_COLUMNS BAND_N_HEIGHT PLACE_DENSITY PIN_ORDER_DEF SPARE_CLUSTERS \
+  BAND_REGIONS STACK_CHANNEL_ADJUSTMENT
+export $(COMPACT_SETTINGS)
 endif
 
 include tools/*.mk
@@ -174,10 +175,10 @@ $(PINS_DEF):
 	  $(MAKE) REVISION=absc final
 endif
 ifeq ($(REVISION),compact)
-# likewise for the derivative, which reads only its pin order
+# likewise for the derivative, which reads only its pin order; none of its
+# settings may reach revision 4's build
 $(PIN_ORDER_DEF):
-	env -u BUILD -u NETLIST -u SDC -u DIE_AREA -u CORE_AREA -u MACRO_COLUMNS -u BAND_N_HEIGHT -u PLACE_DENSITY \
-	  -u PIN_ORDER_DEF -u SPARE_CLUSTERS $(MAKE) REVISION=absc final
+	env -u BUILD -u NETLIST -u SDC $(addprefix -u ,$(COMPACT_SETTINGS)) $(MAKE) REVISION=absc final
 endif
 else
 # An ECO stage changes the previous revision's final database: the changed
