@@ -27,18 +27,25 @@ the crossing to 79 % and 57 % and the overflow to 20 tracks
 Release run
 ~~~~~~~~~~~
 
-A clean clone of 23b31fa, placed where the locked limits compare and with
+A clean clone of b911bce, placed where the locked limits compare and with
 ``build/`` a link to an empty folder, ran ``make signoff-revision
 REVISION=compact SIGNOFF_FLAGS=--release``: it built revision 4's layout
-(for the pin order and the frozen check) and the derivative from RTL, gave
-SIGNOFF PASS with the release bars (32 checks passed, levels and faults not
-applicable; lock, rebuilt views, frozen ports and pin order, goals on the
-die's width and height, and the record among them), and every project check
-after it passed, in 48.2 minutes (``runs/signoff-release-compact.txt``). Its
-DEF is that of run compact-2 byte for byte, so the figures below hold for
-both. The record was written by a run of its own on that layout
-(``runs/signoff-compact-2.txt``), since the sign-off command refuses
-``--release`` and ``--record`` together.
+(for the pin order and the frozen check; its DEF is release 1.2's, byte for
+byte) and the derivative from RTL, gave SIGNOFF PASS with the release bars
+(32 checks passed, levels and faults not applicable; lock, rebuilt views,
+frozen ports and pin order, goals on the die's width and height, and the
+record among them), and every project check after it passed, in 45.7
+minutes (``runs/signoff-release-compact.txt``). Its DEF is that of run
+compact-2 byte for byte, so the figures below hold for both. The record was
+written by a run of its own on that layout (``runs/signoff-compact-2.txt``),
+since the sign-off command refuses ``--release`` and ``--record`` together.
+
+The first release clone, of 23b31fa, passed the same way
+(``runs/signoff-release-compact-23b31fa.txt``), but the rule that builds
+revision 4 for the derivative's pin order passed two of the derivative's
+settings on, so revision 4 was placed there with band regions. Its pins, and
+so the frozen reference, were revision 4's, but its DEF was not release
+1.2's. b911bce unsets every setting of the derivative in that rule.
 
 .. list-table::
    :header-rows: 1

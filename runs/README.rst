@@ -318,7 +318,7 @@ runs that decided something are beside this table.
      - 33,092
      - 2379.36 x 1179.36
    * - release-compact
-     - 23b31fa, clean clone (release 1.3)
+     - b911bce, clean clone (release 1.3); the same on 23b31fa, whose revision 4 was placed with band regions
      - GDS, views, whole sign-off with the release bars, project checks
      - +0.676
      - 0
@@ -420,7 +420,8 @@ Records:
   ``signoff-compact-2.txt``: its record run; ``signoff-compact-2-whole.txt``:
   its whole sign-off with the kit's extra DRC rules;
   ``signoff-release-compact.txt``: the release run (release 1.3) and the
-  project checks that followed; ``compact-place.png``,
+  project checks that followed, and ``signoff-release-compact-23b31fa.txt``
+  the first one, on a revision 4 placed with the derivative's settings; ``compact-place.png``,
   ``compact-congestion.png``, ``compact.png``: its placement, congestion map
   and final layout in colour.
 * ``floorplan-check-compact.txt``: the floorplan check with the derivative's

@@ -30,7 +30,7 @@ and pin order, and latency, in 15.7 % less die.
 
 ## Status
 
-Release 1.3 adds the compact derivative. On a clean clone of 23b31fa,
+Release 1.3 adds the compact derivative. On a clean clone of b911bce,
 `make signoff-revision REVISION=compact` with the release bars gave SIGNOFF
 PASS (32 checks, lock, rebuilt views, frozen ports and pin order against
 revision 4 and the die's goals among them) and every project check after it
@@ -143,7 +143,7 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on 23b31fa, compact-2 of 0670278) |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) |
 |---|---|---|---|---|---|---|---|
 | core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns |
 | hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns |
