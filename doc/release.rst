@@ -78,6 +78,18 @@ so the frozen reference, were revision 4's, but its DEF was not release
      - ``clk_core`` skew 0.340 ns, insertion mean 1.738 ns; chip's reset
        budget 6.08 ns (``runs/clock-reset-compact.txt``)
 
+The released parts
+~~~~~~~~~~~~~~~~~~
+
+On a clean clone of 23b31fa, ``make signoff SIGNOFF_FLAGS=--release`` over
+the base, revisions 2 to 4 and the grade gave SIGNOFF PASS for each (31, 32,
+32, 32 and 32 checks), and every project check after each passed, the
+grade's lockstep over four seeds and its planted failure among them, in 180
+minutes (``runs/signoff-make-1.3.txt``). Their layouts are release 1.2's,
+DEF for DEF (``runs/rebuild-1.3.txt``). ``make signoff`` now lists the
+derivative as well; the six were not run in one command, the derivative's
+release run standing beside this one.
+
 Listed misses
 ~~~~~~~~~~~~~
 

@@ -428,8 +428,10 @@ Records:
   and the base's targets, each on both layouts.
 * ``latency-compact.txt``, ``clock-reset-compact.txt``: the derivative's
   latency at both corners, clock trees and reset budgets.
-* ``rebuild-1.3.txt``: the released layouts rebuilt after the derivative's
-  flow changes, equal to release 1.2's.
+* ``rebuild-1.3.txt``: the released layouts rebuilt in clean clones after
+  the derivative's flow changes, equal to release 1.2's;
+  ``signoff-make-1.3.txt``: ``make signoff`` with the release bars over the
+  base, revisions 2 to 4 and the grade on a clean clone of 23b31fa.
 * ``f160-proofs.rst``: the grade's changed units proved against revision
   4's, and what is not proved; ``f160-units.png``: the grade's final layout
   in colour.

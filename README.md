@@ -50,7 +50,12 @@ a smaller Metal2 reserve in the empty channels took the crossing to 79 % and
 57 % (`runs/compact-trials.rst`). No RTL changed, and the final netlist is
 proved equivalent to revision 4's RTL by the sign-off's equivalence check.
 The released revisions and the grade rebuild to their released DEFs byte
-for byte (`runs/rebuild-1.3.txt`).
+for byte (`runs/rebuild-1.3.txt`). On a clean clone of 23b31fa, `make
+signoff` with the release bars over the base, revisions 2 to 4 and the
+grade gave SIGNOFF PASS for each, and every project check after each passed
+(180 minutes, make's exit 0, `runs/signoff-make-1.3.txt`); the derivative's
+own release run stands beside it, so all six were signed off with the
+release bars, though not in one command.
 
 All four revisions and the speed grade F160 are signed off. On a clean
 clone of 9abf2be, `make signoff` with the release bars ran all five in one
