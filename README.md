@@ -189,6 +189,11 @@ Open and weaknesses:
   of its own for band S were tried and not kept.
 - The derivative's static drop on VDD is 0.11 % against revision 4's
   0.057 %, with the same grid in 16 % less area.
+- CI took 24.6 minutes with the derivative's synthesis and early check
+  added, while a `make signoff` run shared the machine; it was not timed
+  alone against its target of about 20 minutes.
+- The six parts were signed off by two commands (the derivative's release
+  run and `make signoff` over the other five), not by one `make signoff`.
 - The grade's unit proofs (`runs/f160-proofs.rst`) cover the rescale, the
   shift, both transforms and the lanes; E1's sequencer, the engines' glue
   and the grade's register copies were undecided at engine level and rest
