@@ -12,6 +12,9 @@ SHELL := bash
 # revision 4 (absc) makes ECO C from those spares in the metal layers alone.
 # The speed grade F160 (f160) is revision 4's RTL with the grade's timing
 # changes, laid out from RTL at a 6.25 ns core clock.
+# The low-power derivative (lp) is revision 4's RTL with its banks' load
+# conditions (lp1, a proved step without a layout) and then a clock gate on
+# each bank, laid out as the compact derivative is.
 REVISION ?= base
 ECOS_a := a_rounding
 ECOS_ab := a_rounding b_saturation_flags
@@ -19,7 +22,11 @@ ECOS_abs := a_rounding b_saturation_flags
 ECOS_absc := a_rounding b_saturation_flags c_shift_clip
 ECOS_f160 := a_rounding b_saturation_flags c_shift_clip
 ECOS_compact := a_rounding b_saturation_flags c_shift_clip
-GRADE_PATCHES_f160 ?= grade/f160_timing.patch
+ECOS_lp1 := a_rounding b_saturation_flags c_shift_clip
+ECOS_lp := a_rounding b_saturation_flags c_shift_clip
+RTL_PATCHES_f160 ?= grade/f160_timing.patch
+RTL_PATCHES_lp1 := lowpower/load_conditions.patch
+RTL_PATCHES_lp := lowpower/load_conditions.patch lowpower/clock_gates.patch
 PREVIOUS_a := base
 PREVIOUS_ab := a
 PREVIOUS_abs := ab
@@ -31,7 +38,7 @@ else ifneq ($(ECOS_$(REVISION)),)
 BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
-$(error REVISION is base, a, ab, abs, absc, f160 or compact, not $(REVISION))
+$(error REVISION is base, a, ab, abs, absc, f160, compact, lp1 or lp, not $(REVISION))
 endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := $(BUILD)/synth/$(DESIGN).sdc
@@ -41,7 +48,7 @@ export BUILD NETLIST SDC
 source: $(DESIGN_JSON)
 
 ifneq ($(REVISION),base)
-ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch) $(GRADE_PATCHES_$(REVISION))
+ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch) $(RTL_PATCHES_$(REVISION))
 
 # make reads the revision's design description only once this is made
 include $(BUILD)/source.mk
@@ -63,7 +70,7 @@ endif
 # its layout traced them
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
-ifeq ($(filter base f160 compact,$(REVISION)),)
+ifeq ($(filter base f160 compact lp1 lp,$(REVISION)),)
 SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 endif
@@ -97,7 +104,7 @@ endif
 # Band regions steer global placement so that each band keeps its own logic,
 # and the channels beside the middle stack give Metal2 to the wires between
 # the bands.
-ifeq ($(REVISION),compact)
+ifneq ($(filter compact lp,$(REVISION)),)
 DIE_AREA := 0 0 2400 1200
 CORE_AREA := 10.08 11.34 2389.44 1190.70
 MACRO_COLUMNS := edges
@@ -163,7 +170,7 @@ ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-ifneq ($(filter base f160 compact,$(REVISION)),)
+ifneq ($(filter base f160 compact lp,$(REVISION)),)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
@@ -174,7 +181,7 @@ $(PINS_DEF):
 	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS -u MACRO_CLOCK_ADVANCE -u CTS_CLUSTER_DIAMETER \
 	  $(MAKE) REVISION=absc final
 endif
-ifeq ($(REVISION),compact)
+ifneq ($(filter compact lp,$(REVISION)),)
 # likewise for the derivative, which reads only its pin order; none of its
 # settings may reach revision 4's build
 $(PIN_ORDER_DEF):
@@ -277,6 +284,7 @@ VIEW_SIGNOFF_RECORD_abs := runs/signoff-revision3-1.txt
 VIEW_SIGNOFF_RECORD_absc := runs/signoff-revision4-1.txt
 VIEW_SIGNOFF_RECORD_f160 := runs/signoff-f160-1.txt
 VIEW_SIGNOFF_RECORD_compact := runs/signoff-compact-2.txt
+VIEW_SIGNOFF_RECORD_lp := runs/signoff-lp.txt
 VIEW_SIGNOFF_RECORD := $(VIEW_SIGNOFF_RECORD_$(REVISION))
 unexport VIEW_SIGNOFF_RECORD
 
@@ -310,6 +318,7 @@ VIEW_RELEASE_abs := revision3
 VIEW_RELEASE_absc := revision4
 VIEW_RELEASE_f160 := f160
 VIEW_RELEASE_compact := compact
+VIEW_RELEASE_lp := lowpower
 VIEW_RELEASE ?= $(VIEW_RELEASE_$(REVISION))
 VIEW_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
@@ -353,6 +362,7 @@ ECO_STEPS_abs := abs
 ECO_STEPS_absc := absc
 ECO_STEPS_f160 := f160
 ECO_STEPS_compact := compact
+ECO_STEPS_lp := lp
 
 # SIGNOFF_FLAGS may add --release and --record
 SIGNOFF_FLAGS ?=
@@ -360,7 +370,7 @@ SIGNOFF_FLAGS ?=
 signoff-revision: $(BUILD)/final/$(DESIGN).gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
-ifneq ($(filter base f160 compact,$(REVISION)),)
+ifneq ($(filter base f160 compact lp,$(REVISION)),)
 	$(MAKE) check-floorplan
 endif
 ifneq ($(REVISION),base)
@@ -369,14 +379,14 @@ ifneq ($(REVISION),base)
 	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
 	done
 endif
-ifneq ($(filter abs absc f160 compact,$(REVISION)),)
+ifneq ($(filter abs absc f160 compact lp,$(REVISION)),)
 	$(MAKE) spares
 endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
 	$(MAKE) sim-latency
-ifeq ($(REVISION),f160)
+ifneq ($(filter f160 lp,$(REVISION)),)
 	$(MAKE) sim-lockstep
 	$(MAKE) sim-lockstep-planted
 endif
@@ -402,7 +412,7 @@ early: $(BUILD)/place/$(DESIGN).def
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
 	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160,$(REVISION)),--outline-given) \
-	  $(if $(filter compact,$(REVISION)),--targets compact)
+	  $(if $(filter compact lp,$(REVISION)),--targets compact)
 
 # every check that CI runs, in order
 ci:

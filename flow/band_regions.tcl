@@ -132,12 +132,15 @@ proc add_band_regions {} {
   set register_bands {}
   set strip_registers {}
   set gates {}
+  set clock_gates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed]} {
       continue
     }
-    if {[$master isSequential]} {
+    if {[string match sg13g2_slgcp* [$master getName]]} {
+      lappend clock_gates $inst
+    } elseif {[$master isSequential]} {
       dict set register_bands $inst [register_band [$inst getName]]
       if {[string match u_regs.* [$inst getName]] && [register_band [$inst getName]] eq "S"} {
         lappend strip_registers $inst
@@ -148,8 +151,28 @@ proc add_band_regions {} {
   }
 
   set members {N {} S {} strip {}}
+  set groups {}
   dict for {inst band} $register_bands {
-    dict lappend members [expr {$inst in $strip_registers ? "strip" : $band}] $inst
+    set group [expr {$inst in $strip_registers ? "strip" : $band}]
+    dict lappend members $group $inst
+    dict set groups $inst $group
+  }
+
+  # a clock gate stands with the registers that it clocks
+  foreach inst $clock_gates {
+    set count {N 0 S 0 strip 0}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[dict exists $groups [$load getInst]]} {
+        dict incr count [dict get $groups [$load getInst]]
+      }
+    }
+    set group N
+    dict for {name number} $count {
+      if {$number > [dict get $count $group]} {
+        set group $name
+      }
+    }
+    dict lappend members $group $inst
   }
   foreach inst $gates {
     set drivers {}
