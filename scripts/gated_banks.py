@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Registers behind each clock gate of a netlist, and each gate's enable rate from an activity file."""
+import argparse
+import collections
+import re
+import sys
+
+INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$')
+PIN = re.compile(r'^\s*\.(\w+)\(([^()]*)\),?\s*$')
+ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+TREE = re.compile(r'^sg13g2_(buf|inv|slgcp)_')
+
+
+def fail(message):
+    print(f'gated_banks: {message}', file=sys.stderr)
+    sys.exit(1)
+
+
+def read_netlist(path):
+    cells = {}
+    current = None
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if current is None:
+                match = INSTANCE.match(line)
+                if match and match.group(1) not in ('module', 'input', 'output', 'wire', 'assign'):
+                    current = (match.group(2).lstrip('\\'), match.group(1), {})
+                continue
+            if line.strip() == ');':
+                cells[current[0]] = (current[1], current[2])
+                current = None
+                continue
+            match = PIN.match(line)
+            if not match:
+                fail(f'{path}:{number}: unreadable pin line {line.strip()!r}')
+            current[2][match.group(1)] = match.group(2).strip()
+    if current is not None:
+        fail(f'{path}: instance {current[0]} is not closed')
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--activity', help="the sign-off's activity file of the same netlist")
+    parser.add_argument('--clock-rate', type=float, default=1e9 / 7.2727 * 2,
+                        help='toggle rate of the root clock in transitions per second')
+    args = parser.parse_args()
+
+    cells = read_netlist(args.netlist)
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in ('CLK', 'A') and net:
+                loads[net].append((name, master, pin))
+
+    gates = sorted(name for name, (master, _) in cells.items() if master.startswith('sg13g2_slgcp'))
+    if not gates:
+        fail('no clock gate in the netlist')
+
+    rates = {}
+    if args.activity:
+        with open(args.activity) as source:
+            for number, line in enumerate(source, 1):
+                match = ACTIVITY.match(line.strip())
+                if match:
+                    rates[match.group(1).replace('\\', '')] = float(match.group(2))
+                elif line.startswith('set "::so::activity('):
+                    fail(f'{args.activity}:{number}: unreadable activity line')
+
+    print(f'{"gate":42s} {"registers":>9s} {"buffers":>7s} {"enable":>7s}')
+    total_flops = 0
+    weighted = 0.0
+    for gate in gates:
+        flops = 0
+        buffers = 0
+        pending = [cells[gate][1].get('GCLK')]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if not net or net in seen:
+                continue
+            seen.add(net)
+            for name, master, pin in loads[net]:
+                if pin == 'CLK' and not TREE.match(master):
+                    flops += 1
+                elif pin == 'A' and re.match(r'^sg13g2_(buf|inv)_', master):
+                    buffers += 1
+                    pending.append(cells[name][1].get('X') or cells[name][1].get('Y'))
+        enable = ''
+        if args.activity:
+            key = f'{gate}.GCLK'
+            if key not in rates:
+                fail(f'no activity for {key}')
+            enable = f'{rates[key] / args.clock_rate:7.3f}'
+            weighted += flops * rates[key] / args.clock_rate
+        total_flops += flops
+        print(f'{gate:42s} {flops:9d} {buffers:7d} {enable:>7s}')
+    line = f'{len(gates)} gates, {total_flops} registers behind them'
+    if args.activity:
+        line += f', mean enable rate {weighted / total_flops:.3f} by register'
+    print(line)
+
+
+if __name__ == '__main__':
+    main()
