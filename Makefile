@@ -119,6 +119,14 @@ COMPACT_SETTINGS := DIE_AREA CORE_AREA MACRO_COLUMNS BAND_N_HEIGHT PLACE_DENSITY
 export $(COMPACT_SETTINGS)
 endif
 
+# The low-power derivative's clock gates and hold multiplexers take the band
+# of the banks that they serve.
+ifeq ($(REVISION),lp)
+GATED_BANKS := 1
+COMPACT_SETTINGS += GATED_BANKS
+export GATED_BANKS
+endif
+
 include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
@@ -162,7 +170,7 @@ groute: $(BUILD)/groute/$(DESIGN).def
 $(BUILD)/groute/$(DESIGN).def: $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/groute.tcl \
     $(if $(STACK_CHANNEL_ADJUSTMENT),flow/channels.tcl)
 	mkdir -p $(@D)
-	$(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log | grep -E '^(Metal|Total|wns|tns|worst)|GRT-901[01]|channels:'
+	$(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log | grep -E '^(Metal|Total|wns|tns|worst|clock arrival)|GRT-901[01]|channels:'
 	DEF=$@ CONGESTION=$(@D)/congestion.rpt PNG=$(@D)/congestion.png $(PYTHON_EXE) flow/congestion_map.py
 
 # views of the cells and macros that the ECO stages and the spare report read

@@ -36,6 +36,11 @@ proc macro_band {inst} {
 }
 
 # bands of the registers, macros and ports in a gate's fan-in or fan-out
+# With the low-power derivative's banks, the read select passes by only the
+# fan-in cones, so that the hold multiplexers of the select pipeline stay with
+# it, and each clock gate stands with the registers that it clocks.
+set gate_fan_out_all [expr {[info exists ::env(GATED_BANKS)] && $::env(GATED_BANKS) ne ""}]
+set gates_with_banks $gate_fan_out_all
 proc cone_bands {inst direction} {
   global cone_memo register_bands
   set key $direction,[$inst getId]
@@ -61,7 +66,7 @@ proc cone_bands {inst direction} {
       if {[[$neighbour getMaster] isBlock]} {
         lappend bands [macro_band $neighbour]
       } elseif {[dict exists $register_bands $neighbour]} {
-        if {[register_in_cones [$neighbour getName]]} {
+        if {[register_in_cones [$neighbour getName]] || ($direction eq "out" && $::gate_fan_out_all)} {
           lappend bands [dict get $register_bands $neighbour]
         }
       } else {
@@ -138,7 +143,7 @@ proc add_band_regions {} {
     if {[$master isBlock] || [$inst isFixed]} {
       continue
     }
-    if {[string match sg13g2_slgcp* [$master getName]]} {
+    if {$::gates_with_banks && [string match sg13g2_slgcp* [$master getName]]} {
       lappend clock_gates $inst
     } elseif {[$master isSequential]} {
       dict set register_bands $inst [register_band [$inst getName]]

@@ -32,3 +32,20 @@ tee -file $stage/timing.rpt -quiet {
   report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3
 }
 write_def $stage/$design.def
+
+# clock arrival at the core clock's registers on the global routes, slow corner; spare flops left out
+set block [ord::get_db_block]
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {[get_name [sta::pin_property $pin clocks]] ne "clk_core"} {
+    continue
+  }
+  lappend arrivals [sta::pin_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "clock arrival: clk_core, %d registers, %.3f to %.3f ns, spread %.3f ns" [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
