@@ -5,7 +5,7 @@ module dmx_budget_probe (
   input logic clk_reg
 );
 
-  localparam int BANKS = 49;
+  localparam int BANKS = 52;
 
   string  name [BANKS];
   longint loads_before [BANKS];
@@ -85,6 +85,9 @@ module dmx_budget_probe (
     name[46] = "regport.request";
     name[47] = "e2.datapath";
     name[48] = "e3.datapath";
+    name[49] = "e1.hist_address";
+    name[50] = "e2.hist_address";
+    name[51] = "e3.hist_address";
   end
 
   always_comb begin
@@ -138,6 +141,9 @@ module dmx_budget_probe (
     load[46] = 1'b0;
     load[47] = u_e2.datapath_on;
     load[48] = u_e3.datapath_on;
+    load[49] = u_e1.u_seq.read_next;
+    load[50] = u_e2.step[1] | (u_e2.tap != 3'd0);
+    load[51] = u_e3.step[1] | (u_e3.tap != 3'd0);
   end
 
   // The serializer's and the rescale's gates open in steps 14 and 17 and in steps 15 and 18, which a vector
