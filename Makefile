@@ -120,11 +120,12 @@ export $(COMPACT_SETTINGS)
 endif
 
 # The low-power derivative's clock gates and hold multiplexers take the band
-# of the banks that they serve.
+# of the banks that they serve, and its repairs keep the netlist's logic.
 ifeq ($(REVISION),lp)
 GATED_BANKS := 1
-COMPACT_SETTINGS += GATED_BANKS
-export GATED_BANKS
+KEEP_LOGIC := 1
+COMPACT_SETTINGS += GATED_BANKS KEEP_LOGIC
+export GATED_BANKS KEEP_LOGIC
 endif
 
 include tools/*.mk

@@ -79,3 +79,10 @@ if {[info exists previous]} {
 # cells the repairs may not add
 # Clock gates come only from the RTL's wrapper, and the keeper cell is no logic.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# A derivative may keep its netlist's logic through the repairs: rebuilt cones
+# of the coefficient select in band N drew raw coefficient bits across the
+# middle stack.
+if {[info exists ::env(KEEP_LOGIC)] && $::env(KEEP_LOGIC) ne ""} {
+  set_opt_config -keep_logic 1
+}

@@ -13,7 +13,6 @@ BANKS = [
     ('u_e1.u_coef0_capture_gate', 'e1.coef0_capture', 'core'),
     ('u_e1.u_coef1_capture_gate', 'e1.coef1_capture', 'core'),
     ('u_e1.u_seq.u_hist_address_gate', 'e1.hist_address', 'core'),
-    ('u_e1.u_seq.u_coef_address_gate', 'e1.address', 'core'),
     ('u_e1.u_sum_gate', 'e1.sum', 'e1.datapath'),
     ('u_e1.u_upper_gate', 'e1.upper', 'e1.datapath'),
     ('u_e1.u_lower_gate', 'e1.lower', 'e1.datapath'),
