@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import json
 import pathlib
 import re
+import shutil
+import subprocess
 import sys
 
 DECLARATION = re.compile(r"^\s*(?:module|package|interface|program)\s+(?:automatic\s+|static\s+)?(\w+)", re.M)
@@ -77,6 +80,35 @@ endmodule
     print(f"{args.port} of {top} delayed by one {args.clock} cycle in {args.output}")
 
 
+# The revision's files are copied below the output folder with their paths from the source root, so
+# that a patch written against the revision's source applies with -p1.
+def patch(args):
+    _, files = design_files(args.design)
+    root = pathlib.Path(args.root).resolve()
+    copy = pathlib.Path(args.output) / "source"
+    if copy.exists():
+        shutil.rmtree(copy)
+    paths = []
+    for path in files:
+        try:
+            relative = path.resolve().relative_to(root)
+        except ValueError:
+            sys.exit(f"{args.design}: {path} is not below {root}")
+        target = copy / relative
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(path, target)
+        paths.append(target)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(copy),
+                             "-i", str(pathlib.Path(args.patch).resolve())], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"{args.patch} does not apply to the copy of {args.design}:\n{result.stdout}{result.stderr}")
+    changed = [path.name for path, original in zip(paths, files) if not filecmp.cmp(path, original, shallow=False)]
+    if not changed:
+        sys.exit(f"{args.patch} changes no file of {args.design}")
+    (pathlib.Path(args.output) / "files.f").write_text("".join(f"{path}\n" for path in paths))
+    print(f"{args.patch} applied to a copy of {args.design} in {copy}: {', '.join(changed)} changed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -90,8 +122,13 @@ def main():
     planting.add_argument("--clock", default="clk_core")
     planting.add_argument("--reset", default="rst_core_n")
     planting.add_argument("--output", required=True)
+    patching = commands.add_parser("patch")
+    patching.add_argument("--design", required=True)
+    patching.add_argument("--root", required=True)
+    patching.add_argument("--patch", required=True)
+    patching.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"prefix": prefix, "plant": plant}[args.command](args)
+    {"prefix": prefix, "plant": plant, "patch": patch}[args.command](args)
 
 
 if __name__ == "__main__":
