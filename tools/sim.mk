@@ -83,6 +83,13 @@ LOCKSTEP_GRADE = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 LOCKSTEP_SIM = poppy sim -f $(1) -DFUNCTIONAL --timescale 1ns/1ps --top lockstep_tb --threads 1 \
   --build-threads 1 +period_ns=$(SIM_PERIOD_NS) +case_list=$(LOCKSTEP_DIR)/cases.txt $(LOCKSTEP_PLUSARGS)
 
+# The low-power derivative has a bench of its own, with the episodes that its load enables need and a
+# compare of each changed bank in its readers' cycles, and its planted fault is a patch on its RTL.
+LOWPOWER := $(filter lp lp1,$(REVISION))
+LOCKSTEP_TB := $(if $(LOWPOWER),lowpower/lockstep_tb.sv,grade/lockstep_tb.sv)
+LOCKSTEP_PLANT_PATCH ?= lowpower/planted_enable.patch
+LOCKSTEP_VERDICTS := PASS|FAIL|STUCK$(if $(LOWPOWER),|SHORT)
+
 .PHONY: sim-lockstep sim-lockstep-planted lockstep-reference
 
 lockstep-reference:
@@ -91,10 +98,10 @@ lockstep-reference:
 	  --output $(LOCKSTEP_DIR)/reference
 	find tests/cases -name config.hex -printf '%h\n' | sort > $(LOCKSTEP_DIR)/cases.txt
 
-sim-lockstep: lockstep-reference $(DESIGN_JSON)
+sim-lockstep: lockstep-reference $(DESIGN_JSON) $(if $(LOWPOWER),lowpower/bank_compare.svh)
 	printf '%s\n' $(SIM_MODELS) > $(LOCKSTEP_DIR)/files.f
 	cat $(LOCKSTEP_DIR)/reference/files.f >> $(LOCKSTEP_DIR)/files.f
-	printf '%s\n' $(LOCKSTEP_GRADE) grade/lockstep_tb.sv >> $(LOCKSTEP_DIR)/files.f
+	printf '%s\n' $(LOCKSTEP_GRADE) $(LOCKSTEP_TB) >> $(LOCKSTEP_DIR)/files.f
 	@failed=0; \
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  while [ $$(jobs -r | wc -l) -ge $(LOCKSTEP_JOBS) ]; do wait -n; done; \
@@ -104,12 +111,29 @@ sim-lockstep: lockstep-reference $(DESIGN_JSON)
 	wait; \
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  log=$(LOCKSTEP_DIR)/seed-$$seed.log; \
-	  verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL|STUCK)' $$log | tail -1); \
+	  verdict=$$(grep -E '^LOCKSTEP ($(LOCKSTEP_VERDICTS))' $$log | tail -1); \
 	  echo "seed $$seed: $$(tail -1 $$log), $${verdict:-no verdict} ($$log)"; \
 	  tail -2 $$log | head -1 | grep -q '^LOCKSTEP PASS' && tail -1 $$log | grep -qx 'exit 0' || failed=1; \
 	done; \
 	exit $$failed
 
+ifneq ($(LOWPOWER),)
+# The derivative's RTL is copied with one enable fault planted by a patch, and the lockstep must fail on a
+# port or a bank.
+sim-lockstep-planted: lockstep-reference $(DESIGN_JSON) $(LOCKSTEP_PLANT_PATCH) lowpower/bank_compare.svh
+	python3 scripts/lockstep_copy.py patch --design $(DESIGN_JSON) --root $(BUILD)/source \
+	  --patch $(LOCKSTEP_PLANT_PATCH) --output $(LOCKSTEP_DIR)/planted
+	printf '%s\n' $(SIM_MODELS) > $(LOCKSTEP_DIR)/planted.f
+	cat $(LOCKSTEP_DIR)/reference/files.f $(LOCKSTEP_DIR)/planted/files.f >> $(LOCKSTEP_DIR)/planted.f
+	echo $(LOCKSTEP_TB) >> $(LOCKSTEP_DIR)/planted.f
+	@log=$(LOCKSTEP_DIR)/planted/seed-$(LOCKSTEP_PLANT_SEED).log; \
+	$(call LOCKSTEP_SIM,$(LOCKSTEP_DIR)/planted.f) --cache $(LOCKSTEP_DIR)/planted/cache \
+	  +seed=$(LOCKSTEP_PLANT_SEED) > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -m1 -E '^LOCKSTEP ($(LOCKSTEP_VERDICTS))' $$log); \
+	echo "planted $(LOCKSTEP_PLANT_PATCH): exit $$status, $${verdict:-no verdict} ($$log)"; \
+	[ $$status -ne 0 ] && echo "$$verdict" | grep -qE '^LOCKSTEP FAIL [^ ]+ differs '
+else
 # The grade's RTL is copied with one output delayed by a cycle, and the lockstep must fail on that port.
 sim-lockstep-planted: lockstep-reference $(DESIGN_JSON)
 	python3 scripts/lockstep_copy.py plant --design $(DESIGN_JSON) --port $(LOCKSTEP_PLANT_PORT) \
@@ -124,3 +148,4 @@ sim-lockstep-planted: lockstep-reference $(DESIGN_JSON)
 	verdict=$$(grep -m1 -E '^LOCKSTEP (PASS|FAIL|STUCK)' $$log); \
 	echo "planted $(LOCKSTEP_PLANT_PORT): exit $$status, $${verdict:-no verdict} ($$log)"; \
 	[ $$status -ne 0 ] && echo "$$verdict" | grep -q '^LOCKSTEP FAIL $(LOCKSTEP_PLANT_PORT) '
+endif
