@@ -413,3 +413,85 @@ grade takes it at edge 7,788 (48,671.875 ns of 95,134 ns), because the
 register accesses before it keep their time on the 40 ns register clock.
 Glitch power is left out, as in the sign-off, because the activity comes from
 a run without delays.
+
+The budget before any RTL change
+--------------------------------
+
+The candidates of the plan are the banks whose readers sample them in few
+cycles, or that stay idle for long stretches. Each bank's enable is derived
+from revision 4's assignments and its readers' cycles (specification,
+Low-power derivative). A probe bound into revision 4's RTL
+(``lowpower/budget_probe.sv``) counts, in the same workload run, the cycles
+in which each enable would be high, before alignment and while streaming,
+and the register count of each bank comes from the derivative's synthesized
+netlist (``scripts/gated_banks.py``)::
+
+    make power-budget
+
+A register clocked in every cycle with its data at rest draws 5.9 uW here
+(every 48-bit BIST bank reads 0.284 mW in each window above), twice the
+plan's estimate of the clock pin alone, because the cell's internal power on
+the clock pin is most of it. The saving of a bank in a phase is its registers
+times 5.9 uW times the share of the phase's cycles in which revision 4
+clocked it and the derivative does not; for E2's and E3's datapath banks
+revision 4 clocked them only while ``datapath_on`` was high, and E1's only
+while ``running`` was high. Macro reads, the clock tree, the hold buffers,
+the gates themselves and the load multiplexers count as zero. Sizing is
+budgeted separately.
+
+.. list-table:: Planned saving by group (mW, whole run at the workload)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Before alignment
+     - Streaming
+     - Whole run
+   * - E1: coefficient write staging, captures, history address, branch sum and chains, rescale
+     - 592
+     - 1.69
+     - 2.22
+     - 1.97
+   * - E2: samples, history write staging, addresses, coefficient staging, context, captures,
+       butterflies, bins, serializer, rescale
+     - 649
+     - 1.69
+     - 2.43
+     - 2.08
+   * - E3: as E2
+     - 641
+     - 1.64
+     - 2.40
+     - 2.04
+   * - BIST: port staging, band registers, read select and read return
+     - 394
+     - 2.33
+     - 2.33
+     - 2.33
+   * - capture port registers, register file's coefficient port and response, request bundle
+     - 98
+     - 0.36
+     - 0.44
+     - 0.40
+   * - total
+     - 2,374
+     - 7.70
+     - 9.81
+     - 8.81
+
+The plan needs 7.1 mW (58.9 to 51.8 mW), so the budget holds 1.7 mW in hand
+before sizing. The densest plan is the workload's own: every engine reads its
+macros in 99 to 100 % of the streaming cycles, so the history and active
+coefficient captures and the addresses save only before alignment, and the
+standby set's captures (set 1 is never read in this run, as in any run with
+one active set) save in both phases. E2's and E3's transform stages load once
+a vector (one cycle in six), the serializer and rescale twice. The per-bank
+table is ``build/power-budget/budget.txt``; its sums by group are above.
+
+What else was looked at: the lanes (1,728 registers, 9 mW) load in every
+cycle in which their engine runs and already stop with it; E1's transform
+ring (288 registers) works in every cycle; the plans and scales are already
+gated; E1's coefficient addresses (16 registers, 45 uW planned) stay as in
+revision 4, because their enable would draw E1's read sequencer across the
+middle stack; the output selector and ``car_*`` registers are not gated, so
+that no gate stands on a path to the ports.

@@ -9,13 +9,14 @@ failed=0
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    echo "== $name: FAILED"
+    echo "== $name: FAILED in $((SECONDS - start)) s"
   fi
 }
 
@@ -46,10 +47,15 @@ step compact-lock signoff run signoff/newent_dmx_compact.toml --only lock,design
 step compact-synthesis make REVISION=compact synth
 step compact-early-sign-off signoff run signoff/newent_dmx_compact.toml -j 4 --early build/newent_dmx_compact/synth/newent_dmx.v \
   --out build/signoff/early-compact
+step low-power-sources make REVISION=lp source
+step low-power-lock signoff run signoff/newent_dmx_lp.toml --only lock,design -j 4 --out build/signoff/ci-lp
+step low-power-synthesis make REVISION=lp synth
+step low-power-early-sign-off signoff run signoff/newent_dmx_lp.toml -j 4 --early build/newent_dmx_lp/synth/newent_dmx.v \
+  --out build/signoff/early-lp
 step placement make place
 step floorplan-targets make check-floorplan
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/newent_dmx/place/newent_dmx.v
 step early-sign-off make early
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $SECONDS s"
 [ "$failed" -eq 0 ]
