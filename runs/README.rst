@@ -435,3 +435,6 @@ Records:
 * ``f160-proofs.rst``: the grade's changed units proved against revision
   4's, and what is not proved; ``f160-units.png``: the grade's final layout
   in colour.
+* ``lp-clock-tree.rst``: the low-power derivative's clock tree with its band
+  S branch through the E2/E3 channel, two trials judged on global routes
+  against the compact derivative's tree, which stays.
