@@ -27,6 +27,19 @@ foreach corner {slow fast} {
 # hold repair
 # Cells that exist keep their places, so only the buffers that the repair adds are legalized.
 global_route -start_incremental
+
+# sizing against the slack
+# A derivative that trades slack for power sizes its cells down on the
+# extracted wires, keeping the slack that its release needs at the slow
+# corner, before the hold repair pads what the smaller cells speed up.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+  lassign $::env(POWER_RECOVERY) paths margin
+  repair_timing -recover_power $paths -setup_margin $margin
+  foreach corner {slow fast} {
+    puts "$corner corner, extracted, after sizing:"
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+  }
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -warn_on_max_buffer_count
 
 # antenna diodes

@@ -5,8 +5,9 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$')
-PIN = re.compile(r'^\s*\.(\w+)\(([^()]*)\),?\s*$')
+STATEMENT = re.compile(r'^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$', re.S)
+PIN = re.compile(r'\.(\w+)\(([^()]*)\)')
+KEYWORDS = ('module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule', 'reg', 'supply0', 'supply1')
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 TREE = re.compile(r'^sg13g2_(buf|inv|slgcp)_')
 
@@ -17,25 +18,23 @@ def fail(message):
 
 
 def read_netlist(path):
+    """Cells by name, with their master and pin connections, from a flat structural netlist."""
     cells = {}
-    current = None
     with open(path) as source:
-        for number, line in enumerate(source, 1):
-            if current is None:
-                match = INSTANCE.match(line)
-                if match and match.group(1) not in ('module', 'input', 'output', 'wire', 'assign'):
-                    current = (match.group(2).lstrip('\\'), match.group(1), {})
-                continue
-            if line.strip() == ');':
-                cells[current[0]] = (current[1], current[2])
-                current = None
-                continue
-            match = PIN.match(line)
-            if not match:
-                fail(f'{path}:{number}: unreadable pin line {line.strip()!r}')
-            current[2][match.group(1)] = match.group(2).strip()
-    if current is not None:
-        fail(f'{path}: instance {current[0]} is not closed')
+        text = source.read()
+    body = text[text.index(');') + 2:] if 'module' in text else text
+    for statement in body.split(';'):
+        statement = statement.strip()
+        if not statement or statement.split()[0] in KEYWORDS:
+            continue
+        match = STATEMENT.match(statement)
+        if not match:
+            fail(f'{path}: unreadable statement {statement[:80]!r}')
+        pins = dict(PIN.findall(match.group(3)))
+        rest = PIN.sub('', match.group(3)).replace(',', '').strip()
+        if rest:
+            fail(f'{path}: unreadable pins of {match.group(2)}: {rest[:80]!r}')
+        cells[match.group(2).lstrip('\\')] = (match.group(1), {pin: net.strip() for pin, net in pins.items()})
     return cells
 
 
