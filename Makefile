@@ -375,9 +375,10 @@ ECO_STEPS_lp := lp
 
 # SIGNOFF_FLAGS may add --release and --record
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 8
 
 signoff-revision: $(BUILD)/final/$(DESIGN).gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-views
 ifneq ($(filter base f160 compact lp,$(REVISION)),)
 	$(MAKE) check-floorplan
@@ -400,12 +401,25 @@ ifneq ($(filter f160 lp,$(REVISION)),)
 	$(MAKE) sim-lockstep-planted
 endif
 
-# every delivered revision and the speed grade, or those that REVISIONS names
-REVISIONS ?= base ab abs absc f160 compact
+# every delivered revision, the speed grade and the derivatives, or those that REVISIONS names
+# The layouts are made one after another, since each revision starts from the one before it and the
+# derivatives read revision 4's pins. The sign-off runs then go side by side, SIGNOFF_JOBS at a time with
+# SIGNOFF_THREADS each, which fits the machine's 15 cores and its memory.
+REVISIONS ?= base ab abs absc f160 compact lp
+SIGNOFF_JOBS ?= 3
+SIGNOFF_EACH_THREADS ?= 5
 signoff:
 	for revision in $(REVISIONS); do \
-	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision signoff-revision || exit 1; \
+	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision gds views || exit 1; \
 	done
+	$(MAKE) -j $(SIGNOFF_JOBS) -k $(addprefix signoff-each-,$(REVISIONS))
+
+.PHONY: $(addprefix signoff-each-,$(REVISIONS))
+signoff-each-%:
+	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$* signoff-revision SIGNOFF_THREADS=$(SIGNOFF_EACH_THREADS) \
+	  > build/signoff-$*.log 2>&1; \
+	status=$$?; echo "$*: exit $$status, $$(grep -m1 -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)' build/signoff-$*.log) (build/signoff-$*.log)"; \
+	exit $$status
 
 # spare cells of the final layout by kind and place, and the farthest cell from a cluster
 SPARE_DISTANCE_UM := 150
