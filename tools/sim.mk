@@ -70,7 +70,8 @@ sim-pins: $(PINS_DIR)/files.f
 # in every cycle of its clock. A run with one simulation thread keeps a second thread for its own work, so two
 # seeds run side by side to stay within four threads.
 LOCKSTEP_DIR := $(BUILD)/lockstep
-LOCKSTEP_REFERENCE := build/$(DESIGN)_absc
+# revision 4's sources in a folder of the run's own, so that no other revision's build is copied again
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/revision4
 LOCKSTEP_PREFIX := rev4_
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_JOBS ?= 2
