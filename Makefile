@@ -357,8 +357,14 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 PYTHON_EXE ?= python3
 units-picture: $(BUILD)/final/$(DESIGN)-units.png
 
+# The low-power derivative's picture marks the registers behind its bank gates.
+BANK_GATES_SKIPPED := u_e1\.u_gate|u_datapath_gate|u_set[01]_gate
+
 $(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
-	DEF=$< PNG=$@ $(if $(filter absc,$(REVISION)),USED=$(BUILD)/eco/patch.tcl) $(PYTHON_EXE) flow/picture.py
+	$(if $(filter lp,$(REVISION)),python3 scripts/gated_banks.py --netlist $(BUILD)/final/$(DESIGN).v \
+	  --registers $(BUILD)/final/gated.txt --skip '$(BANK_GATES_SKIPPED)' | tail -1)
+	DEF=$< PNG=$@ $(if $(filter absc,$(REVISION)),USED=$(BUILD)/eco/patch.tcl) \
+	  $(if $(filter lp,$(REVISION)),GATED=$(BUILD)/final/gated.txt) $(PYTHON_EXE) flow/picture.py
 
 # the whole sign-off of one revision, both modes at every corner, then the
 # checks that it does not make: the read-back of the views, the floorplan and

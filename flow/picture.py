@@ -7,6 +7,8 @@ import klayout.lay as lay
 # groups, first match wins: name pattern and fill colour
 GROUPS = [
     ("spare cells in use", r"^$", 0x00B8C8),
+    ("bank clock gates", r"^$", 0x800000),
+    ("gated bank registers", r"^$", 0xC000C0),
     ("ECO A cells", r"^eco_a_", 0xE8202A),
     ("ECO B cells and flags", r"^(eco_b_|u_e\d\.saturated)", 0xFF00FF),
     ("rescale units", r"^u_e\d\.u_rescale\.", 0xE8202A),
@@ -43,6 +45,18 @@ for path in lefs:
 if not sizes:
     raise SystemExit("picture: no cell sizes read")
 
+# the low-power derivative's bank gates and their registers, when GATED names the list of
+# scripts/gated_banks.py --registers
+gates = set()
+gated = set()
+if os.environ.get("GATED"):
+    for line in open(os.environ["GATED"]):
+        gate, register = line.split()
+        gates.add(gate)
+        gated.add(register)
+    if not gated:
+        raise SystemExit(f"picture: no gated registers in {os.environ['GATED']}")
+
 # placed cells of the DEF
 text = open(os.environ["DEF"]).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -72,7 +86,8 @@ for match in placement.finditer(components):
     if master.startswith("RM_IHPSG13"):
         group = "macros"
     else:
-        group = "spare cells in use" if name in used else \
+        group = "spare cells in use" if name in used else "bank clock gates" if name in gates else \
+            "gated bank registers" if name in gated else \
             next((g for g, pattern, _ in GROUPS if re.search(pattern, name)), "logic")
     top.shapes(layers[group]).insert(box)
     count += 1

@@ -44,6 +44,8 @@ def main():
     parser.add_argument('--activity', help="the sign-off's activity file of the same netlist")
     parser.add_argument('--clock-rate', type=float, default=1e9 / 7.2727 * 2,
                         help='toggle rate of the root clock in transitions per second')
+    parser.add_argument('--registers', help='file to write each gate and the registers behind it, one a line')
+    parser.add_argument('--skip', help='pattern of gates left out of that file')
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
@@ -67,6 +69,7 @@ def main():
                 elif line.startswith('set "::so::activity('):
                     fail(f'{args.activity}:{number}: unreadable activity line')
 
+    listing = open(args.registers, 'w') if args.registers else None
     print(f'{"gate":42s} {"registers":>9s} {"buffers":>7s} {"enable":>7s}')
     total_flops = 0
     weighted = 0.0
@@ -83,6 +86,8 @@ def main():
             for name, master, pin in loads[net]:
                 if pin == 'CLK' and not TREE.match(master):
                     flops += 1
+                    if listing and not (args.skip and re.search(args.skip, gate)):
+                        listing.write(f'{gate} {name}\n')
                 elif pin == 'A' and re.match(r'^sg13g2_(buf|inv)_', master):
                     buffers += 1
                     pending.append(cells[name][1].get('X') or cells[name][1].get('Y'))
@@ -95,6 +100,8 @@ def main():
             weighted += flops * rates[key] / args.clock_rate
         total_flops += flops
         print(f'{gate:42s} {flops:9d} {buffers:7d} {enable:>7s}')
+    if listing:
+        listing.close()
     line = f'{len(gates)} gates, {total_flops} registers behind them'
     if args.activity:
         line += f', mean enable rate {weighted / total_flops:.3f} by register'
