@@ -101,3 +101,20 @@ newent_dmx_f160,setup_slack_ns,0.14517
 newent_dmx_f160,synth_cells,33831
 newent_dmx_f160,timed_endpoints,29280
 newent_dmx_f160,wire_length_um,3.23461e+06
+newent_dmx_lp,bench_clock_to_car_min_ns,0
+newent_dmx_lp,bench_clock_to_car_ns,0
+newent_dmx_lp,bench_cycles_per_carrier_sample,4
+newent_dmx_lp,bench_latency_cycles,66
+newent_dmx_lp,cell_area_um2,771574
+newent_dmx_lp,core_area_um2,2.80612e+06
+newent_dmx_lp,die_area_um2,2.88e+06
+newent_dmx_lp,excepted_endpoints,6314
+newent_dmx_lp,exceptions,8
+newent_dmx_lp,hold_slack_ns,0.077217
+newent_dmx_lp,max_delays_ns,47.2727
+newent_dmx_lp,period_ns,7.2727
+newent_dmx_lp,power_mw,47.5064
+newent_dmx_lp,setup_slack_ns,0.640841
+newent_dmx_lp,synth_cells,37767
+newent_dmx_lp,timed_endpoints,28858
+newent_dmx_lp,wire_length_um,3.31187e+06
