@@ -220,6 +220,19 @@ channel and every port budget are revision 4's. It returns revision 4's ID,
 positions differ, because the die is smaller, and the integration notes
 list them.
 
+Low-power derivative
+--------------------
+
+The low-power derivative (``newent_dmx_lp``) is the compact derivative with
+the clocks of its register banks stopped in the cycles in which no reader
+takes them. Its outline, pins and their places, ``clk_core`` at 137.5 MHz,
+register map, latency and port budgets are the compact derivative's, and
+every output is the same in every cycle. It returns revision 4's ID,
+0x4E440003, as a stated decision: nothing that software sees differs, and
+the chip takes the part from its netlist. ``scan_en`` raised in function
+clocks every bank without changing what it holds, as in revision 4, so the
+ports never see it. Its power at the workload is in the integration notes.
+
 Samples
 -------
 

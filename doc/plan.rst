@@ -1278,3 +1278,346 @@ after extraction take it up. With 312 rows one Metal5 stripe would fall on
 the core's top edge, so the stripes start two rows higher there (15.12 um
 instead of 7.56 um from the core's bottom), and every stripe still lies over
 a rail of its own net. The grid's pitches are the base's.
+
+Low-power derivative
+--------------------
+
+The low-power derivative (level ``newent_dmx_lp``) is the compact
+derivative with its banks' clocks stopped in the cycles in which no reader
+needs them. It keeps revision 4's function (ECO A, B and C, the register map
+and the ID 0x4E440003), ``clk_core`` at 137.5 MHz, the latency table of the
+42 channels, the ports, pin edges, layers, order and places of the compact
+derivative, and its slot of 2400 by 1200 um. Its target is at most 51.8 mW
+at the workload as the sign-off's power check measures the released parts
+(the locked bench's workload run, whole, at the typical corner with
+extracted parasitics), 12 % below the compact derivative's 58.9 mW. The
+base, revisions 2 to 4, the grade and the compact derivative keep their
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+     - Low-power derivative
+   * - RTL
+     - revision 4's (base with ECO A, B and C)
+     - revision 4's with the load conditions of its banks
+       (``lowpower/load_conditions.patch``) and a clock gate on each bank
+       (``lowpower/clock_gates.patch``), applied by make to a copy
+   * - clock gates
+     - 5 (the datapath gates of the three engines, the two sets' plans)
+     - 57: the same 5 and 52 bank gates over 2,374 registers
+   * - registers
+     - 5,416
+     - 5,431: the 15 more carry the access and read-return pipelines
+   * - cells as synthesized
+     - 33,092 logic cells
+     - 36,469 logic cells: each bank that revision 4 loaded in every cycle
+       keeps its value through a multiplexer
+   * - outline, bands, regions, channels, pins
+     - as described under Compact derivative
+     - the same; clock gates and hold multiplexers take the band of the
+       registers that they serve, and the repairs keep the netlist's logic
+   * - clock tree
+     - one tree, macro branches 0.35 ns ahead, at most 7 sinks a leaf
+     - the same, with the bank gates as branch points
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The workload run is not all streaming. It aligns to its first frame marker
+at cycle 6,694 of 14,105, after the register port has loaded the plan and
+coefficients, so 47.5 % of the measured window has the engines stopped and
+the macros idle. The project's own run of the same analysis on the same
+activity, split at the marker, gives the compact derivative 17.3 mW before
+alignment and 112.7 mW while streaming, against 58.7 mW for the whole run
+(``runs/power-compact.rst``). The whole-run figure is not the time-weighted
+mean of the two: the macros' read power depends on the joint state of their
+enable pins, which an analysis from toggle rates reads as independent. The
+whole-run figure stays the target, because it compares with 58.9 mW.
+
+Of the compact derivative's 58.95 mW, 26.85 mW are in the registers, 10.05 mW
+in the clock trees, 12.20 mW in the macros and 9.84 mW in the other cells. A
+register clocked in every cycle with its data at rest draws 5.9 uW, so a
+stopped register saves about that, and its leaf of the tree saves more. The
+lanes already stop with their engine. The saving is therefore in registers
+that are clocked in every cycle but read in few, and in registers that stay
+idle for long stretches: 7.1 mW are about 1,200 registers stopped in every
+cycle.
+
+Banks and their enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's enable is derived from every assignment that revision 4 makes
+to it, and from the cycles in which its readers sample it. A register is
+needed only at the clock edge at which a reader takes it, so a bank may hold
+in every other cycle. The enable of a bank that revision 4 already holds is
+its own load condition. Registers per bank are those of the synthesized
+netlist, where constant bits are gone. ``step[k]`` is high k cycles after a
+vector's start in E2 and E3, and ``datapath_on`` is ``running`` one cycle
+later, which clocks their lanes.
+
+.. list-table:: Gated banks of the low-power derivative
+   :header-rows: 1
+   :widths: 18 6 30 30 16
+
+   * - Bank (gate)
+     - Registers
+     - Enable, from revision 4's assignments
+     - Readers and the cycles in which they sample it
+     - Band
+   * - E1 ``hist_wr_sample`` (``u_sample_gate``)
+     - 16
+     - ``sweep_active | x_strobe``, revision 4's own condition
+     - history macros, in a write (``hist_wr_en``)
+     - N
+   * - E1 ``coef_wr_data``, ``coef_wr_mask`` (``u_write_gate``)
+     - 96
+     - ``cw_en``: revision 4 loads them in every cycle, and a coefficient
+       write takes them one cycle later
+     - coefficient macros, in a write (``coef_wr_en``)
+     - S
+   * - E1, E2, E3 ``hist0_q``, ``hist1_q`` (``u_hist*_capture_gate``)
+     - 32 each
+     - the port B access of the macro one cycle before (``hist_rd_en`` or
+       the BIST read), in ``hist_accessed``, which has no reset, like the
+       flops at the macro pins: a macro's output changes only at an edge
+       that accesses it
+     - lanes and the BIST's read return, in every cycle
+     - N
+   * - E1, E2, E3 ``coef0_q``, ``coef1_q`` (``u_coef*_capture_gate``)
+     - 48 each
+     - any access of the macro one cycle before (functional or BIST, read
+       or write), in ``coef_accessed``; the standby set is not read, so its
+       capture stops
+     - lane select and the BIST's read return, in every cycle
+     - S
+   * - E1 ``u_seq.hist_rd_addr0``, ``hist_rd_addr1`` (``u_hist_address_gate``)
+     - 16
+     - ``read_next``, revision 4's own condition
+     - history macros, in a read (``hist_rd_en``)
+     - N
+   * - E1 ``sum_i``, ``sum_q`` (``u_sum_gate``)
+     - 48
+     - ``running`` and the sequencer's decode one cycle ahead of a chain
+       shift (slots 0, 3, 6, 7, 9, 12 and 15 of 18)
+     - the chains, at ``upper_shift`` or ``lower_shift``
+     - N
+   * - E1 ``upper_*`` (``u_upper_gate``), ``lower_*`` (``u_lower_gate``)
+     - 144, 96
+     - ``running`` and ``upper_shift`` or ``lower_shift``, revision 4's own
+       conditions
+     - the next chain stage and the transform's copy (``copy_load``)
+     - N
+   * - E1 rescale ``y_i``, ``y_q`` (``u_rescale_gate``)
+     - 16
+     - ``bin_load``, the cycle before each output strobe
+     - the output selector, at ``y_strobe``
+     - N
+   * - E2, E3 ``sample_*`` (``u_sample_gate``)
+     - 25
+     - ``u_strobe & running``, the input of ``sample_strobe``
+     - the history write staging and the shift's clip, at
+       ``sample_strobe & running``
+     - N
+   * - E2, E3 history write staging ``hist_wr_addr``, ``hist_wr_halves``,
+       ``u_shift.out_*`` (``u_stage_gate``)
+     - 26
+     - ``sweep_active | sample_strobe & running``: the sweep writes 256
+       consecutive cycles after reset, restart and BIST
+     - history macros, in a write (``hist_wr_en``)
+     - N
+   * - E2, E3 ``hist_rd_addr0``, ``hist_rd_addr1`` (``u_hist_address_gate``)
+     - 16
+     - ``step[1] | tap != 0``, where revision 4's next value differs
+     - history macros, in a read
+     - N
+   * - E2, E3 ``coef_addr0``, ``coef_addr1`` (``u_coef_address_gate``)
+     - 16
+     - ``step[1] | tap != 0 | cw_en``: every read and every coefficient
+       write
+     - coefficient macros, in a read or write
+     - S
+   * - E2, E3 ``coef_word``, ``coef_fields`` (``u_write_gate``)
+     - 16
+     - ``cw_en``
+     - coefficient macros, in a write
+     - S
+   * - E2, E3 ``vector_*``, ``transform_*``, ``output_*``
+       (``u_vector_gate``, ``u_transform_gate``, ``u_output_gate``)
+     - 5 to 10 each
+     - ``start``, ``step[6]``, ``step[12]``, revision 4's own conditions
+     - the read sequencer and the next stage; the output registers in every
+       cycle
+     - N
+   * - E2, E3 butterflies ``sum02_*`` to ``diff13_*`` (``u_butterfly_gate``)
+     - 192
+     - ``datapath_on & step[12]``
+     - bin 0 and bin 1, at ``step[13]``
+     - N
+   * - E2, E3 ``bin0_*``, ``bin1_*`` (``u_bin_gate``)
+     - 100
+     - ``datapath_on & step[13]``; bin 1 already held
+     - the serializer, bin 0 at ``step[14]`` and bin 1 at ``step[17]``
+     - N
+   * - E2, E3 serializer ``serial_*`` (``u_serial_gate``)
+     - 54
+     - ``datapath_on & (step[14] | step[17])``: two bins a vector
+     - the rescale and the saturation flag, at ``step[15] | step[18]``
+     - N
+   * - E2, E3 rescale ``y_i``, ``y_q`` (``u_rescale_gate``)
+     - 16
+     - ``datapath_on & (step[15] | step[18])``
+     - the output selector, at ``y_strobe``
+     - N
+   * - BIST port registers ``sel_in``, ``we_in``, ``re_in``, ``addr_in``,
+       ``wdata_in``, ``wmask_in`` (``u_stage_gate``)
+     - 110
+     - ``bist_en & mode``, which is ``access_open`` one cycle ahead; never
+       ``mode`` or ``func_hold`` alone
+     - the access decode and the band registers, while ``access_open``
+     - S
+   * - BIST band N ``hist_addr``, ``hist_data``, ``hist_mask``
+       (``u_band_n_gate``)
+     - 72
+     - ``hist_open``, a band N copy of ``access_open`` made from ``bist_en``
+       by two registers of its own
+     - history macros, in a BIST access
+     - N
+   * - BIST band S ``coef_addr``, ``coef_data``, ``coef_mask``
+       (``u_band_s_gate``)
+     - 104
+     - ``access_open``
+     - coefficient macros, in a BIST access
+     - S
+   * - BIST ``sel_pipe`` (``u_select_gate``)
+     - 12
+     - ``read | read_pipe[0] | read_pipe[1]``, the read's own pipeline
+     - the next stage and the read multiplexer, one cycle after each load
+     - S
+   * - BIST ``read_word_held``, ``bist_rdata`` (``u_return_gate``)
+     - 96
+     - ``read_pipe[2] | read_pipe[3]``, the read's own pipeline: the return
+       drains for up to six cycles after ``bist_en`` falls
+     - ``bist_rdata``, in every cycle
+     - S
+   * - capture ``port_i``, ``port_q`` (``u_port_gate``)
+     - 16
+     - ``ready | running & slot == 5``: an alignment takes the sample in
+       whichever slot the marker comes, and an expected sample follows slot 5
+     - E1, at ``x_strobe``
+     - N
+   * - register file ``cw_set``, ``cw_addr``, ``lane_select``,
+       ``coef_value`` (``u_coef_port_gate``); ``resp_data``
+       (``u_response_gate``)
+     - 25, 32
+     - ``coef_write``, ``read``, revision 4's own conditions
+     - the engines in a coefficient write; the register port after the take
+     - S (strip), N
+   * - register port request ``req_we``, ``req_addr``, ``req_wdata``
+       (``u_request_gate``, ``clk_reg``)
+     - 25
+     - ``take``, revision 4's own condition
+     - the core domain, qualified by the synchronized request level
+     - N
+
+Each bank keeps its load condition in the RTL, and the gate
+(``dmx_clock_gate``, ``sg13g2_slgcp_1``) opens on the same enable, with
+``scan_en`` as its test enable. A raised ``scan_en`` therefore clocks a bank
+without changing what it holds, and no port sees ``scan_en`` in function.
+E1's coefficient addresses stay as in revision 4: their enable would have
+drawn the read sequencer's decode across the middle stack for 16 registers.
+The lanes, E1's transform and sequencer, the select and the output
+registers, the synchronizers and the mode registers are not gated: they load
+in every cycle in which they run, or feed ``car_*``.
+
+Budget
+~~~~~~
+
+The budget was made before the RTL changed, from a probe bound into
+revision 4's RTL that counts the cycles in which each bank would load in the
+workload run, with 5.9 uW for each register that stops and nothing for the
+tree, the hold buffers, the gates and the multiplexers
+(``runs/power-compact.rst``).
+
+.. list-table:: Planned saving (mW)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Before alignment
+     - Streaming
+     - Whole run
+   * - E1
+     - 592
+     - 1.69
+     - 2.22
+     - 1.97
+   * - E2 and E3
+     - 1,290
+     - 3.33
+     - 4.83
+     - 4.12
+   * - BIST
+     - 394
+     - 2.33
+     - 2.33
+     - 2.33
+   * - capture, register file and port
+     - 98
+     - 0.36
+     - 0.44
+     - 0.40
+   * - total
+     - 2,374
+     - 7.70
+     - 9.81
+     - 8.81
+
+The plan needs 7.1 mW. At the densest plan, which the workload runs, every
+engine reads its macros in every streaming cycle, so the history and active
+coefficient captures and the addresses save only before alignment.
+
+Timing and placement
+~~~~~~~~~~~~~~~~~~~~
+
+A gate stands above its bank in the tree, so its edge comes up to about
+0.6 ns early. With 3 % uncertainty, 5 % OCV and the gate's setup, about
+5.3 ns remain for an enable, which therefore comes from registers, or from a
+decode of the sequencer one cycle ahead (E1's branch sum, from the next
+slot). No gate stands on a path from ``smp_*`` to ``car_*`` other than the
+capture's port registers, whose gate only clocks them. Each gate takes the
+band of the registers that it clocks, and its hold multiplexers with it.
+
+Two enables would otherwise cross the middle stack more than once. The BIST's
+band N staging opens on ``hist_open``, made in band N from ``bist_en`` by two
+registers of its own, so only the port's net crosses, in whichever channel
+the router takes (the E1/E2 channel in the final layout). E1's coefficient
+addresses keep revision 4's form, because their enable would draw the read
+sequencer's decode across. The repairs keep the netlist's logic, since
+rebuilt cones of the lane select drew raw coefficient bits across the stack.
+The trials that found these are in ``runs/lowpower-trials.rst``.
+
+The plan's tree with a band S branch through the E2/E3 channel, no clock cell
+in the E1/E2 channel and the macros clocked ahead of their own band was tried
+and read 0.312 ns of spread on global routes at best, against its bar of
+0.15 ns (``runs/lp-clock-tree.rst``), so the compact derivative's tree stays:
+one tree over all registers and bank gates, at most 7 sinks a leaf, macro
+branches about 0.35 ns ahead, and the spare flops and each rescale unit's
+free leaf slots on ungated leaves.
+
+Proof
+~~~~~
+
+The RTL changes in two steps, each a patch applied by make. Step one
+(``lp1``) adds the load conditions, and step two adds the gates, each on its
+bank's own enable with the load condition kept. Step two is proved register
+for register against step one with the gate modelled as an enable, and each
+unit of step one against revision 4 by its outputs in its readers' cycles,
+where the equivalence checker decides it (``runs/lowpower-proofs.rst``). A
+lockstep simulation of the derivative's RTL beside revision 4's compares
+every port in every cycle and 137 banks in their readers' cycles, over four
+seeds with episodes for each case that a rate alone would miss
+(``runs/lockstep-lp.txt``). The final netlist is proved equal to the
+derivative's RTL.
