@@ -403,8 +403,8 @@ endif
 	$(MAKE) sim-pins
 	$(MAKE) sim-latency
 ifneq ($(filter f160 lp,$(REVISION)),)
-	$(MAKE) sim-lockstep
 	$(MAKE) sim-lockstep-planted
+	$(MAKE) sim-lockstep
 endif
 
 # every delivered revision, the speed grade and the derivatives, or those that REVISIONS names
