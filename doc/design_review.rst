@@ -13,7 +13,8 @@ reviewed before its work began (DR-38 to DR-42), and the interface
 specification of revision 4 once written (DR-43 to DR-50). The plan of the
 speed grade F160 and its draft limits were reviewed before its work began
 (S1 to S4, four serious faults and one group of minor ones), and the plan of
-the compact derivative likewise (C1 to C5). The table keeps each finding, the fix
+the compact derivative likewise (C1 to C5), and the plan of the low-power
+derivative (P1 to P8, seven serious faults and one minor). The table keeps each finding, the fix
 that the plan and the specifications carry, and the testbench run or layout
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench, and runs of the revision 2 testbench are named by what they check.
@@ -547,3 +548,93 @@ Records under ``runs/`` are layout and synthesis runs.
        the base's.
      - ``make REVISION=compact check-floorplan``
        (``runs/floorplan-check-compact.txt``)
+   * - P1
+     - The planned candidates (banks that revision 4 already held, macro
+       reads, the tree, hold buffers) gave about 3 to 5 mW against the
+       7.1 mW needed.
+     - serious
+     - Banks are chosen by the cycles in which their value is read: the
+       banks loaded in every cycle but read in few, the idle banks and the
+       macro captures, enabled from the registered access, join them; the
+       budget by bank and phase came before any change, with macro reads,
+       tree and hold buffers at zero.
+     - the breakdown and budget of ``runs/power-compact.rst`` (8.81 mW
+       planned), and the sign-off's power check on each routed trial
+       (``runs/lowpower-trials.rst``): 47.51 mW, the registers 8.90 mW and
+       the trees 2.42 mW below the compact derivative's
+   * - P2
+     - About 47 % of the workload run lies before alignment, and the notes
+       called the whole-run figure sustained.
+     - serious
+     - The project's own run of the same analysis splits the activity at
+       the first marker; every bank is budgeted by phase; the target stays
+       the whole-run figure; the streaming power of every released part is
+       in the integration notes.
+     - ``make power-phases`` on each released layout and the derivative
+       (``runs/power-compact.rst``, integration notes, Power)
+   * - P3
+     - Gating the BIST's registers on its mode loses the read taken in the
+       last cycle before ``bist_en`` falls, which shows on ``bist_rdata``
+       six cycles later.
+     - serious
+     - The read return is enabled from its own pipeline (``read_pipe``,
+       ``sel_pipe``) and the staging from ``access_open`` one cycle ahead;
+       the lockstep adds accesses in each of the last six cycles before
+       ``bist_en`` falls, in the first after it rises, and a core reset in
+       the drain.
+     - ``make REVISION=lp sim-lockstep`` (those episodes counted in each
+       seed, ``runs/lockstep-lp.txt``), and the planted fault that reads the
+       return on ``func_hold``, which it catches
+   * - P4
+     - A gate in place of the hold multiplexer makes ``scan_en`` visible at
+       the ports.
+     - serious
+     - Every bank keeps its load condition in the RTL and gets a gate on the
+       same enable.
+     - the lockstep's scan episodes on the new RTL (217 runs of ``scan_en``
+       in traffic in seed 1)
+   * - P5
+     - Enables built from the stated rates miss loads of the serializer
+       (bin 1 at step 17), the history write staging (the sweep) and the
+       capture (an alignment in any of six phases).
+     - serious
+     - Every enable is derived from all of revision 4's assignments to its
+       bank and listed in the specification with its readers; the lockstep
+       adds a restart in traffic, the first marker at each phase and
+       carriers on odd bins.
+     - the specification's bank table, the lockstep's episodes and bank
+       compares, and the locked bench's twelve runs on both steps
+   * - P6
+     - A register compare rejects every bank that revision 4 loads in every
+       cycle, since the gated bank holds where revision 4's moves.
+     - serious
+     - Two steps: the load conditions, proved by each unit's outputs in
+       their readers' cycles and by the lockstep, then the gates, proved
+       register for register with the gate modelled as an enable.
+     - ``runs/lowpower-proofs.rst`` and ``runs/lockstep-lp.txt``
+   * - P7
+     - A tree with a separate band S tap left 1.56 ns between registers in
+       the compact derivative's trials, and a root in the E1/E2 channel
+       would break that channel's bar.
+     - serious
+     - One tree whose band S branch runs through the E2/E3 channel in the
+       builder's view, no clock cell in the E1/E2 channel, the macros ahead
+       of their own band, kept only with 0.15 ns of spread on global
+       routes; otherwise the compact derivative's tree.
+     - ``runs/lp-clock-tree.rst``: 0.312 ns at best, so the compact
+       derivative's tree stays (0.211 ns of skew after extraction,
+       ``runs/clock-reset-lp.txt``)
+   * - P8
+     - The gate of the BIST's band N staging takes its enable across the
+       middle stack, and two candidates were already gated or busy.
+     - minor
+     - The band N enable is made in band N from ``bist_en``, so only that
+       port's net crosses, and is counted; the plans, scales and E1's
+       transform are out of the candidates. The plan put the crossing in
+       the E2/E3 channel; the router takes ``bist_en`` up the E1/E2 channel,
+       beside the BIST pins, and the net was not steered, because that
+       channel stays within its bar with it.
+     - the crossing count of the final layout (E1/E2 273 nets, 78 %, of
+       them ``bist_en`` and ``macro_bist_en``; E2/E3 190, 54 %) in
+       ``runs/lowpower-trials.rst``
+
