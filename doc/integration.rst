@@ -304,6 +304,81 @@ and its sign-off configuration is ``signoff/newent_dmx_compact.toml``. Like
 the grade, it needs revision 4's final layout in the build folder, for the
 pin order and for its frozen check.
 
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The low-power derivative (``newent_dmx_lp``) takes the compact derivative's
+place in the same slot with less power: the compact derivative's outline,
+pins and their places (the pin table above holds for it), function,
+register map, ID, ``clk_core`` at 137.5 MHz and latency of every channel.
+Its sign-off holds ports and pin order against revision 4's final DEF, as the
+compact derivative's does. The views are in ``views/lowpower/``. It is built
+with ``make REVISION=lp`` and signed off with ``signoff/newent_dmx_lp.toml``,
+and needs revision 4's final layout in the build folder for its pin order.
+
+.. list-table:: Power of the low-power derivative against the compact derivative (mW, typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative
+     - Low-power derivative
+   * - workload run, whole (sign-off)
+     - 58.95
+     - 47.51
+   * - before alignment (47.5 % of the run, project's run)
+     - 17.33
+     - 7.78
+   * - streaming (project's run)
+     - 112.71
+     - 99.86
+   * - clock trees, whole run
+     - 10.05
+     - 7.63
+   * - registers, whole run
+     - 26.85
+     - 17.95
+   * - other cells, whole run
+     - 9.84
+     - 9.92
+   * - macros, whole run
+     - 12.20
+     - 12.00
+
+.. list-table:: What differs from the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+     - Low-power derivative
+   * - clock gates
+     - 5
+     - 57, of which 52 over 2,374 registers of its banks
+   * - mean clock arrival at the port registers, slow and fast corners
+     - 1.567 ns, 0.700 ns
+     - 1.990 ns, 0.883 ns
+   * - clock pin to ``car_*``, slow and fast corners
+     - 2.478 to 2.857 ns, 1.066 to 1.225 ns
+     - 2.868 to 3.346 ns, 1.233 to 1.441 ns
+   * - chip's budget from its reset source to ``rst_core_n``
+     - 6.08 ns (the block's part is 1.188 ns)
+     - 5.99 ns (the block's part is 1.280 ns)
+   * - minimum period of ``clk_core`` in the slow model
+     - 6.593 ns
+     - 6.653 ns
+   * - static IR drop, VDD and VSS, block
+     - 0.11 %, 0.06 %
+     - 0.078 %, 0.059 %
+   * - views
+     - ``views/compact/``
+     - ``views/lowpower/``
+
+The later clock at the ports comes from the deeper tree over the bank gates
+(insertion 2.09 to 2.30 ns against 1.64 to 1.98 ns at the slow corner). The
+port budgets are the same and are met, but a chip that carries the
+derivative must time it with its own views. ``scan_en`` must be low in the
+functional mode, as for every part: raised, it clocks every bank without
+changing its value.
+
 Clocks and resets
 -----------------
 
@@ -471,8 +546,71 @@ minimum but GatPoly's (Activ 32.2 %, Metal1 25.1 %, Metal2 to Metal5 14.6 to
 chip's fill step must therefore cover the block's area, on every layer from
 Activ to TopMetal2, and leave the block's wiring as it is.
 
-Power is given at the workload (the densest legal plan, sustained), at the
-typical corner. The static IR drop is the worst over the block, with the grid
+Power is given at the workload, at the typical corner, as the sign-off's
+power check measures it: the whole of the testbench's workload run, with
+activity from a run without delays and the layout's extracted parasitics.
+That run is not all streaming. Its register port first loads the plan and
+the coefficients, and it aligns to its first frame marker at cycle 6,694 of
+14,105, so 47.5 % of the measured window has the engines stopped and the
+macros idle (51.2 % for the grade at 160 MHz). The project's own run of the
+same analysis splits the activity at the marker (``make power-phases``,
+``runs/power-compact.rst``). While streaming, at the densest legal plan,
+each part draws about twice its whole-run figure, and a chip's power budget
+should take the streaming figure. The whole-run figure is not the
+time-weighted mean of the two phases, because the macros' read power depends
+on the joint state of their enable pins, which an analysis from toggle rates
+reads as independent.
+
+.. list-table:: Power by phase, project's run of the released layouts (mW, typical corner)
+   :header-rows: 1
+
+   * - Part
+     - Whole run, sign-off
+     - Whole run, project's run
+     - Before alignment
+     - Streaming
+   * - base
+     - 58.2
+     - 57.73
+     - 16.55
+     - 111.51
+   * - revision 2
+     - 58.6
+     - 58.14
+     - 16.59
+     - 111.96
+   * - revision 3
+     - 59.2
+     - 58.72
+     - 17.14
+     - 112.57
+   * - revision 4
+     - 59.1
+     - 58.60
+     - 17.14
+     - 112.67
+   * - speed grade F160 (160 MHz)
+     - 65.7
+     - 65.39
+     - 20.09
+     - 134.15
+   * - compact derivative
+     - 58.9
+     - 58.71
+     - 17.33
+     - 112.71
+   * - low-power derivative
+     - 47.5
+     - 47.41
+     - 7.78
+     - 99.86
+
+The project's run reads the typical SPEF of the views where a build holds
+them (the derivatives) and otherwise its own extraction with the kit's
+rules, and the kit's macro Liberty unchanged, so its whole-run figures lie
+0.2 to 0.8 % below the sign-off's.
+
+The static IR drop is the worst over the block, with the grid
 fed from every TopMetal1 strap at once. The figure is therefore the block's
 own share of the drop. The drop of the chip's grid down to the straps adds to
 it, and must stay within what is left of the specification's 3 % per rail.
