@@ -495,3 +495,47 @@ gated; E1's coefficient addresses (16 registers, 45 uW planned) stay as in
 revision 4, because their enable would draw E1's read sequencer across the
 middle stack; the output selector and ``car_*`` registers are not gated, so
 that no gate stands on a path to the ports.
+
+Every released part, and the low-power derivative
+-------------------------------------------------
+
+The same target on the base's, revision 2's and revision 3's released
+layouts (their DEFs are release 1.2's, ``runs/rebuild-1.3.txt``), with their
+own extraction as for revision 4, and on the low-power derivative's final
+layout (commit 40a3481, DEF sha256 a06bc29d..., the views' SPEF)::
+
+    make REVISION=base power-phases
+    make -o build/newent_dmx_ab/source.mk REVISION=ab power-phases
+    make -o build/newent_dmx_abs/source.mk REVISION=abs power-phases
+    make -o build/newent_dmx_lp/source.mk REVISION=lp power-phases
+
+.. list-table:: Whole run, before alignment and streaming (mW, project's run)
+   :header-rows: 1
+
+   * - Part
+     - Whole run
+     - Before alignment
+     - Streaming
+     - Sign-off, whole run
+   * - base
+     - 57.73
+     - 16.55
+     - 111.51
+     - 58.2 (route-6)
+   * - revision 2
+     - 58.14
+     - 16.59
+     - 111.96
+     - 58.6 (revision2-1)
+   * - revision 3
+     - 58.72
+     - 17.14
+     - 112.57
+     - 59.2 (release-abs)
+   * - low-power derivative
+     - 47.41
+     - 7.78
+     - 99.86
+     - 47.51 (record-lp)
+
+Every run aligned at the same edge, 6,694, and the bench passed in each.
