@@ -437,10 +437,11 @@ early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/early
 
 # The grade's outline is revision 4's, held by its frozen check, so the starting utilization that sized
-# the base's outline is reported and not judged there. The compact derivative's slot sets its own target.
+# the base's outline is reported and not judged there. The compact derivative's slot sets its own target,
+# and the low-power derivative takes the compact derivative's outline as given.
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
-	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160,$(REVISION)),--outline-given) \
+	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160 lp,$(REVISION)),--outline-given) \
 	  $(if $(filter compact lp,$(REVISION)),--targets compact)
 
 # every check that CI runs, in order
