@@ -438,3 +438,18 @@ Records:
 * ``lp-clock-tree.rst``: the low-power derivative's clock tree with its band
   S branch through the E2/E3 channel, two trials judged on global routes
   against the compact derivative's tree, which stays.
+* ``lock-release-1.4.txt``: the lock check with the low-power derivative's
+  limits copied in, on every configuration.
+* ``power-compact.rst``: where the compact derivative's power goes, by
+  category, unit, kind of cell, bank and phase, the streaming power of every
+  released part, and the low-power derivative's budget before its RTL
+  changed.
+* ``lowpower-trials.rst``: the low-power derivative's layout trials lp-1 to
+  lp-7r, the causes of their crossing and the fixes, sizing after routing,
+  and lp-7 against the compact derivative; ``lowpower-units.png``: its final
+  layout with the units in colour and the gated banks marked.
+* ``lockstep-lp.txt``: the low-power derivative's RTL beside revision 4's,
+  four seeds and the planted enable fault.
+* ``signoff-lp.txt``: the low-power derivative's record run;
+  ``latency-lp.txt``, ``clock-reset-lp.txt``: its latency at both corners,
+  clock trees and reset budgets.

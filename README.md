@@ -24,11 +24,30 @@ timing changes that no port sees, a drop-in for revision 4 with the same
 outline, pins and latency in cycles. The compact derivative
 (`newent_dmx_compact`) is revision 4 laid out from its RTL in the chip's
 slot of 2400 by 1200 um: the same function, clock, ports, pin edges, layers
-and pin order, and latency, in 15.7 % less die.
+and pin order, and latency, in 15.7 % less die. The low-power derivative
+(`newent_dmx_lp`) is the compact derivative with a clock gate on each bank
+of registers that revision 4 clocks in cycles in which no reader takes it:
+the same function, slot, pins and latency, 19 % less power at the
+workload.
 
 ![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture, on the layout of release-absc, the same DEF)](runs/revision4.png)
 
 ## Status
+
+Release 1.4 adds the low-power derivative: 47.51 mW at the workload against
+the compact derivative's 58.95 mW (goal at most 51.8 mW), 7.78 mW before
+alignment and 99.86 mW while streaming against 17.33 and 112.71 mW. Its RTL
+is revision 4's with two patches (`lowpower/`): load conditions on 52 banks
+of 2,374 registers, then a clock gate on each on the same enable, each
+enable derived from revision 4's assignments and its readers' cycles. The
+budget made before the change planned 8.81 mW from the registers; the
+registers fell by 8.90 mW and the clock trees by 2.42 mW
+(`runs/power-compact.rst`). The layout is the compact derivative's, with
+each gate in its bank's band; seven trials took the E1/E2 crossing from
+348 nets to 273 (78 %, bar 80 %, `runs/lowpower-trials.rst`). The plan's
+clock tree with a band S branch through the E2/E3 channel read 0.312 ns of
+spread on global routes against its bar of 0.15 ns, so the compact
+derivative's tree stays (`runs/lp-clock-tree.rst`). The release run, `make signoff` with the release bars over all seven parts on a clean clone of 65a26bb (moved forward to 055dc88 before its sign-off phase, a make file change that takes the derivative's outline as given in the floorplan check), had not ended at the time of this writing; the derivative's figures below come from its record run on the same DEF (`runs/signoff-lp.txt`, 29 checks passed, DRC and LVS left to the release run).
 
 Release 1.3 adds the compact derivative. On a clean clone of b911bce,
 `make signoff-revision REVISION=compact` with the release bars gave SIGNOFF
@@ -148,24 +167,24 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) |
-|---|---|---|---|---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns |
-| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns |
-| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-compact.txt`) |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree | 33,092 logic cells, 5,416 flops (revision 4's RTL), 1,776 spare cells and 1,089 local tie cells; placed utilization 60.4 %, cell density 53.7 % in band N and 24.3 % in band S at placement |
-| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check | die 2400 x 1200 um (2.880 mm2, goals 2400 and 1200 um met), core 2379.36 x 1179.36 um; revision 4's ports and pin order, held by the frozen check |
-| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL |
-| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % |
-| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker |
-| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) |
-| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) | Low-power derivative (record-lp, release run pending) |
+|---|---|---|---|---|---|---|---|---|
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns | setup WNS +0.641 ns |
+| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns | +0.077 ns |
+| throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-compact.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-lp.txt`) |
+| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree | 33,092 logic cells, 5,416 flops (revision 4's RTL), 1,776 spare cells and 1,089 local tie cells; placed utilization 60.4 %, cell density 53.7 % in band N and 24.3 % in band S at placement | 36,469 logic cells, 5,431 flops (revision 4's RTL with the bank patches), 57 clock gates, 1,776 spare cells; placed utilization 61.8 %, cell density 55.8 % in band N and 28.8 % in band S at placement |
+| outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check | die 2400 x 1200 um (2.880 mm2, goals 2400 and 1200 um met), core 2379.36 x 1179.36 um; revision 4's ports and pin order, held by the frozen check | the compact derivative's die, core, pins and pin places; revision 4's ports and pin order, held by the frozen check |
+| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL | a new layout from RTL |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % | 0.078 %, 0.059 % |
+| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW | 47.5 mW (goal at most 51.8 mW); 7.8 mW before alignment and 99.9 mW streaming (`runs/power-compact.rst`) |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) | not yet run (left to the release run) |
+| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (772 or 773 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 | revision 4's locked bench: 12 runs, lines 100 % (803), branches 90.3 % (363 of 402: the 39 left are the hold branches of gated banks, which only a raised `scan_en` reaches), 28 of 30 and 19 of 20; lockstep against revision 4, four seeds (`runs/lockstep-lp.txt`) |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) | final netlist equivalent to its RTL (sign-off's equiv); its RTL steps against revision 4 in `runs/lowpower-proofs.rst` |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker | not yet run (the release run's macro pin check) |
+| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) | insertion 2.088 to 2.300 ns (mean 2.189), skew 0.211 ns, macros 0.160 to 0.424 ns ahead; `clk_reg` 0.582 to 0.615 ns (`runs/clock-reset-lp.txt`) |
+| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast | 2.868 to 3.346 ns slow, 1.233 to 1.441 ns fast |
 
 RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
 freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
@@ -175,6 +194,59 @@ unchanged.
 
 Open and weaknesses:
 
+- The low-power derivative's lockstep target fails: every compare passed on
+  all four seeds, but seed 3 exits 1 on an assertion of the RTL that fires
+  in revision 4's copy and the derivative's alike. A COEF write taken in the
+  cycle after `bist_en` was last high, which the interface specification
+  says is refused, followed by a core reset in the next cycle, reaches E1's
+  coefficient macro one cycle after its BIST_EN fell, against the macro's
+  rule. This is revision 4's behaviour and every released part's; the
+  derivative keeps it (`runs/lockstep-lp.txt`). An earlier version of that
+  bench also reached a restart taken while the block is ready with an
+  aligning marker in the next cycle, in which revision 4 aligns while its
+  history sweep starts; the recorded seeds do not reach it. Both need an ECO
+  of revision 4, outside this release.
+- Three of the derivative's mutants survive that no port shows: an access
+  flag of a capture stuck at 1 (the capture then loads in every cycle, as
+  revision 4's did, which only power shows), E3's tap held running (as in
+  revision 4), and the register file's read strobe taken on writes too
+  (`resp_data` then loads on a write, which the port answers with zero).
+  The 39 branches that the locked bench leaves uncovered are the hold
+  branches of the gated banks: a bank's gate opens only when its enable is
+  high, so only a raised `scan_en` reaches them, which the lockstep's scan
+  episodes do.
+- The derivative's E1/E2 crossing stands at 273 of its bar of 279, and the
+  trials showed the BIST's read data moving up to 30 nets between the two
+  channels from one placement to the next (`runs/lowpower-trials.rst`).
+  `bist_en`, the one new net of the band N staging's enable, crosses in the
+  E1/E2 channel beside the BIST pins, where the plan put it in the E2/E3
+  channel. The global router ran 146 tracks over the adjusted capacity
+  before detailed routing (the compact derivative 20), most of it east-west
+  in band S, where the load multiplexers add about 1,550 cells; every edge
+  had free tracks and the detailed routing finished clean.
+- The plan's clock tree for the derivative (a band S branch through the
+  E2/E3 channel) read 0.312 ns of spread on global routes against its bar of
+  0.15 ns and is not used; the compact derivative's tree stays, with
+  0.211 ns of skew after extraction but a mean insertion of 2.189 ns against
+  1.738 ns. The clock reaches the port registers 0.42 ns later than in the
+  compact derivative, so `car_*` leave 2.868 to 3.346 ns after the clock
+  port at the slow corner (2.478 to 2.857 ns), within the port budgets, and
+  the chip's reset budget falls from 6.08 to 5.99 ns. A chip must time the
+  derivative with its own views.
+- Sizing after routing saved 0.18 mW on the derivative but took the reset
+  recovery slack of a spare flop from +1.11 to +0.08 ns, and is not used.
+- The derivative's timed latency runs see 48 and 44 (slow) and 3 and 1
+  (fast) timing-check violations, all at synchronizer inputs or before the
+  resets are released.
+- The derivative's starting utilization is 56.2 %, over the 55 +- 1 % that
+  sized the compact derivative's slot; the floorplan check reports it for
+  the given outline and does not judge it.
+- The layout trials ran on the working tree, in build folders of their own;
+  their logs are not kept beyond those folders.
+- The derivative's DRC, LVS, views read-back, scan shift, four-state run,
+  macro pin check and `make signoff` over all seven parts are in the release
+  run, which had not ended at the time of this writing. CI with the
+  derivative's steps has not been timed alone.
 - The compact derivative's crossing bar holds only with the empty channels'
   own Metal2 adjustment of 0.2 (the route stage keeps 0.65 elsewhere); at
   0.65 its E1/E2 channel would carry 109 % of the usable tracks. That channel
@@ -287,15 +359,17 @@ the design tools.
 step that is proved but not delivered), `ab` (revision 2), `abs` (revision
 3), `absc` (revision 4) or `f160` (the speed grade F160, laid out from
 revision 4's RTL and `grade/f160_timing.patch`, with revision 4's final
-layout for its pins) or `compact` (the compact derivative, laid out from
+layout for its pins), `compact` (the compact derivative, laid out from
 revision 4's RTL in 2400 by 1200 um, with revision 4's final layout for its
-pin order). A revision builds in its own folder,
+pin order) or `lp` (the low-power derivative, revision 4's RTL with the
+patches in `lowpower/`, laid out as the compact derivative; `lp1` is its
+first RTL step alone, proved but not laid out). A revision builds in its own folder,
 `build/newent_dmx_REVISION`, from the previous revision's final layout.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, the derivative's lock and design checks, the grade's and the derivative's synthesis and early checks, the base's synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every delivered revision in turn (`REVISIONS`, by default `base ab abs absc f160 compact`): every stage to the GDS and the hand-off views, the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel |
+| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, both derivatives' lock and design checks, the grade's and both derivatives' synthesis and early checks, the base's synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
+| `make signoff` | every delivered revision (`REVISIONS`, by default `base ab abs absc f160 compact lp`): every stage to the GDS and the hand-off views, one revision after another, then for three revisions at a time with five threads each (`SIGNOFF_JOBS`, `SIGNOFF_EACH_THREADS`) the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel, and for the grade and the low-power derivative the lockstep and its planted fault; each revision's log is `build/signoff-REVISION.log` |
 | `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
 | `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
 | `make REVISION=abs spares` | the spare cells of the final layout by kind and cluster, and the farthest standard cell from a cluster (bound 150 um) |
@@ -306,7 +380,9 @@ pin order). A revision builds in its own folder,
 | `make sim-latency` | the latency of every channel on the final netlist with the slow corner's delays (`LATENCY_CORNER=fast` for the fast corner's), the outputs sampled at the output delay from the clock arrival at the port registers, and the time from the clock port to `car_*` |
 | `make REVISION=compact groute` | a placement judged on global routes: overflow by layer and region, the congestion map (`groute/congestion.png`), the guides for `scripts/crossing_count.py`, and the failing endpoints before the route stage's repairs |
 | `make REVISION=f160 grade-proofs` | the grade's changed units proved against revision 4's, the lane run over every sample and coefficient pair, and planted faults that must fail (`runs/f160-proofs.rst`) |
-| `make REVISION=f160 sim-lockstep`, `sim-lockstep-planted` | the grade's RTL beside revision 4's on the same stimulus, every output compared in every cycle (four seeds), and the same on a copy with one output delayed a cycle, which must fail |
+| `make REVISION=f160 sim-lockstep`, `sim-lockstep-planted` | the grade's RTL beside revision 4's on the same stimulus, every output compared in every cycle (four seeds), and the same on a copy with one output delayed a cycle, which must fail; with `REVISION=lp` the low-power derivative's RTL with its own episodes and bank compares, and a planted enable fault |
+| `make REVISION=lp power-phases` | the power of a final layout at the typical corner for the whole workload run, before alignment and while streaming, by category, unit, kind of cell and bank (any revision whose final layout is built) |
+| `make power-budget` | the planned saving of each gated bank by phase, from a probe on revision 4's RTL and the derivative's synthesized netlist |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default and 6.25 ns for the grade), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
@@ -319,6 +395,7 @@ runs and excerpts of the sign-off reports are in `runs/`.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of the base, one module per file; `design.json` lists them |
 | `grade/` | the speed grade's timing changes to revision 4's RTL as a patch, and its lockstep testbench |
+| `lowpower/` | the low-power derivative's two RTL patches (load conditions, clock gates), its lockstep testbench, bank compares and planted fault, the budget probe and the proof wrappers |
 | `eco/` | the RTL and test change of each ECO as a patch, and the registers each ECO changes (for ECO C with the rule of each) |
 | `tb/` | the top-level testbench and the scan shift testbench |
 | `model/` | the reference model, prototypes and case generator |
