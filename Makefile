@@ -418,10 +418,12 @@ signoff:
 	for revision in $(REVISIONS); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$revision gds views || exit 1; \
 	done
-	$(MAKE) -j $(SIGNOFF_JOBS) -k $(addprefix signoff-each-,$(REVISIONS))
+	$(MAKE) -j $(SIGNOFF_JOBS) -k $(SIGNOFF_EACH)
 
-.PHONY: $(addprefix signoff-each-,$(REVISIONS))
-signoff-each-%:
+# a static pattern, since make looks for no pattern rule behind a phony target
+SIGNOFF_EACH := $(addprefix signoff-each-,$(REVISIONS))
+.PHONY: $(SIGNOFF_EACH)
+$(SIGNOFF_EACH): signoff-each-%:
 	env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$* signoff-revision SIGNOFF_THREADS=$(SIGNOFF_EACH_THREADS) \
 	  > build/signoff-$*.log 2>&1; \
 	status=$$?; echo "$*: exit $$status, $$(grep -m1 -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)' build/signoff-$*.log) (build/signoff-$*.log)"; \
