@@ -132,7 +132,7 @@ include tools/*.mk
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place cts route groute eco final gds views check-views committed-views readiness signoff signoff-revision spares early picture units-picture check-floorplan ci clean
+.PHONY: floorplan place cts route groute eco final gds views check-views committed-views readiness signoff signoff-revision spares early picture units-picture check-floorplan power-ir ci clean
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -406,6 +406,19 @@ ifneq ($(filter f160 lp,$(REVISION)),)
 	$(MAKE) sim-lockstep-planted
 	$(MAKE) sim-lockstep
 endif
+
+# static drop of the final layout's grid at the power of one window of the power run (power-phases
+# first), fed over the supply straps as the sign-off feeds it
+IR_WINDOWS ?= whole streaming
+power-ir:
+	@for window in $(IR_WINDOWS); do \
+	  test -s $(BUILD)/power/$$window.saif || { echo "no activity of $$window in $(BUILD)/power"; exit 1; }; \
+	  BUILD=$(BUILD) POWER_DIR=$(BUILD)/power IR_WINDOW=$$window POWER_SPEF=$(BUILD)/views/$(DESIGN)_typ.spef \
+	    POWER_SAIF_SCOPE=TOP/newent_dmx_tb/dut $(OPENROAD) -threads 2 flow/ir_window.tcl \
+	    > $(BUILD)/power/ir_$$window.log 2>&1 || { tail -5 $(BUILD)/power/ir_$$window.log; exit 1; }; \
+	  test $$(grep -c '^Worstcase IR drop' $(BUILD)/power/ir_$$window.log) -eq 2 || exit 1; \
+	  echo "$$window: $$(grep -E '^(Worstcase IR drop|Percentage drop)' $(BUILD)/power/ir_$$window.log | tr -s ' ' | paste -sd ' ')"; \
+	done
 
 # every delivered revision, the speed grade and the derivatives, or those that REVISIONS names
 # The layouts are made one after another, since each revision starts from the one before it and the
