@@ -365,9 +365,12 @@ and needs revision 4's final layout in the build folder for its pin order.
    * - minimum period of ``clk_core`` in the slow model
      - 6.593 ns
      - 6.653 ns
-   * - static IR drop, VDD and VSS, block
+   * - static IR drop, VDD and VSS, block, whole run
      - 0.11 %, 0.06 %
      - 0.078 %, 0.059 %
+   * - static IR drop, VDD and VSS, block, streaming (project's run)
+     - not measured
+     - 0.09 %, 0.09 % (``runs/ir-lp.txt``)
    * - views
      - ``views/compact/``
      - ``views/lowpower/``
