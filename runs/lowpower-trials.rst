@@ -182,3 +182,19 @@ sign-off's own activity file of the workload run
 ``scripts/clock_tree_report.tcl``. The sequential power fell by 8.90 mW,
 against 8.81 mW in the budget, and the clock trees by 2.42 mW, which the
 budget counted at zero.
+
+Gates beside their banks
+------------------------
+
+In the final layout (make REVISION=lp, the same DEF as lp-7) every one of
+the 52 bank gates stands in the band of its registers, a median of 12.5 um
+and at most 73.4 um (x plus y, E3's transform context gate) from the centre
+of the registers behind it::
+
+    python3 scripts/gated_banks.py --netlist build/newent_dmx_lp/final/newent_dmx.v \
+      --registers gated.txt --skip 'u_e1\.u_gate|u_datapath_gate|u_set[01]_gate' \
+      --def build/newent_dmx_lp/final/newent_dmx.def
+
+No spare flop stands behind a gate, and each rescale unit keeps at least one
+ungated leaf with a free slot within 150 um (``final/leaf_slots.rpt``: one
+for E1, 12 for E2 and 10 for E3).

@@ -38,6 +38,31 @@ def read_netlist(path):
     return cells
 
 
+def report_places(def_file, registers):
+    text = open(def_file).read()
+    places = {}
+    for match in re.finditer(r'\n\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text):
+        places[match.group(1).replace('\\', '')] = (int(match.group(3)), int(match.group(4)))
+    unit = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    banks = collections.defaultdict(list)
+    for line in open(registers):
+        gate, register = line.split()
+        banks[gate].append(register)
+    distances = []
+    for gate, members in sorted(banks.items()):
+        missing = [name for name in [gate] + members if name not in places]
+        if missing:
+            fail(f'{def_file}: no place for {missing[0]}')
+        x = sum(places[name][0] for name in members) / len(members)
+        y = sum(places[name][1] for name in members) / len(members)
+        distance = (abs(places[gate][0] - x) + abs(places[gate][1] - y)) / unit
+        distances.append(distance)
+        print(f'place {gate:42s} {distance:7.1f} um from the centre of its {len(members)} registers')
+    distances.sort()
+    print(f'places: {len(distances)} gates, median {distances[len(distances) // 2]:.1f} um, '
+          f'largest {distances[-1]:.1f} um (x plus y)')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
@@ -46,6 +71,8 @@ def main():
                         help='toggle rate of the root clock in transitions per second')
     parser.add_argument('--registers', help='file to write each gate and the registers behind it, one a line')
     parser.add_argument('--skip', help='pattern of gates left out of that file')
+    parser.add_argument('--def', dest='def_file',
+                        help='placed DEF: each listed gate\'s distance from the centre of its registers')
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
@@ -102,6 +129,8 @@ def main():
         print(f'{gate:42s} {flops:9d} {buffers:7d} {enable:>7s}')
     if listing:
         listing.close()
+    if listing and args.def_file:
+        report_places(args.def_file, args.registers)
     line = f'{len(gates)} gates, {total_flops} registers behind them'
     if args.activity:
         line += f', mean enable rate {weighted / total_flops:.3f} by register'
