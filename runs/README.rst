@@ -450,6 +450,10 @@ Records:
   layout with the units in colour and the gated banks marked.
 * ``lockstep-lp.txt``: the low-power derivative's RTL beside revision 4's,
   four seeds and the planted enable fault.
+* ``lowpower-proofs.rst``: the low-power derivative's step two proved
+  against step one and step one against revision 4 by each unit's outputs
+  under their readers' strobes, the planted faults, and what was not
+  decided.
 * ``signoff-lp.txt``: the low-power derivative's record run;
   ``latency-lp.txt``, ``clock-reset-lp.txt``: its latency at both corners,
   clock trees and reset budgets.

@@ -1,0 +1,153 @@
+module proof_e4 #(
+  parameter int CONTEXTS = 6,
+  parameter bit STREAM = 1'b1,
+  parameter bit RETURNS = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        running,
+  input  logic        bist_mode,
+  input  logic        sweep_active,
+  input  logic [7:0]  sweep_addr,
+  input  logic        u_strobe,
+  input  logic        u_tag,
+  input  logic [7:0]  u_i,
+  input  logic [7:0]  u_q,
+  input  logic [4:0]  u_context,
+  input  logic [7:0]  u_index,
+  input  logic [3:0]  shift0,
+  input  logic [3:0]  shift1,
+  input  logic        cw_en,
+  input  logic        cw_set,
+  input  logic [7:0]  cw_addr,
+  input  logic [47:0] cw_data,
+  input  logic [47:0] cw_mask,
+  input  logic        bist_en,
+  input  logic [1:0]  hist_bist_wr,
+  input  logic [1:0]  hist_bist_rd,
+  input  logic [7:0]  hist_bist_addr,
+  input  logic [31:0] hist_bist_data,
+  input  logic [31:0] hist_bist_mask,
+  input  logic [1:0]  coef_bist_wr,
+  input  logic [1:0]  coef_bist_rd,
+  input  logic [7:0]  coef_bist_addr,
+  input  logic [47:0] coef_bist_data,
+  input  logic [47:0] coef_bist_mask,
+  output logic [31:0] hist0_q,
+  output logic [31:0] hist1_q,
+  output logic [47:0] coef0_q,
+  output logic [47:0] coef1_q,
+  output logic        y_strobe,
+  output logic        y_tag,
+  output logic [7:0]  y_i,
+  output logic [7:0]  y_q,
+  output logic [4:0]  y_context,
+  output logic [7:0]  y_index,
+  input  logic        saturation_clear,
+  output logic        saturated
+);
+
+  // BIST mode reaches the engines as the BIST drives func_hold, and the capture drops running from the
+  // second cycle of BIST mode on. Without this an engine could run with every macro read held off, and
+  // its lanes would sum capture registers that no read has loaded since power-up.
+  logic mode_delayed;
+  logic func_hold;
+  logic engine_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_delayed <= 1'b0;
+    end else begin
+      mode_delayed <= bist_mode;
+    end
+  end
+
+  assign func_hold = bist_mode | mode_delayed;
+  assign engine_running = running & ~mode_delayed;
+
+  // The BIST takes a capture register two cycles after its read strobe reaches the engine.
+  logic [1:0] hist_return;
+  logic [1:0] hist_returned;
+  logic [1:0] coef_return;
+  logic [1:0] coef_returned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_return <= 2'b00;
+      hist_returned <= 2'b00;
+      coef_return <= 2'b00;
+      coef_returned <= 2'b00;
+    end else begin
+      hist_return <= hist_bist_rd;
+      hist_returned <= hist_return;
+      coef_return <= coef_bist_rd;
+      coef_returned <= coef_return;
+    end
+  end
+
+  logic [31:0] captured_hist0;
+  logic [31:0] captured_hist1;
+  logic [47:0] captured_coef0;
+  logic [47:0] captured_coef1;
+  logic [7:0]  engine_i;
+  logic [7:0]  engine_q;
+
+  dmx_e4 #(
+    .CONTEXTS(CONTEXTS)
+  ) u_engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_en(test_en),
+    .running(engine_running),
+    .func_hold(func_hold),
+    .sweep_active(sweep_active),
+    .sweep_addr(sweep_addr),
+    .u_strobe(u_strobe),
+    .u_tag(u_tag),
+    .u_i(u_i),
+    .u_q(u_q),
+    .u_context(u_context),
+    .u_index(u_index),
+    .shift0(shift0),
+    .shift1(shift1),
+    .cw_en(cw_en),
+    .cw_set(cw_set),
+    .cw_addr(cw_addr),
+    .cw_data(cw_data),
+    .cw_mask(cw_mask),
+    .bist_en(bist_en),
+    .hist_bist_wr(hist_bist_wr),
+    .hist_bist_rd(hist_bist_rd),
+    .hist_bist_addr(hist_bist_addr),
+    .hist_bist_data(hist_bist_data),
+    .hist_bist_mask(hist_bist_mask),
+    .coef_bist_wr(coef_bist_wr),
+    .coef_bist_rd(coef_bist_rd),
+    .coef_bist_addr(coef_bist_addr),
+    .coef_bist_data(coef_bist_data),
+    .coef_bist_mask(coef_bist_mask),
+    .hist0_q(captured_hist0),
+    .hist1_q(captured_hist1),
+    .coef0_q(captured_coef0),
+    .coef1_q(captured_coef1),
+    .y_strobe(y_strobe),
+    .y_tag(y_tag),
+    .y_i(engine_i),
+    .y_q(engine_q),
+    .y_context(y_context),
+    .y_index(y_index),
+    .saturation_clear(saturation_clear),
+    .saturated(saturated)
+  );
+
+  assign hist0_q = RETURNS && hist_returned[0] ? captured_hist0 : 32'd0;
+  assign hist1_q = RETURNS && hist_returned[1] ? captured_hist1 : 32'd0;
+  assign coef0_q = RETURNS && coef_returned[0] ? captured_coef0 : 48'd0;
+  assign coef1_q = RETURNS && coef_returned[1] ? captured_coef1 : 48'd0;
+
+  // The output selector takes a sample on y_strobe alone. A proof may leave the stream or the returns out.
+  assign y_i = STREAM && y_strobe ? engine_i : 8'd0;
+  assign y_q = STREAM && y_strobe ? engine_q : 8'd0;
+
+endmodule
