@@ -220,9 +220,10 @@ Open and weaknesses:
   with each gate read as an enable; step one is proved against revision 4
   for the capture, the BIST and E2's and E3's outputs other than the
   rescale's. E1 against revision 4 and the engines' `y_i` and `y_q` were not
-  decided (E1's unit proof with free inputs finds a difference only for
-  samples off the six-cycle grid, which the capture never gives), so they
-  rest on the lockstep. The whole-block proof of step two takes 404 s of its
+  decided: E1's unit proof with free inputs reports a difference without a
+  complete trace, and a simulation that was not kept showed differences only
+  for samples off the six-cycle grid, which the capture never gives. Those
+  outputs rest on the lockstep. The whole-block proof of step two takes 404 s of its
   600 s budget.
 - The derivative's E1/E2 crossing stands at 273 of its bar of 279, and the
   trials showed the BIST's read data moving up to 30 nets between the two
