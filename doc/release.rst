@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 (signed off on commit 9d9553e; later commits add documents,
+run records and the static-drop target ``power-ir``, and change no RTL,
+constraint or layout) adds the low-power derivative (``newent_dmx_lp``): the compact
+derivative's function, register map, ID, 137.5 MHz core clock, latency
+table, ports, pin edges, layers, pin order and places, in the same slot of
+2400 by 1200 um, at 47.51 mW at the workload against the compact
+derivative's 58.95 mW (goal at most 51.8 mW, 19.4 % less). Its RTL is
+revision 4's with two patches applied by make after ECO C
+(``lowpower/load_conditions.patch``, then ``lowpower/clock_gates.patch``):
+52 banks of 2,374 registers load only in the cycles in which their readers
+take them, and each is clocked through a gate on the same enable. The base,
+revisions 2 to 4, the grade and the compact derivative are unchanged and
+rebuild to their released DEFs (``runs/rebuild-1.4.txt``). The lock now
+holds the derivative's limits, the compact derivative's with a goal on
+``power_mw`` (``runs/lock-release-1.4.txt``).
+
+The work began with where the power goes (``runs/power-compact.rst``). The
+workload run aligns at cycle 6,694 of 14,105, so 47.5 % of the measured
+window has the engines stopped; the project's own run of the same analysis
+gives the compact derivative 17.3 mW before alignment and 112.7 mW while
+streaming, and every released part draws about twice its whole-run figure
+while streaming (integration notes, Power). A register clocked in every
+cycle with its data at rest draws 5.9 uW. The budget, made on revision 4's
+RTL before any change, planned 8.81 mW from the registers against the
+7.1 mW needed; the registers fell by 8.90 mW and the clock trees by
+2.42 mW. The derivative draws 7.8 mW before alignment and 99.9 mW while
+streaming.
+
+Each bank's enable is derived from every assignment that revision 4 makes
+to it and from its readers' cycles (the specification, Low-power
+derivative): the serializer's two bins a vector, the history write staging
+through the sweep, the capture's alignment in any phase, the BIST's read
+return on its own pipeline through the drain after ``bist_en`` falls, and
+the macro captures on the access one cycle before. Every bank keeps its load
+condition, so a raised ``scan_en`` clocks it without changing what it holds.
+
+The layout is the compact derivative's outline, bands, regions, channels
+and pin step. Seven trials took the crossing of the E1/E2 channel from 348
+nets to 273 (78 %, bar 80 %), each fix at the cause that the crossing table
+named (``runs/lowpower-trials.rst``). The plan's clock tree with a band S
+branch through the E2/E3 channel read 0.312 ns of spread on global routes
+against its bar of 0.15 ns, so the compact derivative's tree stays
+(``runs/lp-clock-tree.rst``). Sizing after routing saved 0.18 mW at the
+cost of 1 ns of reset recovery slack and is not used.
+
+Release run
+~~~~~~~~~~~
+
+On a clean clone of 65a26bb, placed where the locked limits compare and with
+``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release``
+built every part's layout, one after another, each equal to its released
+DEF and the derivative's to its record run's (``runs/rebuild-1.4.txt``).
+That first call ran no sign-off, because its side-by-side targets were
+pattern rules behind phony names; the clone moved forward to 9d9553e (the
+static pattern, and the floorplan check taking the derivative's outline as
+given), and a second call ran the seven sign-offs three at a time with five
+threads each in 137.8 minutes. Each gave SIGNOFF PASS with the release bars
+(31 checks for the base, 32 for the others; the derivative's with lock,
+rebuilt views, frozen ports and pin order, goals on the die and on
+``power_mw``, DRC, LVS and the record), and every project check after each
+passed: the views read back, the floorplan targets or the equivalence of
+each step, the spare report, the scan shift, the four-state run, the macro
+pin check, the latency of every channel, and the grade's lockstep and its
+planted failure. The derivative's planted enable fault failed its lockstep
+as it must, but its lockstep target stopped make with exit 2 on seed 3, as
+listed below (``runs/signoff-make-1.4.txt``, ``runs/signoff-release-lp.txt``).
+CI, 26 steps with the derivative's lock, synthesis and early check, passed
+from a fresh clone of b62abe3 with an empty HOME in 24.4 minutes, beside
+the grade's and the derivative's sign-off runs (``runs/ci-1.4.txt``); it was
+not timed alone.
+
+Proof
+~~~~~
+
+The locked bench's twelve runs pass on both RTL steps and, in the
+sign-off's gate-level check, on the final netlist; coverage is 100 % of
+lines (803) and 90.3 % of branches (363 of 402), and the mutants are caught
+28 of 30 and 19 of 20. Step two is proved equal to step one for every
+changed unit and the whole block with each gate read as an enable, and step
+one equal to revision 4 for the capture, the BIST and E2's and E3's outputs
+other than the rescale's, under their readers' strobes
+(``runs/lowpower-proofs.rst``). The lockstep of the derivative's RTL beside
+revision 4's compared every port in every cycle and 137 banks in their
+readers' cycles over four seeds of 12 million core cycles, with every
+episode of the plan, and caught the planted enable fault
+(``runs/lockstep-lp.txt``). The final netlist is equivalent to the
+derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup and hold, every mode and corner
+     - +0.641 ns at the slow corner, hold +0.077 ns
+   * - DRC, LVS, antennas
+     - clean; the release run leaves out the kit's extra DRC rules above
+       10,000 cells, and they were not run on this layout
+   * - power and static drop at the workload
+     - 47.51 mW (goal at most 51.8 mW), 0.078 % on VDD and 0.059 % on VSS;
+       while streaming 99.9 mW and 0.09 % on both (``runs/ir-lp.txt``)
+   * - frozen ports and pin order against revision 4, goals on the die
+     - passed, 2400.00 by 1200.00 um
+   * - testbench, coverage, mutants
+     - 12 runs, lines 100 % (803), branches 90.3 % (363 of 402), 28 of 30
+       and 19 of 20
+   * - crossing of the middle stack, routed
+     - E1/E2 273 nets (78 %), E2/E3 190 (54 %)
+   * - latency of the final netlist at 7.2727 ns
+     - every channel as revision 4's, clock to ``car_*`` 2.868 to 3.346 ns
+       at the slow corner and 1.233 to 1.441 ns at the fast corner
+       (``runs/latency-lp.txt``)
+   * - clock trees, reset budget
+     - ``clk_core`` skew 0.211 ns, insertion mean 2.189 ns, 57 gates; chip's
+       reset budget 5.99 ns (``runs/clock-reset-lp.txt``)
+
+Listed misses
+~~~~~~~~~~~~~
+
+* The lockstep target fails on seed 3, whose compares all passed, because
+  revision 4's own coefficient macro assertion fires in both copies: a COEF
+  write taken in the cycle after ``bist_en`` was last high, which the
+  interface specification calls refused, and a core reset in the next
+  cycle let the write reach the macro one cycle after its BIST_EN fell.
+  Every released part behaves so. An earlier version of the bench reached a
+  second such sequence, a restart taken while ready with an aligning
+  marker in the next cycle. Both need an ECO of revision 4.
+* E1 against revision 4 and the engines' rescale outputs were not decided
+  by the equivalence checker and rest on the lockstep.
+* Three mutants survive that no port shows (an access flag stuck at 1, E3's
+  tap held running, the read strobe taken on writes), and the 39 branches
+  that the bench leaves uncovered are the gated banks' hold branches, which
+  only a raised ``scan_en`` reaches.
+* The plan's clock tree with a band S branch through the E2/E3 channel
+  missed its bar (0.312 ns against 0.15 ns on global routes) and is not
+  used. The deeper tree over the gates makes ``car_*`` leave 0.39 to
+  0.49 ns later than in the compact derivative, within the port budgets,
+  and the chip's reset budget 0.09 ns shorter.
+* ``bist_en`` crosses the stack in the E1/E2 channel, where the plan put the
+  band N staging's enable in the E2/E3 channel; the channel stays within its
+  bar. The global router ran 146 tracks over the adjusted capacity before
+  detailed routing (the compact derivative 20); the detailed routing
+  finished clean.
+* Sizing after routing gave 0.18 mW for 1 ns of reset recovery slack and is
+  not used.
+* The starting utilization, 56.2 %, is over the compact derivative's
+  55 +- 1 % and is reported for the given outline, not judged.
+* The timed latency runs see 48 and 44 timing check violations at the slow
+  corner and 3 and 1 at the fast one, all at synchronizer inputs or before
+  the resets are released.
+* The kit's extra DRC rules, which the release bars leave out above 10,000
+  cells, were not run on the derivative's layout.
+* CI was timed beside two sign-off runs (24.4 minutes), not alone against
+  its target of about 20 minutes.
+* The first ``make signoff`` call of this release ran no sign-off and had to
+  be made again after a make file fix; both calls are in the record.
+
 Release 1.3
 -----------
 
