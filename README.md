@@ -47,7 +47,22 @@ each gate in its bank's band; seven trials took the E1/E2 crossing from
 348 nets to 273 (78 %, bar 80 %, `runs/lowpower-trials.rst`). The plan's
 clock tree with a band S branch through the E2/E3 channel read 0.312 ns of
 spread on global routes against its bar of 0.15 ns, so the compact
-derivative's tree stays (`runs/lp-clock-tree.rst`). The release run, `make signoff` with the release bars over all seven parts on a clean clone of 65a26bb (moved forward to 055dc88 before its sign-off phase, a make file change that takes the derivative's outline as given in the floorplan check), had not ended at the time of this writing; the derivative's figures below come from its record run on the same DEF (`runs/signoff-lp.txt`, 29 checks passed, DRC and LVS left to the release run).
+derivative's tree stays (`runs/lp-clock-tree.rst`). On a clean clone of 65a26bb, moved forward to 9d9553e (make file fixes:
+the side-by-side sign-off targets, and the floorplan check taking the
+derivative's outline as given), `make signoff` with the release bars ran
+all seven parts, their layouts one after another and their sign-offs three
+at a time (137.8 minutes for the sign-offs): SIGNOFF PASS for each, the
+derivative's with 32 checks (DRC, LVS, frozen ports and pin order, the die's
+goals and `power_mw` among them), every layout equal to its released DEF,
+and every project check after each passed but the derivative's lockstep
+target, which stops on revision 4's own macro assertion in seed 3 (make's
+exit 2, `runs/signoff-make-1.4.txt`, `runs/signoff-release-lp.txt`; see the
+first open item). CI, now 26 steps, passed from a fresh clone of b62abe3
+with an empty HOME in 24.4 minutes beside two sign-off runs
+(`runs/ci-1.4.txt`). The figures of the derivative's column come from that
+release run and its record run on the same DEF (`runs/signoff-lp.txt`).
+Later commits than 9d9553e change documents and run records and add the
+static-drop target.
 
 Release 1.3 adds the compact derivative. On a clean clone of b911bce,
 `make signoff-revision REVISION=compact` with the release bars gave SIGNOFF
@@ -167,7 +182,7 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) | Low-power derivative (record-lp, release run pending) |
+| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) | Low-power derivative (release run in make-signoff-1.4 on 9d9553e, record-lp) |
 |---|---|---|---|---|---|---|---|---|
 | core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns | setup WNS +0.641 ns |
 | hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns | +0.077 ns |
@@ -178,11 +193,11 @@ adds the run's record, in 12.5 minutes.
 | late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL | a new layout from RTL |
 | static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % | 0.078 %, 0.059 % |
 | power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW | 47.5 mW (goal at most 51.8 mW); 7.8 mW before alignment and 99.9 mW streaming (`runs/power-compact.rst`) |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) | not yet run (left to the release run) |
+| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) | clean (the release run leaves out the kit's extra DRC rules, not run on this layout) |
 | scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (772 or 773 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
 | testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 | revision 4's locked bench: 12 runs, lines 100 % (803), branches 90.3 % (363 of 402: the 39 left are the hold branches of gated banks, which only a raised `scan_en` reaches), 28 of 30 and 19 of 20; lockstep against revision 4, four seeds (`runs/lockstep-lp.txt`) |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) | final netlist equivalent to its RTL (sign-off's equiv); its RTL steps against revision 4 in `runs/lowpower-proofs.rst` |
-| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker | not yet run (the release run's macro pin check) |
+| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) | final netlist equivalent to its RTL (sign-off's equiv and `make REVISION=lp equivalence`); its RTL steps against revision 4 in `runs/lowpower-proofs.rst` |
+| macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker | every run passes the pin checker |
 | clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) | insertion 2.088 to 2.300 ns (mean 2.189), skew 0.211 ns, macros 0.160 to 0.424 ns ahead; `clk_reg` 0.582 to 0.615 ns (`runs/clock-reset-lp.txt`) |
 | clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast | 2.868 to 3.346 ns slow, 1.233 to 1.441 ns fast |
 
@@ -253,10 +268,12 @@ Open and weaknesses:
   the given outline and does not judge it.
 - The layout trials ran on the working tree, in build folders of their own;
   their logs are not kept beyond those folders.
-- The derivative's DRC, LVS, views read-back, scan shift, four-state run,
-  macro pin check and `make signoff` over all seven parts are in the release
-  run, which had not ended at the time of this writing. CI with the
-  derivative's steps has not been timed alone.
+- `make signoff` over all seven parts exits 2 on the low-power derivative's
+  lockstep (above), after every sign-off and every other check passed; its
+  first call in the release clone ran no sign-off, because of a make file
+  fault fixed in 9d9553e. The kit's extra DRC rules were not run on the
+  derivative's layout. CI (26 steps, 24.4 minutes) was timed beside two
+  sign-off runs, not alone against its target of about 20 minutes.
 - The compact derivative's crossing bar holds only with the empty channels'
   own Metal2 adjustment of 0.2 (the route stage keeps 0.65 elsewhere); at
   0.65 its E1/E2 channel would carry 109 % of the usable tracks. That channel
@@ -271,11 +288,6 @@ Open and weaknesses:
   of its own for band S were tried and not kept.
 - The derivative's static drop on VDD is 0.11 % against revision 4's
   0.057 %, with the same grid in 16 % less area.
-- CI took 24.6 minutes with the derivative's synthesis and early check
-  added, while a `make signoff` run shared the machine; it was not timed
-  alone against its target of about 20 minutes.
-- The six parts were signed off by two commands (the derivative's release
-  run and `make signoff` over the other five), not by one `make signoff`.
 - The grade's unit proofs (`runs/f160-proofs.rst`) cover the rescale, the
   shift, both transforms and the lanes; E1's sequencer, the engines' glue
   and the grade's register copies were undecided at engine level and rest
