@@ -457,3 +457,10 @@ Records:
 * ``signoff-lp.txt``: the low-power derivative's record run;
   ``latency-lp.txt``, ``clock-reset-lp.txt``: its latency at both corners,
   clock trees and reset budgets.
+* ``ir-lp.txt``: the low-power derivative's static drop at the whole run's
+  and the streaming window's power, by the project's own run.
+* ``rebuild-1.4.txt``: every part's layout rebuilt in the release 1.4 clone,
+  equal to its released DEF; ``signoff-make-1.4.txt``: ``make signoff`` with
+  the release bars over all seven parts; ``signoff-release-lp.txt``: the low-power
+  derivative's part of it and the project checks that followed;
+  ``ci-1.4.txt``: CI with the derivative's steps, each step timed.
