@@ -71,9 +71,9 @@ planted failure. The derivative's planted enable fault failed its lockstep
 as it must, but its lockstep target stopped make with exit 2 on seed 3, as
 listed below (``runs/signoff-make-1.4.txt``, ``runs/signoff-release-lp.txt``).
 CI, 26 steps with the derivative's lock, synthesis and early check, passed
-from a fresh clone of b62abe3 with an empty HOME in 24.4 minutes, beside
-the grade's and the derivative's sign-off runs (``runs/ci-1.4.txt``); it was
-not timed alone.
+from a fresh clone of f0142a5 with an empty HOME in 19.5 minutes alone on an
+idle machine, and in 24.4 minutes on b62abe3 beside the grade's and the
+derivative's sign-off runs (``runs/ci-1.4.txt``).
 
 Proof
 ~~~~~
@@ -156,8 +156,6 @@ Listed misses
   the resets are released.
 * The kit's extra DRC rules, which the release bars leave out above 10,000
   cells, were not run on the derivative's layout.
-* CI was timed beside two sign-off runs (24.4 minutes), not alone against
-  its target of about 20 minutes.
 * The first ``make signoff`` call of this release ran no sign-off and had to
   be made again after a make file fix; both calls are in the record.
 

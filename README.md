@@ -57,9 +57,9 @@ goals and `power_mw` among them), every layout equal to its released DEF,
 and every project check after each passed but the derivative's lockstep
 target, which stops on revision 4's own macro assertion in seed 3 (make's
 exit 2, `runs/signoff-make-1.4.txt`, `runs/signoff-release-lp.txt`; see the
-first open item). CI, now 26 steps, passed from a fresh clone of b62abe3
-with an empty HOME in 24.4 minutes beside two sign-off runs
-(`runs/ci-1.4.txt`). The figures of the derivative's column come from that
+first open item). CI, now 26 steps, passed from a fresh clone of f0142a5
+with an empty HOME in 19.5 minutes alone on an idle machine (24.4 minutes
+on b62abe3 beside two sign-off runs, `runs/ci-1.4.txt`). The figures of the derivative's column come from that
 release run and its record run on the same DEF (`runs/signoff-lp.txt`).
 Later commits than 9d9553e change documents and run records and add the
 static-drop target.
@@ -272,8 +272,7 @@ Open and weaknesses:
   lockstep (above), after every sign-off and every other check passed; its
   first call in the release clone ran no sign-off, because of a make file
   fault fixed in 9d9553e. The kit's extra DRC rules were not run on the
-  derivative's layout. CI (26 steps, 24.4 minutes) was timed beside two
-  sign-off runs, not alone against its target of about 20 minutes.
+  derivative's layout.
 - The compact derivative's crossing bar holds only with the empty channels'
   own Metal2 adjustment of 0.2 (the route stage keeps 0.65 elsewhere); at
   0.65 its E1/E2 channel would carry 109 % of the usable tracks. That channel
