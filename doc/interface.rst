@@ -243,14 +243,17 @@ ready only after a restart command (see BIST port).
 The first cycle with ``smp_valid`` and ``smp_frame`` high while it is ready
 aligns the schedule (the specification, Input capture and frame alignment),
 unless one of two holds applies: a marker is ignored, and ``plan_refused`` is
-set, while the active set's DENSITY is over 18, and a marker is ignored without a flag while a COEF write is on its way to a
+set, while the active set's DENSITY is over 18 (DENSITY as it reads in the
+cycle in which the marker counts; a PLAN write taken in the marker's own cycle
+is carried out and not checked), and a marker is ignored without a flag while a COEF write is on its way to a
 macro (a marker at ``smp_*`` in the cycle before the write's take or in the
 take cycle, since a marker counts in the cycle after it is at the port). That cycle is cycle 0, ``running`` is high from cycle 1,
 and sample x[n] is expected in cycle 6n. A missing sample counts as zero and
 sets ``sample_missing``. ``smp_valid`` in any other cycle is ignored and sets
 ``sample_extra``, and ``smp_frame`` in that cycle is ignored with it.
-``smp_frame`` with ``smp_valid`` low is ignored. These three flags are raised
-only while ``running`` is high.
+``smp_frame`` with ``smp_valid`` low is ignored. A sample counts in the cycle
+after it is at ``smp_*``, as a marker does, and raises one of these flags
+only if ``running`` is high in that cycle.
 
 Only the aligning marker sets the schedule. Frames are expected to be a
 whole number of rounds (12 samples) long. A later marker on a sample x[12j]
@@ -431,10 +434,12 @@ lowers ``reg_ack``. A new request may start in the cycle after ``reg_ack`` is
 seen low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 
 Every access is carried out in the core domain, once, in the ``clk_core``
-cycle in which the synchronized request is first seen (the take cycle). A
-read returns the register as it was in that cycle. From the request to the
-acknowledge an access takes about five ``clk_reg`` cycles, most of it in
-the two synchronizers.
+cycle in which the synchronized request is first seen (the take cycle). The
+take cycle begins at the second ``clk_core`` edge after the second ``clk_reg``
+edge after the one that samples ``reg_req`` high, or one cycle later where a
+synchronizer resolves late. A read returns the register as it was in that
+cycle. ``reg_ack`` rises at the fifth ``clk_reg`` edge after the one that
+samples ``reg_req`` high.
 
 Register map
 ~~~~~~~~~~~~
@@ -515,12 +520,13 @@ revision 3 adds spare scan flops to the chains.
        E3; reads zero
 
 STATUS bits: ``running`` is high from the aligning marker until a core reset,
-BIST or a restart; ``ready`` is high while the block waits for an aligning marker;
+BIST or a restart; ``ready`` is high while the block waits for an aligning marker,
+and low while ``bist`` is high;
 ``active_set`` is the set tag given to incoming samples; ``armed`` is high
 from an accepted arm until the flip; ``swap_pending`` is high from an
 accepted arm to the end of the swap (see below); ``bist`` is high from the
 cycle after ``bist_en`` is first high to the cycle after it is last high;
-``halted`` is high from the cycle after ``bist_en`` is first high until the
+``halted`` is high from the second cycle after ``bist_en`` is first high until the
 take of a restart command while ``bist`` is low.
 
 Sets and swap
@@ -553,12 +559,16 @@ A disarm while ``armed`` is high cancels the swap: ``armed`` and
 
 BIST and the restart command cancel a swap: ``armed`` and ``swap_pending``
 read zero from the second cycle after ``bist_en`` is first high, or after the
-take of the restart, and ``active_set`` keeps its value. A restart stops the schedule as
+take of the restart; an in-phase marker that counts in the take cycle or the
+cycle after it (t0 or t0 + 1 for BIST) still flips the set, and
+``active_set`` keeps its value from then on. A restart stops the schedule as
 BIST does, without touching the memories: samples in flight are lost,
 carrier samples due at ``car_*`` up to the second cycle after the take of the
 restart are still presented, ``car_valid`` is low from the third cycle, the
 histories are zeroed, and the block waits for an aligning marker with its
-plans, scales and coefficients kept. It serves to realign after the frame
+plans, scales and coefficients kept. A marker at ``smp_*`` in the take cycle
+of a restart aligns the schedule, which the restart stops in the next cycle,
+so nothing is presented. The restart serves to realign after the frame
 timing upstream has moved. When the restart bit is written, arm and disarm
 are ignored.
 
@@ -742,8 +752,8 @@ Where requests meet
    * - a frame marker while the block is not ready
      - ignored, no flag
    * - samples while the schedule is stopped
-     - ignored, no flag; the sample flags are raised only while ``running``
-       is high, which includes the first cycle after ``bist_en`` rises
+     - ignored, no flag (a sample counts in the cycle after it is at
+       ``smp_*``, see Samples)
    * - BIST and the sets
      - ``active_set`` and both sets' plans and scales are kept, the swap is
        cancelled; ``ready`` stays low after BIST until a restart command
@@ -792,7 +802,9 @@ A register reset (``rst_reg_n`` low) returns the front end to idle and clears
 registers. An access cut by a register reset is carried out once if the core
 had taken it before the request was withdrawn, and not at all otherwise; the
 master cannot tell which and must read the register back. After either reset
-ends, a request raised in the first cycle is carried out normally.
+ends, a request raised in the first cycle is carried out normally. After a
+register reset the block first samples ``reg_req`` at the third ``clk_reg``
+edge after ``rst_reg_n`` rises.
 
 These rules hold for a core reset as short as one ``clk_core`` cycle and a
 register reset as short as one ``clk_reg`` cycle. The crossing assumes that
