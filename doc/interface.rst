@@ -568,7 +568,8 @@ restart are still presented, ``car_valid`` is low from the third cycle, the
 histories are zeroed, and the block waits for an aligning marker with its
 plans, scales and coefficients kept. A marker at ``smp_*`` in the take cycle
 of a restart aligns the schedule, which the restart stops in the next cycle,
-so nothing is presented. The restart serves to realign after the frame
+so nothing is presented. A marker at ``smp_*`` in the cycle after the take is
+ignored without a flag. The restart serves to realign after the frame
 timing upstream has moved. When the restart bit is written, arm and disarm
 are ignored.
 
@@ -765,7 +766,8 @@ Where requests meet
        until software has loaded a plan and its coefficients
    * - a core reset while ``bist_en`` is high
      - the BIST mode ends with the reset and starts again after it, as on a
-       rising ``bist_en``; accesses during the reset are ignored
+       rising ``bist_en``; accesses during the reset are ignored, and a COEF
+       write refused before the reset stays refused
 
 Resets
 ~~~~~~

@@ -658,7 +658,8 @@ BIST
 ``car_valid`` is low (from the second cycle after ``bist_en`` rises) and the
 BIST port reaches each macro through its own
 BIST pins. The block holds every functional MEN, REN and WEN low from one
-cycle before the macros' BIST_EN rises until one cycle after it falls,
+cycle before the macros' BIST_EN rises until one cycle after it falls, a
+core reset included,
 because the macros allow no access in those cycles and their timing views
 give BIST_EN no arc. BIST writes a history macro through port A and reads it
 through port B. BIST writes overwrite the histories and the coefficient sets.
@@ -794,6 +795,38 @@ would load past 8 pins gives the new gates to a proved copy of itself with
 room, or feeds them through a spare buffer. The change is estimated at about
 130 spare cells: some 60 compare gates and a flop for each engine, three
 gates for each flag and one for the ID bit.
+
+ECO D
+-----
+
+ECO D (``eco/d_restart_bist.patch``) is in the RTL of every part and
+changes two controls that a reset or a stop cleared at once while a
+registered access moved on.
+
+* The capture clears ``port_ready`` with the registered restart. ``ready``
+  falls only in the cycle after the restart's take, when the sweep request
+  follows it, so before the change a marker at ``smp_*`` in that cycle
+  aligned the schedule while the histories were being zeroed.
+* The functional hold that keeps the engines' MEN, REN and WEN low around
+  BIST is taken from a copy of the mode sequence without a reset
+  (``hold_mode``, ``hold_delayed``). Before the change it was the mode
+  sequence itself, which a core reset clears at once, while a COEF write in
+  flight (``cw_en`` and its data, which have no reset so that a core reset
+  lets an accepted write finish) moved on to the macro beside a BIST_EN
+  that was still high or had just fallen. A write whose take fell between
+  ``bist_en`` first high and the cycle after it was last high, followed by
+  a core reset in the next cycle, then reached its macro. The hold now
+  covers the cycle after the port's ``bist_en`` and the one after that
+  whatever the core reset does; in a cycle without a reset it is the same
+  as before.
+
+ECO D keeps every part's ID, since the register map and every behaviour
+that the interface specification gave before it are unchanged. The base,
+the grade and both derivatives take it as a change of their routed layouts
+as released in 1.4, made by the ECO stage of revision 2 (the changed
+registers' cones from the mended netlist, two new flops on existing clock
+leaves and in existing chains, no routed cell moved). Revisions 2 to 4 take
+it from the base's layout, so their own ECO stages run on the changed base.
 
 Floorplan
 ---------

@@ -72,10 +72,21 @@ module dmx_bist (
     macro_bist_en <= access_open;
   end
 
+  // functional hold
+  // Its copy of the mode sequence has no reset either, so that a core reset cannot release a functional
+  // access, such as a refused COEF write in flight, beside a BIST_EN that is high or has just fallen.
+  logic hold_mode;
+  logic hold_delayed;
+
+  always_ff @(posedge clk) begin
+    hold_mode <= bist_en;
+    hold_delayed <= hold_mode;
+  end
+
   // accesses pass only where BIST_EN will be high at the macro pins with them
   assign access_open = mode & mode_delayed;
   assign bist_mode = mode;
-  assign func_hold = mode | mode_delayed;
+  assign func_hold = hold_mode | hold_delayed;
 
   // access decode
   logic        write;

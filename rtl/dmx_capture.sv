@@ -85,7 +85,8 @@ module dmx_capture (
 
   // alignment
   // Align on ready as it was in the marker's own port cycle, to avoid taking a marker
-  // that reached the port one cycle before the sweep ended.
+  // that reached the port one cycle before the sweep ended. A restart clears it at once,
+  // since ready falls only when its sweep request follows one cycle later.
   logic running_held;
   logic waiting;
   logic port_ready;
@@ -102,7 +103,7 @@ module dmx_capture (
       port_ready <= 1'b0;
       running_held <= 1'b0;
     end else begin
-      port_ready <= ready;
+      port_ready <= ready & ~restart;
       running_held <= running && !bist_mode && !restart;
     end
   end
