@@ -150,3 +150,33 @@ sim-lockstep-planted: lockstep-reference $(DESIGN_JSON)
 	echo "planted $(LOCKSTEP_PLANT_PORT): exit $$status, $${verdict:-no verdict} ($$log)"; \
 	[ $$status -ne 0 ] && echo "$$verdict" | grep -q '^LOCKSTEP FAIL $(LOCKSTEP_PLANT_PORT) '
 endif
+
+# A restart followed by a frame marker in the next cycle, judged against a twin instance without that marker, and
+# COEF writes around a BIST window, each cut by a core reset of one cycle. There is one run per test. A test passes
+# on BENCH PASS with a clean exit, because an assertion of the RTL fails the run by an error.
+RESTART_RESET_DIR := $(SIM_DIR)/restart_reset
+RESTART_RESET_TESTS := marker_after_restart coef_write_reset bist_entry_running
+SIM_RESTART_RESET := poppy sim -f $(RESTART_RESET_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps --top restart_reset_tb \
+  --seed $(SIM_SEED) --threads 2 --cache $(RESTART_RESET_DIR)/cache
+
+.PHONY: sim-restart-reset
+
+$(RESTART_RESET_DIR)/files.f: $(SIM_DIR)/files.f tb/restart_reset_tb.sv
+	mkdir -p $(@D)
+	cat $< > $@
+	echo tb/restart_reset_tb.sv >> $@
+
+sim-restart-reset: $(RESTART_RESET_DIR)/files.f
+	@failed=0; \
+	for test in $(RESTART_RESET_TESTS); do \
+	  log=$(RESTART_RESET_DIR)/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_RESTART_RESET) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  assertion=$$(grep -m1 -E 'AssertFail' $$log); \
+	  case "$$verdict:$$status" in "BENCH PASS:0") result=PASS ;; *) result=FAIL; failed=1 ;; esac; \
+	  echo "$$test: $$result ($${verdict:-no verdict}, exit $$status$${assertion:+, $$assertion}, $$milliseconds ms, $$log)"; \
+	done; \
+	exit $$failed
