@@ -15,7 +15,16 @@ SHELL := bash
 # The low-power derivative (lp) is revision 4's RTL with its banks' load
 # conditions (lp1, a proved step without a layout) and then a clock gate on
 # each bank, laid out as the compact derivative is.
+# ECO D (eco/d_restart_bist.patch) is in the RTL of every part. The base, the
+# grade and the derivatives take it as a change of their routed layouts as
+# released in 1.4 (base-1.4, f160-1.4, compact-1.4, lp-1.4), which are made
+# from their RTL with that patch taken out. Revisions 2 to 4 take it from the
+# base's layout.
 REVISION ?= base
+RELEASED := base-1.4 f160-1.4 compact-1.4 lp-1.4
+MENDED := $(RELEASED:-1.4=)
+PART := $(patsubst %-1.4,%,$(REVISION))
+MEND_ECO := d_restart_bist
 ECOS_a := a_rounding
 ECOS_ab := a_rounding b_saturation_flags
 ECOS_abs := a_rounding b_saturation_flags
@@ -31,14 +40,15 @@ PREVIOUS_a := base
 PREVIOUS_ab := a
 PREVIOUS_abs := ab
 PREVIOUS_absc := abs
+$(foreach part,$(MENDED),$(eval PREVIOUS_$(part) := $(part)-1.4))
 ifeq ($(REVISION),base)
 BUILD := build/$(DESIGN)
 DESIGN_JSON := design.json
-else ifneq ($(ECOS_$(REVISION)),)
+else ifneq ($(ECOS_$(PART))$(filter $(RELEASED),$(REVISION)),)
 BUILD := build/$(DESIGN)_$(REVISION)
 DESIGN_JSON := $(BUILD)/design.json
 else
-$(error REVISION is base, a, ab, abs, absc, f160, compact, lp1 or lp, not $(REVISION))
+$(error REVISION is base, a, ab, abs, absc, f160, compact, lp1, lp or one of $(RELEASED), not $(REVISION))
 endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := $(BUILD)/synth/$(DESIGN).sdc
@@ -48,29 +58,35 @@ export BUILD NETLIST SDC
 source: $(DESIGN_JSON)
 
 ifneq ($(REVISION),base)
-ECO_PATCHES := $(foreach eco,$(ECOS_$(REVISION)),eco/$(eco).patch) $(RTL_PATCHES_$(REVISION))
+ECO_PATCHES := $(foreach eco,$(ECOS_$(PART)),eco/$(eco).patch) $(RTL_PATCHES_$(PART))
+REVERSED_PATCHES := $(if $(filter $(RELEASED),$(REVISION)),eco/$(MEND_ECO).patch)
 
 # make reads the revision's design description only once this is made
 include $(BUILD)/source.mk
 
-$(BUILD)/source.mk: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
-	rm -rf $(BUILD)/source
-	mkdir -p $(BUILD)/source
-	cp -r rtl tb design.json $(BUILD)/source/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(BUILD)/source < $$patch || exit 1; done
+$(BUILD)/source.mk: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) $(REVERSED_PATCHES)
+	rm -rf $(BUILD)/source.new
+	mkdir -p $(BUILD)/source.new $(BUILD)/source
+	cp -r rtl tb design.json $(BUILD)/source.new/
+	for patch in $(REVERSED_PATCHES); do patch -s -R -p1 -d $(BUILD)/source.new < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(BUILD)/source.new < $$patch || exit 1; done
+	# a file whose content is unchanged keeps its date, so that only the stages it feeds are made again
+	rsync -rc --delete $(BUILD)/source.new/ $(BUILD)/source/
+	rm -rf $(BUILD)/source.new
 	python3 -c 'import json, sys; \
 	  root = sys.argv[1] + "/"; design = json.load(open(root + "design.json")); bench = design["bench"]; \
 	  design["files"] = [root + f for f in design["files"]]; design["inc"] = [root + f for f in design["inc"]]; \
 	  bench["files"] = [root + f for f in bench["files"]]; bench["inc"] = [root + f for f in bench["inc"]]; \
-	  json.dump(design, sys.stdout, indent=2)' $(BUILD)/source > $(DESIGN_JSON)
-	echo "# revision $(REVISION): $(ECO_PATCHES) applied in $(BUILD)/source" > $@
+	  json.dump(design, sys.stdout, indent=2)' $(BUILD)/source > $(DESIGN_JSON).new
+	cmp -s $(DESIGN_JSON).new $(DESIGN_JSON) && rm $(DESIGN_JSON).new || mv $(DESIGN_JSON).new $(DESIGN_JSON)
+	echo "# revision $(REVISION): $(if $(REVERSED_PATCHES),$(REVERSED_PATCHES) taken out$(comma) )$(or $(ECO_PATCHES),no patch) applied in $(BUILD)/source" > $@
 endif
 
 # sign-off configuration and run folder of the revision, and the scan chains as
 # its layout traced them
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 SIGNOFF_OUT := build/signoff/full$(if $(filter base,$(REVISION)),,-$(REVISION))
-ifeq ($(filter base f160 compact lp1 lp,$(REVISION)),)
+ifeq ($(filter $(RELEASED) lp1,$(REVISION)),)
 SCAN_CHAINS ?= $(BUILD)/eco/$(DESIGN).chains
 SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 endif
@@ -78,7 +94,7 @@ endif
 # The grade has its own functional constraints and period. Its floorplan takes
 # every pin from revision 4's final layout, and its placement adds revision 3's
 # spare cells before the reset buffering and the clock tree.
-ifeq ($(REVISION),f160)
+ifeq ($(PART),f160)
 SYNTH_SDC := constraints/$(DESIGN)_f160.func.sdc
 FUNC_SDC := $(SYNTH_SDC)
 export FUNC_SDC
@@ -104,7 +120,7 @@ endif
 # Band regions steer global placement so that each band keeps its own logic,
 # and the channels beside the middle stack give Metal2 to the wires between
 # the bands.
-ifneq ($(filter compact lp,$(REVISION)),)
+ifneq ($(filter compact lp,$(PART)),)
 DIE_AREA := 0 0 2400 1200
 CORE_AREA := 10.08 11.34 2389.44 1190.70
 MACRO_COLUMNS := edges
@@ -121,7 +137,7 @@ endif
 
 # The low-power derivative's clock gates and hold multiplexers take the band
 # of the banks that they serve, and its repairs keep the netlist's logic.
-ifeq ($(REVISION),lp)
+ifeq ($(PART),lp)
 GATED_BANKS := 1
 KEEP_LOGIC := 1
 COMPACT_SETTINGS += GATED_BANKS KEEP_LOGIC
@@ -144,7 +160,10 @@ gds: $(BUILD)/final/$(DESIGN).gds
 PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).png
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PINS_DEF) $(PIN_ORDER_DEF)
+# Revision 4's pins are held by the frozen checks of the parts that read them, so a newer date of its layout
+# alone does not make their floorplans again.
+$(BUILD)/floorplan/$(DESIGN).odb: $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
+    | $(PINS_DEF) $(PIN_ORDER_DEF)
 	mkdir -p $(@D)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
@@ -179,18 +198,18 @@ ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_LEFS := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-ifneq ($(filter base f160 compact lp,$(REVISION)),)
+ifneq ($(filter $(RELEASED),$(REVISION)),)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-ifeq ($(REVISION),f160)
+ifeq ($(PART),f160)
 # revision 4's layout is built only where it is missing, because the grade reads its pins alone
 $(PINS_DEF):
 	env -u BUILD -u NETLIST -u SDC -u PINS_DEF -u SPARE_CLUSTERS -u MACRO_CLOCK_ADVANCE -u CTS_CLUSTER_DIAMETER \
 	  $(MAKE) REVISION=absc final
 endif
-ifneq ($(filter compact lp,$(REVISION)),)
+ifneq ($(filter compact lp,$(PART)),)
 # likewise for the derivative, which reads only its pin order; none of its
 # settings may reach revision 4's build
 $(PIN_ORDER_DEF):
@@ -202,7 +221,7 @@ else
 # logic and routed, and hold is repaired as in the base.
 PREVIOUS := $(PREVIOUS_$(REVISION))
 PREVIOUS_BUILD := build/$(DESIGN)$(if $(filter base,$(PREVIOUS)),,_$(PREVIOUS))
-ECO := $(lastword $(ECOS_$(REVISION)))
+ECO := $(if $(filter $(MENDED),$(REVISION)),$(MEND_ECO),$(lastword $(ECOS_$(REVISION))))
 
 $(PREVIOUS_BUILD)/final/$(DESIGN).odb $(PREVIOUS_BUILD)/final/$(DESIGN).v $(PREVIOUS_BUILD)/final/$(DESIGN).def \
     $(PREVIOUS_BUILD)/eco/spares.txt: FORCE
@@ -367,11 +386,12 @@ $(BUILD)/final/$(DESIGN)-units.png: $(BUILD)/final/$(DESIGN).def flow/picture.py
 	  $(if $(filter lp,$(REVISION)),GATED=$(BUILD)/final/gated.txt) $(PYTHON_EXE) flow/picture.py
 
 # the whole sign-off of one revision, both modes at every corner, then the
-# checks that it does not make: the read-back of the views, the floorplan and
-# scan targets of the base or the equivalence of each ECO step of a revision,
-# the shift through every chain of the final netlist, the four-state run of the
-# testbench, the macro pins, and the latency of every channel in the final
+# checks that it does not make: the read-back of the views, the floorplan
+# targets, the equivalence of each ECO step, the shift through every chain of
+# the final netlist, the four-state run of the testbench, the macro pins, the
+# restart and reset bench, and the latency of every channel in the final
 # netlist with its layout's delays
+ECO_STEPS_base := base
 ECO_STEPS_ab := a ab
 ECO_STEPS_abs := abs
 ECO_STEPS_absc := absc
@@ -389,18 +409,17 @@ signoff-revision: $(BUILD)/final/$(DESIGN).gds views
 ifneq ($(filter base f160 compact lp,$(REVISION)),)
 	$(MAKE) check-floorplan
 endif
-ifneq ($(REVISION),base)
 	for step in $(ECO_STEPS_$(REVISION)); do \
 	  env -u BUILD -u NETLIST -u SDC $(MAKE) REVISION=$$step equivalence \
-	    EQUIVALENCE_NETLIST=build/$(DESIGN)_$$step/final/$(DESIGN).v || exit 1; \
+	    EQUIVALENCE_NETLIST=build/$(DESIGN)$$(test $$step = base || echo _$$step)/final/$(DESIGN).v || exit 1; \
 	done
-endif
 ifneq ($(filter abs absc f160 compact lp,$(REVISION)),)
 	$(MAKE) spares
 endif
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-pins
+	$(MAKE) sim-restart-reset
 	$(MAKE) sim-latency
 ifneq ($(filter f160 lp,$(REVISION)),)
 	$(MAKE) sim-lockstep-planted
@@ -454,10 +473,12 @@ early: $(BUILD)/place/$(DESIGN).def
 # The grade's outline is revision 4's, held by its frozen check, so the starting utilization that sized
 # the base's outline is reported and not judged there. The compact derivative's slot sets its own target,
 # and the low-power derivative takes the compact derivative's outline as given.
-check-floorplan: $(BUILD)/place/$(DESIGN).def
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $< \
-	  --chains $(BUILD)/place/$(DESIGN).chains $(if $(filter f160 lp,$(REVISION)),--outline-given) \
-	  $(if $(filter compact lp,$(REVISION)),--targets compact)
+# A part that takes ECO D is judged on its layout as released, which the ECO does not move.
+FLOORPLAN_BUILD := $(if $(filter $(MENDED),$(REVISION)),build/$(DESIGN)_$(REVISION)-1.4,$(BUILD))
+check-floorplan: $(FLOORPLAN_BUILD)/place/$(DESIGN).def
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_BUILD)/floorplan/$(DESIGN).def --placed $< \
+	  --chains $(FLOORPLAN_BUILD)/place/$(DESIGN).chains $(if $(filter f160 lp,$(PART)),--outline-given) \
+	  $(if $(filter compact lp,$(PART)),--targets compact)
 
 # every check that CI runs, in order
 ci:

@@ -43,7 +43,12 @@ global_route -start_incremental
 
 # changed registers
 # An existing register keeps its cell, place and scan wiring, and loses its old
-# data cone. A new one gets the scan twin of its synthesized cell.
+# data cone. A new one gets the scan twin of its synthesized cell. A changed
+# clock gate is taken as a register, with its enable as the data input.
+proc data_pin {master} {
+  return [expr {[string match *lgcp* $master] ? "GATE" : "D"}]
+}
+
 set old_inputs {}
 set new_registers {}
 foreach entry $eco_registers {
@@ -57,7 +62,7 @@ foreach entry $eco_registers {
     set inst [odb::dbInst_create $block $scan_master $name]
     lappend new_registers $inst
   } else {
-    set iterm [$inst findITerm D]
+    set iterm [$inst findITerm [data_pin [[$inst getMaster] getName]]]
     lappend old_inputs [$iterm getNet]
     $iterm disconnect
   }
@@ -83,7 +88,22 @@ foreach {net where} $eco_boundary {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: no port [lindex $where 1]"
       }
-      dict set nets $net [$bterm getNet]
+      # An input keeps its port buffer, and any delay cell ahead of it, as its only load, so the cones
+      # take the net after the last buffer or delay cell that is a net's only load.
+      set port_net [$bterm getNet]
+      while 1 {
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+          }
+        }
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[[lindex $loads 0] getMaster] getName]]} {
+          break
+        }
+        set port_net [[[lindex $loads 0] findITerm X] getNet]
+      }
+      dict set nets $net $port_net
     }
     net {
       set found [find_net [lindex $where 1]]
@@ -121,7 +141,7 @@ foreach entry $eco_registers {
   lassign $entry name master connections
   set inst [find_inst $name]
   foreach {pin net} $connections {
-    if {$pin eq "D" || ($pin eq "Q" && [lsearch $new_registers $inst] >= 0)} {
+    if {$pin eq [data_pin $master] || ($pin eq "Q" && [lsearch $new_registers $inst] >= 0)} {
       if {![dict exists $nets $net]} {
         dict set nets $net [odb::dbNet_create $block "${eco_prefix}_$net"]
       }
@@ -154,7 +174,7 @@ while {[llength $pending] > 0} {
   if {$loads > 0} {
     continue
   }
-  if {$driver ne "" && ![regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$driver getMaster] getName]] &&
+  if {$driver ne "" && ![regexp {^sg13g2_(s?df|dl(?!ygate)|s?lgcp)} [[$driver getMaster] getName]] &&
       ![[$driver getMaster] isBlock] && [lsearch $new_cells $driver] < 0} {
     set inputs {}
     foreach iterm [$driver getITerms] {

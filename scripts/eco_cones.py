@@ -20,9 +20,15 @@ from fnmatch import fnmatchcase
 
 import numpy as np
 
-BOUNDARY_MASTERS = re.compile(r"^(sg13g2_(s?df\w+|dl\w+|s?lgcp_\d)|RM_IHPSG13_\w+)$")
+BOUNDARY_MASTERS = re.compile(r"^(sg13g2_(s?df\w+|dl(?!ygate)\w+|s?lgcp_\d)|RM_IHPSG13_\w+)$")
 REGISTER_MASTERS = re.compile(r"^sg13g2_s?df\w+$")
+GATE_MASTERS = re.compile(r"^sg13g2_s?lgcp_\d$")
 CLOCK_PINS = {"CLK", "GATE", "RESET_B", "SET_B"}
+
+
+def data_pin(master):
+    # a clock gate's enable is its GATE pin
+    return "GATE" if GATE_MASTERS.match(master) else "D"
 
 
 def read_directions(lef_paths):
@@ -331,21 +337,36 @@ def main():
                 driver[net] = (name, pin)
 
     # A pattern followed by the word "whole" takes the register's cone whole,
-    # without matching: random values rarely reach a decode of one address.
+    # without matching: random values rarely reach a decode of one address. One
+    # followed by "optional" may match nothing, for a register that only some
+    # revisions have, and "near" and a pattern places a new register at the
+    # registers of the database that the second pattern names. A pattern may
+    # also name a clock gate, whose enable is then taken as a register input is.
     patterns = [line.split() for line in open(args.registers) if line.strip() and not line.startswith("#")]
     targets = []
     whole = set()
+    near = {}
     for words in patterns:
+        if words[1:2] == ["near"] and len(words) == 3:
+            glob = words[2].replace("[", "[[]")
+            found = sorted(n for n, (m, _) in start_cells.items() if REGISTER_MASTERS.match(m) and fnmatchcase(n, glob))
+            if not found:
+                sys.exit(f"eco_cones: no register of the database matches {words[2]}")
+            for name in cells:
+                if fnmatchcase(name, words[0].replace("[", "[[]")):
+                    near[name] = found
+            words = words[:1]
         pattern = words[0]
         # only '*' is a wildcard, so that bus brackets match literally
         glob = pattern.replace("[", "[[]")
-        found = sorted(n for n, (m, _) in cells.items() if REGISTER_MASTERS.match(m) and fnmatchcase(n, glob))
-        if not found:
+        found = sorted(n for n, (m, _) in cells.items()
+                       if (REGISTER_MASTERS.match(m) or GATE_MASTERS.match(m)) and fnmatchcase(n, glob))
+        if not found and words[1:] != ["optional"]:
             sys.exit(f"eco_cones: no register matches {pattern}")
         targets += found
         if words[1:] == ["whole"]:
             whole.update(found)
-        elif words[1:]:
+        elif words[1:] and words[1:] != ["optional"]:
             sys.exit(f"eco_cones: unknown word after {pattern}")
 
     # functions of the database's nets, but clock nets and constants
@@ -364,11 +385,24 @@ def main():
     revision = Simulation(inputs, cells, outputs, functions)
     prover = Prover(revision, start, functions)
 
+    # a register of the database whose input keeps its function is left as it is
+    kept = []
+    for name in targets:
+        if name in start_cells and name not in whole:
+            pin = data_pin(cells[name][0])
+            net, start_net = cells[name][1][pin], start_cells[name][1].get(pin)
+            if (start_net is not None and revision.value(net) == start.value(start_net)
+                    and prover.equal(net, start_net)):
+                kept.append(name)
+    targets = [name for name in targets if name not in kept]
+    if not targets:
+        sys.exit("eco_cones: every register that the patterns match keeps its input function")
+
     # cones, from each register's data input back to the boundary
     cone = set()
     matched = 0
     boundary = {}
-    pending = [(cells[t][1]["D"], t in whole) for t in targets]
+    pending = [(cells[t][1][data_pin(cells[t][0])], t in whole) for t in targets]
     seen = set()
     copied = set()
     while pending:
@@ -425,7 +459,10 @@ def main():
     start_registers = {n for n, (m, _) in start_cells.items() if REGISTER_MASTERS.match(m)}
     lines.append("set eco_anchors {")
     for name in targets:
-        if name in start_registers:
+        if name in start_registers or name in start_cells:
+            continue
+        if name in near:
+            lines.append(f"  {tcl_word(name)} {{{' '.join(tcl_word(a) for a in near[name])}}}")
             continue
         unit = name.split(".")[0] + "."
         anchors = set()
@@ -452,6 +489,8 @@ def main():
     lines.append("set eco_siblings {")
     for name in targets:
         master, pins = cells[name]
+        if name in start_cells:
+            continue
         for pin in sorted(CLOCK_PINS & pins.keys()):
             net = pins[pin]
             sibling = next((other for other, (m, p) in sorted(cells.items())
@@ -463,7 +502,7 @@ def main():
 
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"eco_cones: {len(targets)} registers, {len(cone)} cone cells, {len(boundary)} boundary nets, "
+    print(f"eco_cones: {len(targets)} registers changed, {len(kept)} kept, {len(cone)} cone cells, {len(boundary)} boundary nets, "
           f"{matched} of them matched to nets of the database; {prover.proved} matches proved, "
           f"{prover.refuted} refuted")
 

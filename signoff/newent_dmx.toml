@@ -84,3 +84,15 @@ built = "build/newent_dmx/views/newent_dmx.shift.sdc"
 [[goal]]
 figure = "die_area_um2"
 max = 3417050
+
+# the base's routed layout as released in 1.4, which ECO D changes
+[frozen]
+start = "build/newent_dmx_base-1.4/final/newent_dmx.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_bist.hold_mode$_DFF_P_", "u_bist.hold_delayed$_DFF_P_"]
+reason = "macros, pins, the outline and the clock tree are frozen for late changes; ECO D adds and removes logic cells beside the registers whose inputs it changes and moves no routed cell, and its two new flops join existing clock leaves as the late-change rules require"
+
+# 1 % of the 42,751 cells placed in the base, fill aside
+[[goal]]
+figure = "cells_moved"
+max = 427

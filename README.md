@@ -386,11 +386,16 @@ pin order) or `lp` (the low-power derivative, revision 4's RTL with the
 patches in `lowpower/`, laid out as the compact derivative; `lp1` is its
 first RTL step alone, proved but not laid out). A revision builds in its own folder,
 `build/newent_dmx_REVISION`, from the previous revision's final layout.
+Every part's RTL holds ECO D (`eco/d_restart_bist.patch`). `base-1.4`,
+`f160-1.4`, `compact-1.4` and `lp-1.4` are the layouts of the base, the
+grade and the derivatives as released in 1.4, made from their RTL with that
+patch taken out; each of those parts is its 1.4 layout changed by the ECO D
+stage, and revisions 2 to 4 start from the changed base.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the same for revisions 2 and 4, the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, both derivatives' lock and design checks, the grade's and both derivatives' synthesis and early checks, the base's synthesis, floorplan and placement, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
-| `make signoff` | every delivered revision (`REVISIONS`, by default `base ab abs absc f160 compact lp`): every stage to the GDS and the hand-off views, one revision after another, then for three revisions at a time with five threads each (`SIGNOFF_JOBS`, `SIGNOFF_EACH_THREADS`) the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check and the latency of every channel, and for the grade and the low-power derivative the lockstep and its planted fault; each revision's log is `build/signoff-REVISION.log` |
+| `make ci` | the continuous-integration check, which CI runs: the model's self-check, the committed cases against their generator, the testbench, coverage and mutants through the sign-off command, the macro pin check, the restart and reset bench on the base's RTL and its failure on the RTL as released in 1.4, the same for revisions 2 and 4 (the bench on revision 4), the grade's lock, design and testbench checks at 6.25 ns and two seeds of its lockstep, both derivatives' lock and design checks, the grade's and both derivatives' synthesis and early checks and the bench on the low-power derivative, the base's synthesis, the floorplan and placement of its 1.4 layout, the floorplan targets, equivalence of the placed netlist, and the early sign-off check |
+| `make signoff` | every delivered revision (`REVISIONS`, by default `base ab abs absc f160 compact lp`): every stage to the GDS and the hand-off views, one revision after another, then for three revisions at a time with five threads each (`SIGNOFF_JOBS`, `SIGNOFF_EACH_THREADS`) the whole sign-off in both modes at every corner, then the read-back of the views against the revision's own sign-off record, the floorplan targets (base, grade, derivative) or the equivalence of the revision's ECO steps, the spare report (revisions 3 and 4), the scan shift through every chain, the four-state check, the macro pin check, the restart and reset bench and the latency of every channel, and for the grade and the low-power derivative the lockstep and its planted fault; each revision's log is `build/signoff-REVISION.log` |
 | `make signoff-revision REVISION=absc` | the same for one revision; `SIGNOFF_FLAGS` may add `--release` |
 | `make REVISION=absc gds` | revision 4: the earlier revisions' final layouts if needed, the patches in `eco/`, synthesis of each revision and the stage of each (ECO A, ECO B, the spare cells, ECO C in metal) |
 | `make REVISION=abs spares` | the spare cells of the final layout by kind and cluster, and the farthest standard cell from a cluster (bound 150 um) |
@@ -404,6 +409,7 @@ first RTL step alone, proved but not laid out). A revision builds in its own fol
 | `make REVISION=f160 sim-lockstep`, `sim-lockstep-planted` | the grade's RTL beside revision 4's on the same stimulus, every output compared in every cycle (four seeds), and the same on a copy with one output delayed a cycle, which must fail; with `REVISION=lp` the low-power derivative's RTL with its own episodes and bank compares, and a planted enable fault |
 | `make REVISION=lp power-phases` | the power of a final layout at the typical corner for the whole workload run, before alignment and while streaming, by category, unit, kind of cell and bank (any revision whose final layout is built) |
 | `make power-budget` | the planned saving of each gated bank by phase, from a probe on revision 4's RTL and the derivative's synthesized netlist |
+| `make sim-restart-reset` | the restart and reset bench (`tb/README.rst`) on the RTL of `REVISION`, one run a test; with `REVISION=base-1.4` it runs on the RTL before ECO D and fails |
 | `make sim`, `make sim-xcheck`, `make sim-pins`, `make scan-shift` | the testbench in the four-state simulator (`SIM_PERIOD_NS` sets the core period, 7.2727 ns by default and 6.25 ns for the grade), the short run in which no control output is unknown after reset, every run again with the macro pin checker, and the scan shift simulation |
 
 Results go to `build/`, which is not committed. Run records, the table of
