@@ -18,6 +18,8 @@ u_e3.hist_rd_en*
 u_e3.coef_wr_en*
 u_e3.coef_rd_en*
 u_regs.flags[0]*
+# STATUS ready, through the read multiplexer
+u_regs.resp_data[4]*
 # ECO C's flags
 u_e2.shift_clipped* optional
 u_e3.shift_clipped* optional

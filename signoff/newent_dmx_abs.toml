@@ -91,137 +91,50 @@ start = "build/newent_dmx_ab/final/newent_dmx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "spare_c*_11",
-  "_31023_",
-  "_31032_",
-  "_31036_",
-  "_31037_",
-  "_31039_",
-  "_31203_",
   "_31306_",
   "_31308_",
-  "_31313_",
-  "_31320_",
-  "_31321_",
-  "_31322_",
-  "_31329_",
-  "_31330_",
-  "_31339_",
-  "_31345_",
-  "_31556_",
-  "_31564_",
-  "_31574_",
-  "_31578_",
-  "_31579_",
-  "_31580_",
-  "_31590_",
-  "_31591_",
-  "_31593_",
-  "_31607_",
-  "_31613_",
-  "_31614_",
-  "_31616_",
-  "_31618_",
-  "_31628_",
-  "_31629_",
-  "_31630_",
-  "_31635_",
-  "_31638_",
-  "_31736_",
-  "_31744_",
-  "_31745_",
-  "_31828_",
-  "_31863_",
-  "_31870_",
-  "_31929_",
-  "_31932_",
-  "_31935_",
-  "_31952_",
-  "_31974_",
+  "_31317_",
+  "_31319_",
+  "_31325_",
+  "_31370_",
+  "_31639_",
+  "_31836_",
   "_31975_",
-  "_34483_",
   "_41596_",
+  "_41599_",
   "_49764_",
-  "_49773_",
-  "_49784_",
+  "_49774_",
+  "_49775_",
   "_49803_",
-  "_49845_",
-  "_49909_",
+  "_49878_",
+  "_49879_",
+  "_49891_",
+  "_49942_",
   "_50033_",
-  "_50037_",
   "_50044_",
-  "_50075_",
-  "_50124_",
-  "_50125_",
   "_50137_",
-  "_50240_",
-  "_50241_",
-  "_53294_",
-  "_53316_",
-  "eco_a__31460_",
-  "eco_a__31543_",
-  "eco_a__31545_",
-  "eco_a__31712_",
-  "eco_a__31847_",
-  "eco_a__31866_",
-  "eco_a__31921_",
+  "eco_a__31901_",
   "eco_a__31928_",
-  "eco_a__32268_",
-  "eco_a__32272_",
-  "eco_a__32275_",
-  "eco_a__32283_",
-  "eco_a__32284_",
-  "eco_a__32322_",
-  "eco_a__32335_",
-  "eco_a__50444_",
+  "eco_a__31931_",
   "eco_a__50450_",
-  "eco_a__50891_",
-  "eco_a__53895_",
-  "eco_b__31631_",
-  "eco_b__53875_",
-  "eco_b__57055_",
-  "fanout11979",
-  "fanout14282",
-  "fanout14306",
-  "fanout14825",
-  "fanout14842",
-  "fanout14846",
-  "fanout14851",
-  "fanout14854",
-  "fanout14868",
-  "fanout14871",
-  "fanout14873",
-  "fanout14879",
-  "fanout14880",
-  "fanout14882",
-  "fanout14883",
-  "fanout14884",
-  "fanout9301",
+  "fanout14860",
   "fanout9687",
-  "rebuffer14981",
-  "rebuffer15002",
-  "rebuffer15003",
-  "rebuffer15025",
-  "rebuffer15029",
-  "rebuffer15063",
-  "rebuffer15064",
-  "rebuffer5730",
+  "rebuffer14908",
+  "rebuffer14920",
+  "rebuffer14921",
+  "rebuffer14924",
+  "rebuffer14936",
+  "rebuffer14937",
+  "rebuffer14950",
+  "rebuffer14951",
+  "rebuffer15018",
+  "rebuffer15019",
   "rebuffer5733",
-  "rebuffer5766",
-  "rebuffer5767",
-  "rebuffer5768",
-  "rebuffer5864",
   "rebuffer5865",
-  "rebuffer5872",
   "rebuffer5876",
-  "rebuffer6092",
   "rebuffer6100",
-  "rebuffer6103",
   "rebuffer6108",
   "rebuffer9861",
-  "remap10591",
-  "remap10600",
-  "remap10608",
-  "u_e2.u_rescale.y_i\[0\]$_DFF_P_",
 ]
 reason = "macros, pins, the outline, the clock tree and the placement are frozen for late changes; the spare flops join existing clock leaves, and the flags' paths take the setup margin that a later metal-only change needs, by the ECO rules (existing leaves, at most 1 % of cells moved)"
 
