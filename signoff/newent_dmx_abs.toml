@@ -83,8 +83,8 @@ built = "build/newent_dmx_abs/views/newent_dmx.shift.sdc"
 
 # revision 2's routed layout, to which the stage adds spare cells
 # The spare flops (the twelfth cell of each cluster) are new sinks of clk_core leaves with free slots. The
-# other names are the cells on the flags' paths that the stage resized, each moved by legalization to a free
-# site beside its place (the stage's eco/changes.txt). Fill that makes way for the spares is no placement
+# other names are the cells that the stage moved, each resized on the flags' paths or moved by legalization
+# to a free site beside its place (the lines "moved" of the stage's eco/changes.txt). Fill that makes way for the spares is no placement
 # change to this check, so it is not listed here.
 [frozen]
 start = "build/newent_dmx_ab/final/newent_dmx.def"
@@ -94,12 +94,9 @@ except = [
   "_31306_",
   "_31308_",
   "_31317_",
-  "_31319_",
   "_31325_",
   "_31370_",
-  "_31639_",
   "_31836_",
-  "_31975_",
   "_41596_",
   "_41599_",
   "_49764_",
@@ -110,8 +107,6 @@ except = [
   "_49879_",
   "_49891_",
   "_49942_",
-  "_50033_",
-  "_50044_",
   "_50137_",
   "eco_a__31901_",
   "eco_a__31928_",
@@ -124,14 +119,10 @@ except = [
   "rebuffer14921",
   "rebuffer14924",
   "rebuffer14936",
-  "rebuffer14937",
   "rebuffer14950",
-  "rebuffer14951",
   "rebuffer15018",
-  "rebuffer15019",
   "rebuffer5733",
   "rebuffer5865",
-  "rebuffer5876",
   "rebuffer6100",
   "rebuffer6108",
   "rebuffer9861",
