@@ -7,8 +7,9 @@ samples on the west edge, delivers carrier samples on the east edge, and is
 configured from the north edge. The south edge carries BIST and scan.
 
 The block is handed over in four revisions and a faster speed grade of
-revision 4. The base revision is the frozen design, signed off in the run
-route-6. Revision 2 is the base layout changed by two scripted ECOs.
+revision 4. The base revision is the frozen design, first signed off in
+the run route-6, with ECO D made on that layout. Revision 2 is the base
+layout changed by two scripted ECOs.
 Revision 3 is revision 2 with spare cells for later metal-only changes, and
 revision 4 is revision 3 with ECO C made in the metal and via layers alone.
 A chip can take any revision into the same place without any change to its
@@ -18,6 +19,15 @@ budgets (see Speed grade F160).
 
 Revisions
 ---------
+
+Every part holds ECO D from release 1.5 (the specification, ECO D). It
+changes no port, pin, register, ID, latency or port budget, so a chip takes
+a part with ECO D into the same place with the same wiring, clocks and
+software, but with the part's views of release 1.5, since each layout gained
+some cells and two flops. Software cannot tell a part with ECO D from one
+without it; the difference shows only in the two request meetings that the
+interface specification now gives (a marker in the cycle after a restart's
+take, a COEF write refused during BIST and cut by a core reset).
 
 Revision 2 differs from the base only in the rounding of the three rescale
 units and in the saturation flags. Software tells the two apart by the ID
@@ -55,24 +65,23 @@ the base's, line for line. The timing models differ a little, as given under
 Port timing.
 
 Each revision has its own sign-off configuration and its own whole
-sign-off run, in both modes at every corner. Both gave SIGNOFF PASS with the
-release bars on a clean checkout of commit b4221f3 (release 1.0): the base
-with 31 checks passed (run release-base) and revision 2 with 32 (run
-release-ab), the project's own checks passing after each. The release is
-described in the release note.
+sign-off run, in both modes at every corner. With ECO D, every part gave
+SIGNOFF PASS with the release bars in one ``make signoff`` on a clean clone
+of dda332e (release 1.5), the project's own checks passing after each. The
+releases are described in the release note.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base revision (route-6)
-     - Revision 2 (commit a95c9fb)
+     - Base revision (release 1.5)
+     - Revision 2 (release 1.5)
    * - setup WNS, slow corner, both modes
-     - +0.691 ns
-     - +0.129 ns (into ``u_e2.saturated``)
+     - +0.687 ns
+     - +0.228 ns (into ``u_e2.saturated``)
    * - hold WNS, every corner
-     - +0.075 ns
-     - +0.075 ns
+     - +0.076 ns
+     - +0.076 ns
 
 Revisions 3 and 4
 ~~~~~~~~~~~~~~~~~
@@ -97,13 +106,13 @@ and latency table. What differs is inside the block:
      - also set by a clip of the frequency shift ahead of E2 and E3
    * - spare cells
      - 1,776 in 67 clusters
-     - the same cells, 131 of them in use by ECO C
+     - the same cells, 117 of them in use by ECO C
    * - scan chains
      - the 67 spare flops join chains 0 to 6 (see Scan)
      - as revision 3, two spare flops now hold ``shift_clipped``
    * - layout against the previous revision
-     - 1,648 cells added, 57 resized and moved, no cell removed (fill aside)
-     - no cell added, removed, resized or moved; 312 nets routed again
+     - 1,583 cells added, 37 resized, 35 moved, no cell removed (fill aside)
+     - no cell added, removed, resized or moved; 285 nets routed again
 
 The two are signed off on their own configurations, revision 3 frozen from
 revision 2's layout and revision 4 from revision 3's with the base layers
@@ -133,7 +142,7 @@ routes the changed nets, and ties a free spare diode to a net that breaks the
 antenna rule. A spare flop is already clocked by an ungated ``clk_core``
 leaf, reset by the core reset and in a scan chain, so using it adds no clock
 sink and keeps full scan; only its data input is rewired. After ECO C,
-1,645 spare cells remain free, among them 65 flops and every diode.
+1,659 spare cells remain free, among them 65 flops and every diode.
 
 Speed grade F160
 ~~~~~~~~~~~~~~~~
@@ -801,7 +810,9 @@ tools. The project needs:
    * - Command
      - Result
    * - ``make gds``
-     - the base revision's final layout and GDS in ``build/newent_dmx``
+     - the base revision's final layout and GDS in ``build/newent_dmx``: its
+       layout as released in 1.4 (``build/newent_dmx_base-1.4``, from the RTL
+       with ``eco/d_restart_bist.patch`` taken out), changed by ECO D
    * - ``make views``
      - the base revision's hand-off views
    * - ``make REVISION=ab gds``
@@ -857,9 +868,10 @@ folder.
 
 The LEF, the timing models and the SDC files are also committed, in
 ``views/base``, ``views/revision2``, ``views/revision3`` and
-``views/revision4`` (the last two at 651e9dc). The base's views were committed at
-fb57470, built from the layout of route-6 (the same DEF), and those of
-revision 2 at ddcc27c, as written at a95c9fb. Each revision's sign-off
+``views/revision4``, with those of the grade and the derivatives in
+``views/f160``, ``views/compact`` and ``views/lowpower``. Every part's views
+were written again from its layout with ECO D and committed at e877bb4.
+Each revision's sign-off
 configuration lists them as ``[[rebuilt]]`` entries, so sign-off fails when
 a fresh build differs from the committed files. The entries of revision 2
 came after its sign-off run, and passed when that check was run alone
@@ -915,9 +927,9 @@ The extraction of the layout tool differs a little from the one of sign-off.
      - 0.0803 ns
      - 0.0751 ns
 
-The views of the base are those of route-6 (committed at fb57470), and the
-views of revision 2 were written by ``make REVISION=ab views`` on commit
-a95c9fb.
+These figures are those of the views of route-6 and of revision 2 as
+written at a95c9fb, before ECO D; the views of release 1.5 were read back
+against the same records within the same tolerances.
 
 A nominal extraction, which the views carried before, puts the models off
 by the amounts below (base, route-6, nominal minus the corner's own). At the

@@ -1,6 +1,133 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 (signed off on commit dda332e; later commits add documents, run
+records and pictures) mends two faults that every part shared, with ECO D in the RTL
+of the base, revisions 2 to 4, the grade and both derivatives
+(``eco/d_restart_bist.patch``, the specification, ECO D). A restart taken
+while ready now clears ``port_ready`` at once, so a frame marker at ``smp_*``
+in the cycle after the take is ignored without a flag instead of aligning
+the schedule during the history sweep. The engines' functional hold now
+comes from a copy of the BIST mode sequence without a reset, so a COEF write
+refused during BIST stays refused when a core reset follows its take, and
+no functional access reaches a macro from one cycle before BIST_EN rises to
+one cycle after it falls, whatever the resets do. No register, ID, port,
+pin, latency or timing budget changes. The interface specification states
+both outcomes, and eight rules and one correction of the register port,
+samples, alignment, restart and swap that the design already kept.
+
+A new bench beside the locked one (``tb/restart_reset_tb.sv``, ``make
+sim-restart-reset``) fails on the RTL before ECO D and passes on every
+part's RTL (``runs/eco-d.rst``). It also found that covering only the pin
+flop of BIST_EN in the hold, the first remedy tried, left refused writes
+taken in t0 and t0 + 1 landing after the reset.
+
+Each part was laid out in one round. The base, the grade and both
+derivatives rebuild their 1.4 layouts byte for byte (``base-1.4``,
+``f160-1.4``, ``compact-1.4``, ``lp-1.4``) and take ECO D on the routed
+database by the ECO stage that made revision 2: 96 to 220 cells added, 2
+new flops on existing clock leaves and chains, at most 2 placed cells moved.
+Revisions 2 to 4 start from the changed base, and their own stages ran on
+it, revision 4's ECO C again in the metal and via layers alone (117 spare
+cells). No ECO script or patch of an earlier release left the build.
+
+Release run
+~~~~~~~~~~~
+
+On a clean clone of e877bb4, placed where the locked limits compare and with
+``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release``
+built every part's layout one after another, each 1.4 layout equal to its
+released DEF and every part equal to the working checkout's build
+(``runs/rebuild-1.5.txt``). Before the sign-offs began the clone moved
+forward to dda332e, whose only change is revision 3's frozen exceptions.
+The seven sign-offs ran three at a time with five threads each. Each gave
+SIGNOFF PASS with the release bars (32 checks; lock, rebuilt views, frozen
+checks, goals and the record among them), and every project check after
+each passed: the views read back against each part's record, the floorplan
+targets on the 1.4 layouts, the equivalence of each ECO step, the spare
+report, the scan shift, the four-state run, the macro pin check, the three
+tests of the restart and reset bench, the latency of every channel, and the
+lockstep of the grade and of the low-power derivative over four seeds with
+their planted faults. The whole command took 60.7 minutes, with make's exit
+0 (``runs/signoff-make-1.5.txt``). CI, now 31 steps, passed from a fresh
+clone of 5883b1a with an empty HOME in 11.0 minutes beside a layout run
+(``runs/ci-1.5.txt``); commits after it change a registers file, the views
+and one sign-off configuration, which the release run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Checks
+     - Setup, hold (slow, all corners)
+     - Power at the workload
+     - Late change against the 1.4 layout or the previous revision
+   * - base
+     - 32
+     - +0.687 ns, +0.076 ns
+     - 58.23 mW
+     - 131 cells added, 75 removed, none moved (against base-1.4)
+   * - revision 2
+     - 32
+     - +0.228 ns (into ``u_e2.saturated``), +0.076 ns
+     - 58.66 mW
+     - 993 added, 222 removed, 10 moved (against the base)
+   * - revision 3
+     - 32
+     - +0.290 ns (a spare flop's reset recovery; functional +0.458 ns),
+       +0.077 ns
+     - 59.23 mW
+     - 1,583 added, 37 resized, 35 moved (against revision 2)
+   * - revision 4
+     - 32
+     - +0.283 ns (the same recovery; functional +0.459 ns), +0.077 ns
+     - 59.10 mW
+     - metal only, 117 spare cells used, 285 nets routed again
+   * - grade F160
+     - 32
+     - +0.140 ns at 6.25 ns, +0.079 ns
+     - 65.79 mW
+     - 2 placed cells moved by ECO D (pins held against revision 4)
+   * - compact derivative
+     - 32
+     - +0.673 ns, +0.086 ns
+     - 58.98 mW
+     - 1 placed cell moved by ECO D (ports and pin order held)
+   * - low-power derivative
+     - 32
+     - +0.676 ns, +0.084 ns
+     - 47.56 mW (goal at most 51.8 mW)
+     - no placed cell moved by ECO D (ports and pin order held)
+
+Listed misses
+~~~~~~~~~~~~~
+
+* The sign-off's control mutants stand at 18 of 20 on every revision and
+  both derivatives (19 of 20 before): since ECO D the locked bench no
+  longer reaches ``mode_delayed`` stuck at 1, which no port shows. The
+  restart and reset bench kills it, but the sign-off's mutant check runs
+  the locked bench alone.
+* The restart and reset bench runs on RTL only, with one seed, and compares
+  the carriers of two instances rather than with the model.
+* ECO D's registers file first left out STATUS ``ready``, which the
+  equivalence check found; every final netlist is now proved equal to its
+  RTL.
+* ECO D keeps every ID, so software cannot tell a part with it from one of
+  release 1.4.
+* The grade's and the derivatives' late change against their 1.4 layouts is
+  counted by the ECO stage alone; their frozen checks hold their pins
+  against revision 4.
+* The grade's unit proofs and the low-power derivative's engine proofs were
+  not run again; ECO D leaves the grade's proved units unchanged, and the
+  derivative's other proofs passed again (``runs/lowpower-proofs.rst``).
+* The kit's extra DRC rules, which the release bars leave out above 10,000
+  cells, were not run on any layout with ECO D.
+* The timed latency runs were made at the slow corner alone, as in every
+  ``make signoff``.
+
 Release 1.4
 -----------
 
@@ -68,8 +195,9 @@ passed: the views read back, the floorplan targets or the equivalence of
 each step, the spare report, the scan shift, the four-state run, the macro
 pin check, the latency of every channel, and the grade's lockstep and its
 planted failure. The derivative's planted enable fault failed its lockstep
-as it must, but its lockstep target stopped make with exit 2 on seed 3, as
-listed below (``runs/signoff-make-1.4.txt``, ``runs/signoff-release-lp.txt``).
+as it must, but its lockstep target stopped make with exit 2 on seed 3
+(``runs/signoff-make-1.4.txt``, ``runs/signoff-release-lp.txt``), on a fault
+that release 1.5 mends.
 CI, 26 steps with the derivative's lock, synthesis and early check, passed
 from a fresh clone of f0142a5 with an empty HOME in 19.5 minutes alone on an
 idle machine, and in 24.4 minutes on b62abe3 beside the grade's and the
@@ -123,14 +251,6 @@ derivative's RTL.
 Listed misses
 ~~~~~~~~~~~~~
 
-* The lockstep target fails on seed 3, whose compares all passed, because
-  revision 4's own coefficient macro assertion fires in both copies: a COEF
-  write taken in the cycle after ``bist_en`` was last high, which the
-  interface specification calls refused, and a core reset in the next
-  cycle let the write reach the macro one cycle after its BIST_EN fell.
-  Every released part behaves so. An earlier version of the bench reached a
-  second such sequence, a restart taken while ready with an aligning
-  marker in the next cycle. Both need an ECO of revision 4.
 * E1 against revision 4 and the engines' rescale outputs were not decided
   by the equivalence checker and rest on the lockstep.
 * Three mutants survive that no port shows (an access flag stuck at 1, E3's

@@ -9,6 +9,7 @@ GROUPS = [
     ("spare cells in use", r"^$", 0x00B8C8),
     ("bank clock gates", r"^$", 0x800000),
     ("gated bank registers", r"^$", 0xC000C0),
+    ("ECO D cells and flops", r"^(eco_d_|u_bist\.hold_)", 0xFFE000),
     ("ECO A cells", r"^eco_a_", 0xE8202A),
     ("ECO B cells and flags", r"^(eco_b_|u_e\d\.saturated)", 0xFF00FF),
     ("rescale units", r"^u_e\d\.u_rescale\.", 0xE8202A),

@@ -327,6 +327,76 @@ runs that decided something are beside this table.
      - 0
      - 33,092
      - 2379.36 x 1179.36
+   * - release-1.5-base
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.687
+     - 0
+     - +0.076
+     - not reported by the ECO stage
+     - 0
+     - 32,672
+     - 2583.84 x 1288.98
+   * - release-1.5-ab
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.228
+     - 0
+     - +0.076
+     - not reported by the ECO stage
+     - 0
+     - 32,860
+     - as the base
+   * - release-1.5-abs
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.290
+     - 0
+     - +0.077
+     - not reported by the ECO stage
+     - 0
+     - 32,860
+     - as the base
+   * - release-1.5-absc
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.283
+     - 0
+     - +0.077
+     - not reported by the ECO stage
+     - 0
+     - 33,048
+     - as the base
+   * - release-1.5-f160
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.140 (6.25 ns)
+     - 0
+     - +0.079
+     - not reported by the ECO stage
+     - 0
+     - 33,095
+     - as the base
+   * - release-1.5-compact
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.673
+     - 0
+     - +0.086
+     - not reported by the ECO stage
+     - 0
+     - 33,048
+     - 2379.36 x 1179.36
+   * - release-1.5-lp
+     - dda332e, clean clone (release 1.5, ``make signoff``)
+     - the part's layout with ECO D, views, whole sign-off with the release bars, project checks
+     - +0.676
+     - 0
+     - +0.084
+     - not reported by the ECO stage
+     - 0
+     - 36,548
+     - 2379.36 x 1179.36
 
 Records:
 
@@ -464,3 +534,11 @@ Records:
   the release bars over all seven parts; ``signoff-release-lp.txt``: the low-power
   derivative's part of it and the project checks that followed;
   ``ci-1.4.txt``: CI with the derivative's steps, each step timed.
+* ``eco-d.rst``: ECO D in every part, its cause, the bench that fails before
+  it, the layout round of each part and the stage's own fixes;
+  ``revision4.png`` and ``lowpower-units.png`` now show the layouts with
+  ECO D. ``rebuild-1.5.txt``: every layout of the release 1.5 clone against
+  the working build and the 1.4 layouts against release 1.4's DEFs;
+  ``signoff-make-1.5.txt``: ``make signoff`` with the release bars over all
+  seven parts, with the figures of each report; ``ci-1.5.txt``: CI with the
+  restart and reset bench.

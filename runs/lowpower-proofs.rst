@@ -266,3 +266,15 @@ registers in the cycles in which the lanes read them; and every E1 output
 against revision 4. The proofs in the tables hold for the macro models only,
 which take as given that a macro ignores its idle pins and changes its read
 data only at an enabled edge.
+
+With ECO D
+----------
+
+ECO D changes the capture and the BIST of revision 4 and of both steps
+alike, and leaves both patches as they were (the same SHA-1). ``make
+lowpower-proofs`` ran again on the RTL of commit dda332e, on a machine that
+three sign-off runs shared: every proof of the tables answered EQUIVALENT
+and both planted faults were found, in 740 s. The whole-block proof of step
+two against step one took 563 s of its 600 s budget, against 404 s alone
+before. The engine proofs (``make lowpower-proofs-engines``) were not run
+again; the lockstep of the mended RTL covers those outputs as before.

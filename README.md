@@ -28,11 +28,43 @@ and pin order, and latency, in 15.7 % less die. The low-power derivative
 (`newent_dmx_lp`) is the compact derivative with a clock gate on each bank
 of registers that revision 4 clocks in cycles in which no reader takes it:
 the same function, slot, pins and latency, 19 % less power at the
-workload.
+workload. Every part carries ECO D (release 1.5): a restart clears the
+capture's alignment at once, and the engines' BIST hold has no reset, so a
+marker just after a restart and a COEF write refused during BIST and cut by
+a core reset can no longer reach the histories or the macros.
 
-![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture, on the layout of release-absc, the same DEF)](runs/revision4.png)
+![Revision 4, final layout: E1, E2 and E3 registers in blue, green and orange, rescale units and ECO A cells in red, ECO B cells and flags in magenta, ECO D cells and flops in yellow, spare cells in black and those that ECO C uses in cyan, other cells grey, SRAM macros dark (make REVISION=absc units-picture on commit dda332e, the DEF of the release 1.5 run)](runs/revision4.png)
 
 ## Status
+
+Release 1.5 mends two faults that every part shared, by ECO D in the RTL of
+the base, revisions 2 to 4, the grade and both derivatives
+(`eco/d_restart_bist.patch`): a restart now clears the capture's
+`port_ready` at once, so a marker in the cycle after a restart's take is
+ignored instead of aligning during the history sweep, and the engines'
+functional hold comes from a copy of the BIST mode sequence without a
+reset, so a COEF write refused during BIST stays refused when a core reset
+follows it. A new bench beside the locked one (`tb/restart_reset_tb.sv`,
+`make sim-restart-reset`) fails on the RTL as released in 1.4 and passes on
+every part's RTL; it also showed that a hold covering only the BIST_EN pin
+flop still let refused writes taken in t0 and t0 + 1 land. Each part was
+laid out once more: the base, the grade and the derivatives rebuild their
+1.4 layouts byte for byte and take ECO D on the routed database by the ECO
+stage of revision 2 (96 to 220 cells, two flops, at most 2 placed cells
+moved), and revisions 2 to 4 run their own stages again on the changed
+base, revision 4's still in the metal and via layers alone
+(`runs/eco-d.rst`). On a clean clone of e877bb4, moved forward to dda332e
+(revision 3's frozen exceptions) before its sign-offs, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for all seven parts (32 checks
+each) and every project check after each passed, the lockstep of the grade
+and the low-power derivative among them, in 60.7 minutes with make's exit 0
+(`runs/signoff-make-1.5.txt`, `runs/rebuild-1.5.txt`). The table's figures
+come from that run. CI, 31 steps, passed from a fresh clone with an empty
+HOME (`runs/ci-1.5.txt`). The interface specification states the outcome
+of both meetings and, in a change of documents alone, when STATUS `halted`
+rises and eight rules of the register port, samples, alignment, restart and
+swap that the design already kept. Later commits than dda332e change
+documents, run records and pictures.
 
 Release 1.4 adds the low-power derivative: 47.51 mW at the workload against
 the compact derivative's 58.95 mW (goal at most 51.8 mW), 7.78 mW before
@@ -56,13 +88,11 @@ derivative's with 32 checks (DRC, LVS, frozen ports and pin order, the die's
 goals and `power_mw` among them), every layout equal to its released DEF,
 and every project check after each passed but the derivative's lockstep
 target, which stops on revision 4's own macro assertion in seed 3 (make's
-exit 2, `runs/signoff-make-1.4.txt`, `runs/signoff-release-lp.txt`; see the
-first open item). CI, now 26 steps, passed from a fresh clone of f0142a5
-with an empty HOME in 19.5 minutes alone on an idle machine (24.4 minutes
-on b62abe3 beside two sign-off runs, `runs/ci-1.4.txt`). The figures of the derivative's column come from that
-release run and its record run on the same DEF (`runs/signoff-lp.txt`).
-Later commits than 9d9553e change documents and run records and add the
-static-drop target.
+exit 2, `runs/signoff-make-1.4.txt`, `runs/signoff-release-lp.txt`), the
+second fault that ECO D mends. CI, then 26 steps, passed from a fresh clone
+of f0142a5 with an empty HOME in 19.5 minutes alone on an idle machine
+(`runs/ci-1.4.txt`). The derivative's 1.4 figures came from that release
+run and its record run on the same DEF (`runs/signoff-lp.txt`).
 
 Release 1.3 adds the compact derivative. On a clean clone of b911bce,
 `make signoff-revision REVISION=compact` with the release bars gave SIGNOFF
@@ -165,10 +195,12 @@ note (`doc/release.rst`).
   base's layout is that of route-6 and revision 2's that of revision2-1, DEF
   for DEF, and later commits leave both unchanged.
 
-The table's figures come from the release runs named in its header and from
-the make run of 6f0c272 below; the grade's from release-f160 and, for the
-latency at the fast corner, the clock tree and the clock-to-`car_*` times,
-from run f160-1 on the same DEF. Release 1.1.1 changes no netlist or layout.
+The table's figures come from release 1.5's `make signoff` on dda332e
+(`runs/signoff-make-1.5.txt`), but for the clock trees, which come from the
+1.4 layouts' records (`runs/clock-reset-*.txt`, `runs/revision4.rst`), the
+low-power derivative's power by phase (`runs/power-compact.rst`), and the
+extra DRC rules named in their row. Release 1.1.1 changes no netlist or
+layout.
 
 Later commits than b3a25e6 change documents and run records, and take two
 unused names out of `scripts/eco_spares.py`, whose plan for revision 4 is
@@ -182,45 +214,60 @@ out, and found all four clean (`runs/signoff-make-1.1.txt`). CI
 HOME on 6f0c272 in 17.2 minutes, beside that run, and on a53c398, which
 adds the run's record, in 12.5 minutes.
 
-| Target | Specification | Base (release-base) | Revision 2 (release-ab) | Revision 3 (release-abs) | Revision 4 (release-absc) | Speed grade F160 (release-f160) | Compact derivative (release run on b911bce, compact-2 of 0670278) | Low-power derivative (release run in make-signoff-1.4 on 9d9553e, record-lp) |
+| Target | Specification | Base | Revision 2 | Revision 3 | Revision 4 | Speed grade F160 | Compact derivative | Low-power derivative |
 |---|---|---|---|---|---|---|---|---|
-| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.691 ns | +0.129 ns | +0.299 ns (a spare flop's reset recovery; functional +0.460 ns) | +0.297 ns (the same recovery; functional +0.460 ns) | 6.25 ns: setup WNS +0.145 ns (E2 history capture to the BIST read register) | setup WNS +0.676 ns | setup WNS +0.641 ns |
-| hold, all corners | no negative slack | +0.075 ns | +0.075 ns | +0.076 ns | +0.076 ns | +0.079 ns | +0.086 ns | +0.077 ns |
+| core clock, slow corner with 5 % OCV | 7.2727 ns | setup WNS +0.687 ns | +0.228 ns (into `u_e2.saturated`) | +0.290 ns (a spare flop's reset recovery; functional +0.458 ns) | +0.283 ns (the same recovery; functional +0.459 ns) | 6.25 ns: setup WNS +0.140 ns (E2 history capture to the BIST read register) | setup WNS +0.673 ns | setup WNS +0.676 ns |
+| hold, all corners | no negative slack | +0.076 ns | +0.076 ns | +0.077 ns | +0.077 ns | +0.079 ns | +0.086 ns | +0.084 ns |
 | throughput at the densest legal plan | at most 4.0 cycles a carrier sample | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-compact.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-lp.txt`) |
-| size | about 31,000 cells | 32,606 logic cells, 5,411 flops | 32,905 logic cells, 5,414 flops | revision 2's netlist and 1,776 spare cells | 33,092 logic cells, 5,416 flops (resynthesized RTL); in the layout, revision 3's cells | 33,122 logic cells, 5,557 flops (its own RTL), and 1,776 spare cells placed before the tree | 33,092 logic cells, 5,416 flops (revision 4's RTL), 1,776 spare cells and 1,089 local tie cells; placed utilization 60.4 %, cell density 53.7 % in band N and 24.3 % in band S at placement | 36,469 logic cells, 5,431 flops (revision 4's RTL with the bank patches), 57 clock gates, 1,776 spare cells; placed utilization 61.8 %, cell density 55.8 % in band N and 28.8 % in band S at placement |
+| processing latency | fixed, at most 110 cycles | 19 to 66 cycles, each channel as the interface table, all 42 channels on the final netlist at the slow corner | the same for all 42 channels | the same | the same | the same for all 42 channels at 6.25 ns, at the slow and fast corners (`runs/latency-f160.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-compact.txt`) | the same for all 42 channels at the slow and fast corners (`runs/latency-lp.txt`) |
+| size | about 31,000 cells | 32,672 logic cells, 5,413 flops | 32,860 logic cells, 5,416 flops | revision 2's netlist and 1,776 spare cells | 33,048 logic cells, 5,418 flops (resynthesized RTL); in the layout, revision 3's cells | 33,095 logic cells, 5,559 flops (its own RTL), and 1,776 spare cells placed before the tree | 33,048 logic cells, 5,418 flops (revision 4's RTL), 1,776 spare cells and 1,089 local tie cells | 36,548 logic cells, 5,433 flops (revision 4's RTL with the bank patches), 57 clock gates, 1,776 spare cells |
 | outline | frozen at RTL freeze | die 2604.145 x 1312.155 um (3,417,042 um2) | the same die, core and pins | the same | the same | revision 4's die, core, pins and pin order, held by the frozen check | die 2400 x 1200 um (2.880 mm2, goals 2400 and 1200 um met), core 2379.36 x 1179.36 um; revision 4's ports and pin order, held by the frozen check | the compact derivative's die, core, pins and pin places; revision 4's ports and pin order, held by the frozen check |
-| late change | move at most 1 % of placed cells | | 964 added, 221 removed, 3 resized, 2 moved | 1,648 added, 57 resized and moved (0.13 %) | metal only: no cell added, removed, resized or moved, 131 spare cells used | a new layout from RTL | a new layout from RTL | a new layout from RTL |
-| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.057 %, 0.078 % | 0.057 %, 0.083 % | 0.057 %, 0.083 % | 0.059 %, 0.061 % | 0.11 %, 0.06 % | 0.078 %, 0.059 % |
-| power at the workload (typical corner) | | 58.2 mW | 58.6 mW | 59.2 mW | 59.1 mW | 65.7 mW at 160 MHz | 58.9 mW | 47.5 mW (goal at most 51.8 mW); 7.8 mW before alignment and 99.9 mW streaming (`runs/power-compact.rst`) |
-| DRC, LVS, antennas | clean | clean (the release runs leave out the kit's extra DRC rules above 10,000 cells; route-6 and make-signoff-1.0.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the extra rules; make-signoff-1.1 ran them, clean) | clean (likewise) | clean (the release run leaves out the kit's extra DRC rules; `runs/drc-f160.txt` ran them on the same DEF, 862 rules, clean) | clean (the release run leaves out the kit's extra DRC rules; run compact-2 ran them on the same DEF, clean) | clean (the release run leaves out the kit's extra DRC rules, not run on this layout) |
-| scan | full scan, chains apart by clock | 8 chains (759 or 760 flops on `clk_core`, 93 on `clk_reg`) | chains 2 and 5 grow to 761 and 762 | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 or 791 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (772 or 773 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
-| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 %, 28 of 30 and 19 of 20 | the same | revision 2's RTL and bench | 12 runs, 100 % (742 lines, 342 branches), 28 of 30 and 19 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (858 lines, 353 branches), 28 of 30 and 19 of 20; lockstep against revision 4 in four seeds of 12 million core cycles (`runs/lockstep-f160.txt`) | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 19 of 20 | revision 4's locked bench: 12 runs, lines 100 % (803), branches 90.3 % (363 of 402: the 39 left are the hold branches of gated banks, which only a raised `scan_en` reaches), 28 of 30 and 19 of 20; lockstep against revision 4, four seeds (`runs/lockstep-lp.txt`) |
-| equivalence of each ECO step | proved | | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist equivalent to revision 4's RTL (sign-off's equiv) | final netlist equivalent to its RTL (sign-off's equiv and `make REVISION=lp equivalence`); its RTL steps against revision 4 in `runs/lowpower-proofs.rst` |
+| late change | move at most 1 % of placed cells | ECO D on the 1.4 layout: 131 added, 75 removed, 3 resized, none moved | 993 added, 222 removed, 10 moved | 1,583 added, 37 resized, 35 moved (0.08 %) | metal only: no cell added, removed, resized or moved, 117 spare cells used | ECO D on the 1.4 layout: 2 placed cells moved | ECO D on the 1.4 layout: 1 placed cell moved | ECO D on the 1.4 layout: none moved |
+| static IR drop | under 3 % per rail | 0.06 % VDD, 0.08 % VSS | 0.06 %, 0.08 % | 0.06 %, 0.08 % | 0.06 %, 0.08 % | 0.06 %, 0.06 % | 0.11 %, 0.06 % | 0.08 %, 0.06 % |
+| power at the workload (typical corner) | | 58.2 mW | 58.7 mW | 59.2 mW | 59.1 mW | 65.8 mW at 160 MHz | 59.0 mW | 47.6 mW (goal at most 51.8 mW); 7.8 mW before alignment and 99.9 mW streaming on the 1.4 layout (`runs/power-compact.rst`) |
+| DRC, LVS, antennas | clean | clean in every part; the release run leaves out the kit's extra DRC rules above 10,000 cells, which ran clean on the 1.4 layouts of the base, revisions 2 to 4, the grade and the compact derivative and were not run on any layout with ECO D | | | | | | |
+| scan | full scan, chains apart by clock | 8 chains (759 to 762 flops on `clk_core`, 93 on `clk_reg`), ECO D's two flops in chain 2 | 759 to 763 flops | the 67 spare flops join chains 0 to 6 (766 to 774) | as revision 3 | 8 chains (790 to 792 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (770 to 772 flops on `clk_core`, 93 on `clk_reg`), spare flops among them | 8 chains (772 or 773 flops on `clk_core`, 93 on `clk_reg`), spare flops among them |
+| testbench, coverage, mutants | every run passes, lines and branches at least 90 %, mutants caught at least 85 % of 30 and 70 % of 20 more in control logic | 12 runs, 100 % (720 lines, 329 branches), 28 of 30 and 18 of 20; the restart and reset bench's three tests | the same (738, 338) | the same | 12 runs, 100 % (745 lines, 342 branches), 28 of 30 and 18 of 20; the twelve runs also pass at core periods from 5.5 to 8 ns (release 1.1.1, before ECO D) | revision 4's locked bench at 6.25 ns: 12 runs, 100 % (861 lines, 353 branches), 29 of 30 and 18 of 20; lockstep against revision 4 in four seeds of 12 million core cycles | revision 4's locked bench: 12 runs, 100 %, 28 of 30 and 18 of 20 | revision 4's locked bench: 12 runs, lines 100 % (806), branches 90.3 % (363 of 402: the 39 left are the hold branches of gated banks, which only a raised `scan_en` reaches), 28 of 30 and 18 of 20; lockstep against revision 4, four seeds |
+| equivalence of each ECO step | proved | final netlist EQUIVALENT to its RTL | ECO A and ECO B: EQUIVALENT | EQUIVALENT to revision 2's RTL | EQUIVALENT to its RTL (`tools/logs/`) | final netlist EQUIVALENT to the grade's RTL | final netlist EQUIVALENT to revision 4's RTL | final netlist EQUIVALENT to its RTL; its RTL steps against revision 4 in `runs/lowpower-proofs.rst` |
 | macro pins under an asynchronous reset | change only at clock edges | every run passes the pin checker | the same | the same | the same | every run passes the pin checker at 6.25 ns | every run passes the pin checker | every run passes the pin checker |
-| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) | insertion 2.088 to 2.300 ns (mean 2.189), skew 0.211 ns, macros 0.160 to 0.424 ns ahead; `clk_reg` 0.582 to 0.615 ns (`runs/clock-reset-lp.txt`) |
-| clock port to `car_*` (latency runs) | within the output budget | | | | 2.776 to 3.119 ns slow, 1.220 to 1.360 ns fast | 2.534 to 2.755 ns slow, 1.092 to 1.186 ns fast | 2.478 to 2.857 ns slow, 1.066 to 1.225 ns fast | 2.868 to 3.346 ns slow, 1.233 to 1.441 ns fast |
+| clock trees, slow corner (`scripts/clock_tree_report.tcl`, flow's extraction, on the 1.4 layouts; ECO D adds two sinks to existing leaves) | at most 7 sinks a leaf, macros clocked early | | | | insertion 1.010 to 2.031 ns (mean 1.979; 1.894 to 2.031 ns, skew 0.137 ns without the spare flops), macros 0.241 to 0.392 ns ahead; `clk_reg` 0.404 to 0.410 ns | insertion 1.596 to 1.858 ns (mean 1.758), skew 0.262 ns, macros 0.476 to 0.618 ns ahead; `clk_reg` 0.514 to 0.519 ns | insertion 1.638 to 1.978 ns (mean 1.738), skew 0.340 ns, macros 0.193 to 0.493 ns ahead; `clk_reg` 0.533 to 0.549 ns (`runs/clock-reset-compact.txt`) | insertion 2.088 to 2.300 ns (mean 2.189), skew 0.211 ns, macros 0.160 to 0.424 ns ahead; `clk_reg` 0.582 to 0.615 ns (`runs/clock-reset-lp.txt`) |
+| clock port to `car_*` (latency runs, slow corner) | within the output budget | 2.767 to 3.110 ns | 2.780 to 3.120 ns | 2.782 to 3.122 ns | 2.782 to 3.122 ns | 2.538 to 2.759 ns | 2.481 to 2.862 ns | 2.863 to 3.348 ns |
 
-RTL freeze: the RTL was frozen at commit e27e8b2 and changed once after
-freeze, at 1b26b29 (with assertion guards at 5b09f88), for the review
-findings DR-27 to DR-29. Revision 2's RTL and test changes are the patches
-in `eco/`, which make applies to a copy; the base's RTL and scripts are
-unchanged.
+RTL freeze: the RTL was frozen at commit e27e8b2 and changed after freeze
+at 1b26b29 (with assertion guards at 5b09f88), for the review findings DR-27
+to DR-29, and at 5a1d945 for ECO D, which every part takes as a late change
+of its layout. Revision 2's RTL and test changes are the patches in `eco/`,
+which make applies to a copy; `eco/d_restart_bist.patch` is ECO D against
+the RTL as released in 1.4, which make takes out to rebuild the 1.4
+layouts. No ECO script or patch of an earlier release has left the build.
 
 Open and weaknesses:
 
-- The low-power derivative's lockstep target fails: every compare passed on
-  all four seeds, but seed 3 exits 1 on an assertion of the RTL that fires
-  in revision 4's copy and the derivative's alike. A COEF write taken in the
-  cycle after `bist_en` was last high, which the interface specification
-  says is refused, followed by a core reset in the next cycle, reaches E1's
-  coefficient macro one cycle after its BIST_EN fell, against the macro's
-  rule. This is revision 4's behaviour and every released part's; the
-  derivative keeps it (`runs/lockstep-lp.txt`). An earlier version of that
-  bench also reached a restart taken while the block is ready with an
-  aligning marker in the next cycle, in which revision 4 aligns while its
-  history sweep starts; the recorded seeds do not reach it. Both need an ECO
-  of revision 4, outside this release.
+- Since ECO D the locked bench no longer reaches `mode_delayed` stuck at 1,
+  which no port shows, so the sign-off's control mutants stand at 18 of 20
+  (19 of 20 before). The restart and reset bench kills that mutant at every
+  BIST entry phase through the macro wrappers' assertions, but the
+  sign-off's mutant check runs only the locked bench.
+- The restart and reset bench runs on RTL only (its one probe names an RTL
+  signal), with one seed, the reset at one point of the cycle after the
+  take, and carrier values compared between two instances rather than with
+  the model.
+- ECO D's registers file was written from the mended netlist's fan-out of
+  the hold and a comparison on random patterns, which at first missed STATUS
+  `ready` behind the read multiplexer's address decode; the equivalence
+  check of the base found it (`runs/eco-d.rst`). Every final netlist is now
+  proved equal to its RTL by the sign-off's equiv and rtl checks.
+- ECO D keeps every part's ID, so software cannot tell a part with ECO D
+  from one of release 1.4.
+- The sign-off holds the base's ECO D against its 1.4 layout (frozen
+  ports, pins, outline and clock tree, cells moved). The grade's and the
+  derivatives' frozen checks keep holding their pins against revision 4, so
+  their own late change is counted only by the ECO stage (at most 2 placed
+  cells moved). The grade's unit proofs (`runs/f160-proofs.rst`) were not
+  run again, since ECO D leaves the units that they cover unchanged.
+- Revision 3's stage resizes and moves the cells on the flags' paths that
+  miss its margin, and that set follows the timing of the layout below it;
+  its frozen exceptions list the cells that its final stage moved.
 - Three of the derivative's mutants survive that no port shows: an access
   flag of a capture stuck at 1 (the capture then loads in every cycle, as
   revision 4's did, which only power shows), E3's tap held running (as in
@@ -238,8 +285,10 @@ Open and weaknesses:
   decided: E1's unit proof with free inputs reports a difference without a
   complete trace, and a simulation that was not kept showed differences only
   for samples off the six-cycle grid, which the capture never gives. Those
-  outputs rest on the lockstep. The whole-block proof of step two takes 404 s of its
-  600 s budget.
+  outputs rest on the lockstep. On the RTL with ECO D the whole-block proof
+  of step two took 563 s of its 600 s budget on a machine that three
+  sign-off runs shared (404 s alone before), and the engine proofs were not
+  run again.
 - The derivative's E1/E2 crossing stands at 273 of its bar of 279, and the
   trials showed the BIST's read data moving up to 30 nets between the two
   channels from one placement to the next (`runs/lowpower-trials.rst`).
@@ -268,11 +317,8 @@ Open and weaknesses:
   the given outline and does not judge it.
 - The layout trials ran on the working tree, in build folders of their own;
   their logs are not kept beyond those folders.
-- `make signoff` over all seven parts exits 2 on the low-power derivative's
-  lockstep (above), after every sign-off and every other check passed; its
-  first call in the release clone ran no sign-off, because of a make file
-  fault fixed in 9d9553e. The kit's extra DRC rules were not run on the
-  derivative's layout.
+- The kit's extra DRC rules were not run on the low-power derivative's
+  layout, nor on any layout with ECO D.
 - The compact derivative's crossing bar holds only with the empty channels'
   own Metal2 adjustment of 0.2 (the route stage keeps 0.65 elsewhere); at
   0.65 its E1/E2 channel would carry 109 % of the usable tracks. That channel
@@ -338,12 +384,13 @@ Open and weaknesses:
 - The base's mutant count is 28 or 29 of 30, depending on whether a proof
   with a time limit sets aside the clock gate's test-enable mutant
   (`runs/bench-periods-1.1.1.rst`).
-- Revision 2, as released, has +0.129 ns of setup margin on the E2 flag
-  path; revisions 3 and 4 bring every path into the flags to +0.460 ns or
-  more. Their worst setup figure (+0.299 and +0.297 ns) is a recovery check
-  at the reset pin of a spare flop.
-- ECO A and B copied 462 and 271 cells against the plan's estimates of
-  about 120 and 30 gates (`runs/revision2.rst`). ECO C used 131 spare cells
+- Revision 2 has +0.228 ns of setup margin on the E2 flag path; revisions 3
+  and 4 bring every path into the flags to +0.458 ns or more. Their worst
+  setup figure (+0.290 and +0.283 ns) is a recovery check at the reset pin
+  of a spare flop.
+- On the base with ECO D, ECO A and B copied 460 and 306 cells (462 and 271
+  in release 1.0) against the plan's estimates of about 120 and 30 gates
+  (`runs/revision2.rst`). ECO C used 117 spare cells (131 in release 1.1)
   against about 130, but the compare clusters at the shifts were sized from
   its own mapping after two plans from the standard grid missed timing
   (`runs/revision4.rst`).
