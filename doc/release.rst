@@ -52,10 +52,10 @@ report, the scan shift, the four-state run, the macro pin check, the three
 tests of the restart and reset bench, the latency of every channel, and the
 lockstep of the grade and of the low-power derivative over four seeds with
 their planted faults. The whole command took 60.7 minutes, with make's exit
-0 (``runs/signoff-make-1.5.txt``). CI, now 31 steps, passed from a fresh
-clone of 5883b1a with an empty HOME in 11.0 minutes beside a layout run
-(``runs/ci-1.5.txt``); commits after it change a registers file, the views
-and one sign-off configuration, which the release run covers.
+0 (``runs/signoff-make-1.5.txt``). CI, now 31 steps with the restart and reset bench
+and its failure on the RTL as released in 1.4, passed from a fresh clone of
+9096a3e with an empty HOME in 10.4 minutes alone on the machine
+(``runs/ci-1.5.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -59,8 +59,8 @@ SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for all seven parts (32 checks
 each) and every project check after each passed, the lockstep of the grade
 and the low-power derivative among them, in 60.7 minutes with make's exit 0
 (`runs/signoff-make-1.5.txt`, `runs/rebuild-1.5.txt`). The table's figures
-come from that run. CI, 31 steps, passed from a fresh clone with an empty
-HOME (`runs/ci-1.5.txt`). The interface specification states the outcome
+come from that run. CI, 31 steps, passed from a fresh clone of 9096a3e
+with an empty HOME in 10.4 minutes (`runs/ci-1.5.txt`). The interface specification states the outcome
 of both meetings and, in a change of documents alone, when STATUS `halted`
 rises and eight rules of the register port, samples, alignment, restart and
 swap that the design already kept. Later commits than dda332e change
